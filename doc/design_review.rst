@@ -1,0 +1,232 @@
+========================
+Punata-RCA design review
+========================
+
+The plan was reviewed twice before design work, from the requirements and the
+plan alone. Each fault below was shown with a concrete failing case, and the
+plan was fixed before the specification was written. Rows DR-01 to DR-13 come
+from the first review and rows R2-1 to R2-6 from the second. Findings of the
+protocol models (the message model and the pipeline model) are added at the end
+of the table as rows M-1 onward, each with the testbench case that repeats its
+counterexample.
+
+Sections named in the table are those of the specification (Punata-RCA
+specification) unless the interface (Punata-RCA interface) is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - high
+     - The L2 evicts dirty line X, whose B response comes about 128 cycles
+       later, misses on X two cycles after and classifies the fill. Only
+       store-throughs held the response, which left at cycle 7, and the fill
+       read stale memory. An INVALIDATE answer followed by a refill fails
+       the same way.
+     - The classify response waits while any accepted write to the line
+       lacks its B response. The outstanding-write table keeps each write's
+       line, and the probe starts in the first cycle over the skid buffers,
+       the write path, the merge buffer and that table.
+     - test=races (eviction then refill with a slow B, INVALIDATE answer
+       then refill)
+   * - DR-02
+     - high
+     - Merge entries held until their B response. At 0.5 lines per cycle
+       and 128 cycles of B latency that needs 67 entries, and with 32 the
+       drain ran at 0.24 lines per cycle.
+     - An entry is free once its rows are read for the drain. Lines on
+       their way east are kept in the outstanding-write table.
+     - test=workload (drain_lines_per_kcycle, west_beats_per_kcycle)
+   * - DR-03
+     - medium
+     - One-beat store-throughs to new lines at one per cycle. Every drain
+       read two rows, so drains ran at 0.5 lines per cycle and the west at
+       0.5 beats per cycle. 64 IDs also covered only 64 to 85 cycles of B
+       latency.
+     - Two beat flags per entry, and a drain reads only the rows it sends.
+       The interface (section Rates and the fabric B latency) states the B
+       latency under which the rates hold, and the fabric model runs below
+       it.
+     - test=workload (one-beat phase at the fabric model's B latency)
+   * - DR-04
+     - high
+     - Private page P with dirty lines is changed to shared read-only. Only
+       changes toward or away from shared-written were handled, and the agent
+       acknowledged without writing P back and others read stale memory. A
+       parity removal had the same gap.
+     - One procedure for every change, eviction and parity removal (section
+       Reclassification). It holds classify, sends PAGE or REGION_SET, waits
+       for the answer and the B responses of the page's writes, then writes
+       the table and acknowledges.
+     - test=reclass (every pair of classes, eviction from a full set, parity
+       removal), message model
+   * - DR-05
+     - high
+     - A change of one page marked all 1,024 ways of its set group
+       shared-written and downgraded every dirty line there. The next
+       acquire dropped up to 960 lines of private pages.
+     - Page-wide work is a PAGE command to the L2, which has the tags, so
+       only that page's lines are written back and marked.
+     - test=reclass (after a change, an acquire invalidates no line of
+       another page in the same sets)
+   * - DR-06
+     - high
+     - Updates with a 512-byte stride all go to one tracker bank. Each is a
+       read-modify-write and updates always won the bank. The walker
+       never read it and the release never completed.
+     - During a walk the walker takes every other cycle of a bank when
+       updates wait, and a queue per bank pushes back on updates and fills.
+       A walk takes 256 cycles uncontended and at most 512 under any load.
+     - test=fence (release during a one-bank update stream ends within the
+       bound), test=workload (walk_cycles)
+   * - DR-07
+     - medium
+     - Classify requests at one per cycle always won the single table read,
+       so writeback lookups starved and the write path stopped.
+     - Classify requests and writeback lookups take the table in turn when
+       both wait.
+     - test=backpressure (classify offered every cycle with writebacks
+       pending, both progress)
+   * - DR-08
+     - high
+     - A release is accepted at cycle 0, and at cycle 200 the L2 evicts a
+       dirty shared-written line that the walk has not reached. The
+       writeback fell in the new epoch, and ``l2_rel_done`` pulsed at about
+       260, before its B response at about 334.
+     - Every writeback accepted before the walk has ended and every command
+       is answered counts toward the release. The L2 raises a release only
+       after earlier store-throughs and updates are accepted, and the agent
+       applies them before the walk.
+     - test=fence (eviction during the walk with a slow B, DIRTY update just
+       before a release), message model
+   * - DR-09
+     - high
+     - A change of P away from shared-written waited for all writes of the
+       page. Store-throughs to P kept opening entries, and the wait never
+       ended and the message stream stopped.
+     - A snapshot of the page's writes is taken once, and only those are
+       waited for.
+     - test=reclass (change under continuous store-throughs to the page)
+   * - DR-10
+     - high
+     - A store-through hit entry e in the cycle in which the drain closed e,
+       wrote its row at the edge at which the drain read it, and its bytes
+       were never sent. A store-through just after a writeback of the same
+       line could also merge into an older entry.
+     - The drain reads one cycle after the close, after every merge write
+       already accepted has landed. A writeback closes any open entry of its
+       line in its first cycle.
+     - test=races (store aimed at the close cycle), pipeline model
+   * - DR-11
+     - medium
+     - The macros' clock 50 ps early at SS is only about 30 ps early at FF,
+       while their hold is 50 ps at every corner, so hold into the macros
+       failed at FF by about 3 to 17 ps.
+     - The offset is set at the fast corner (about 50 ps there, about 80 ps
+       at SS), hold buffers meet the rest, and room is left at the macro
+       pins for the second stepping.
+     - the fast-corner hold report after the clock tree, the hold-buffer
+       area script
+   * - DR-12
+     - medium
+     - With synchronous resets, a valid bit behind a clock gate whose enable
+       is low during reset keeps its power-up value.
+     - Gated registers hold data only and have no reset. Valid and state
+       bits are on ungated clocks.
+     - the four-state simulation script, test=core_reset, sign-off's gate
+       runs from random starts
+   * - DR-13
+     - medium
+     - An outline of 250 by 125 um gives 44% utilization, not 52%. At 52%
+       the die is about 231 by 115 um, the band is 31 um, and the
+       classifier zone left 2.6 um.
+     - Outline and zones recomputed (section Sizes and margins), with
+       utilization taken on the scan-swapped netlist at the floorplan.
+     - the floorplan check in CI
+   * - R2-1
+     - high
+     - Page P is shared-written and the L2 holds line X clean with an old
+       value. P is reclassified as private, PAGE only marks X with 0, and X
+       stays resident. No later acquire invalidates it, and loads return the
+       old value. A page first installed as private or read-only after a
+       miss fails the same way.
+     - PAGE with ``l2_cmd_sw`` clear makes the L2 write back dirty lines,
+       drop every line of the page, discard fills in flight and report each
+       with INVAL (interface, section Commands and answers).
+     - test=reclass (shared-written to private and to read-only with a clean
+       resident line, then an acquire)
+   * - R2-2
+     - high
+     - Writeback W of line X waits for the B response of an earlier write of
+       X, and a later store S of X gets a merge entry that a release drains.
+       Neither W nor S was in the outstanding-write table, so both passed
+       the same-line check together and S could be sent first, to be
+       overwritten by W. A writeback could also overtake an older merge
+       entry of its line queued behind other drains.
+     - Every write takes a slot in acceptance or close order and records its
+       youngest older write of the line, found over the skid buffers, the
+       write path, the merge buffer and the table. It is issued only after
+       that write's B response. Entries drain in close order.
+     - test=races (both orders, with a slow B), test=random (seed 1 and 2)
+   * - R2-3
+     - high
+     - The L2 evicts dirty shared-written line X and its INVAL is accepted
+       while its writeback waits behind a stalled writeback. The release
+       that follows finds X's row clear, and X's writeback arrives after the
+       walk, so ``l2_rel_done`` pulses while X is not in memory. A fill
+       request that clears the victim's bits early does the same.
+     - The L2 sends INVAL, CLEAN, a replacing fill request or an answer for
+       a way only after that way's pending writeback is accepted (interface,
+       section Rules for the L2, rule 3). The release counts writebacks
+       until the walk has ended and every command is answered.
+     - test=fence (eviction whose writeback is stalled behind a same-line B
+       response, then a release)
+   * - R2-4
+     - high
+     - Private page P with dirty line X changes to shared-written. X's
+       eviction writeback is in the write-path stages, or arrives a cycle
+       after the snapshot, and it is not tagged. PAGE finds X gone and is
+       answered at once, and the agent acknowledges before X's B response.
+     - The snapshot is taken at PAGE's final answer and covers the skid
+       buffers and write-path stages as well. The L2 answers only after
+       every writeback of the page that it has started is accepted
+       (interface, section Rules for the L2, rule 5).
+     - test=reclass (eviction writeback of the page in flight at the
+       answer)
+   * - R2-5
+     - high
+     - A fill request sets the way's shared-written bit, and the fill's read
+       returns old data late. An acquire's INVALIDATE finds no valid line
+       and is answered with INVAL, which clears the bit. The fill then
+       installs the old data, and no later acquire sees the line.
+     - An INVALIDATE of a way with a fill in flight is answered only after
+       the fill has arrived and been dropped, and a DOWNGRADE once it has
+       arrived (interface, section Rules for the L2, rule 6).
+     - test=fence (acquire with a fill in flight to a shared-written way)
+   * - R2-6
+     - high
+     - A release and a page change run together. A writeback for PAGE looked
+       like the answer to the release's DOWNGRADE of another line, so the
+       release could finish with that line dirty. PAGE's final answer had to
+       carry a set, way and op, and could clear an unrelated line's bit.
+     - Writebacks for page commands carry ``l2_wr_answer`` clear, and the
+       new ``l2_ls_page_answer`` marks the single final answer to a page
+       command, which changes no tracker bit.
+     - test=reclass (change during a release, page with no resident line)
+
+Noted without a change to the plan:
+
+* MERGE_ENTRIES moves only about 2% of the cells between 24 and 32. The first
+  synthesis sets it, and a larger gap corrects the planned size, never the
+  function.
+* At the peak mix (0.5 classify fills and 0.5 writeback lookups per cycle) the
+  region table has no spare read, so table writes cost west throughput. They
+  are rare by design, and the workload's throughput phase runs without them.
+* Static drop, port budgets, stage contents at SS, pins per edge and the
+  hold-buffer and SLVT budgets were recomputed and found to fit, as estimates.
