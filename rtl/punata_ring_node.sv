@@ -1,9 +1,9 @@
-// Register ring node. On ring_clk it forwards passing packets, consumes requests whose hop count is
+// Register ring node. It forwards passing packets on ring_clk, consumes requests whose hop count is
 // zero and answers each of them once, in the next free slot. A consumed request crosses into the clk
 // domain by a four-phase handshake whose request and acknowledge levels each pass a synchronizer,
-// while the payload stays stable on the sending side. Either side can be reset alone without leaving
-// the other waiting: the ring side drops its request, and the core side answers err for a request
-// that it cannot serve.
+// while the payload stays stable on the sending side. Either side can be reset alone, and neither is
+// then left waiting, because the ring side drops its request and the core side answers err for a
+// request that it cannot serve.
 module punata_ring_node (
   // ring side
   input  logic        ring_clk,

@@ -1,4 +1,4 @@
-// Simulation model of fakeram7_256x32: contents power up random, a write leaves rd_out unchanged
+// Simulation model of fakeram7_256x32, with random contents at power-up and rd_out changed only by a read
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,

@@ -1,4 +1,4 @@
-// Simulation model of fakeram_256x64: contents power up random, a write leaves rd_out unchanged
+// Simulation model of fakeram_256x64, with random contents at power-up and rd_out changed only by a read
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -10,7 +10,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // Parity fault: +parity_flip_row=N (+parity_flip_macro=W, +parity_flip_bit=B, default 0) inverts bit B of the first nonzero write to row N, once in each macro, or in macro W only, the last number in its instance path.
+  // Parity fault: +parity_flip_row=N inverts bit B (+parity_flip_bit=B, default 0) of the first nonzero write to row N, once per macro, and only in macro W with +parity_flip_macro=W (the last number in the instance path).
   int flip_row;
   int flip_macro;
   int flip_bit;
