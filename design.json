@@ -30,11 +30,16 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "punata_tb",
-    "files": ["sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_64x64.sv", "tb/punata_tb.sv"],
+    "files": ["sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv",
+              "tb/punata_ref.sv", "tb/punata_bench_pkg.sv", "tb/punata_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=fence",
+                 "+test=reclass +parity_flip_row=90 +parity_flip_macro=1 +parity_flip_bit=3",
+                 "+test=races", "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=ring",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/punata_ref.sv",
