@@ -1,0 +1,146 @@
+# Punata-RCA: synthesis and layout through placement
+
+FLOW_HOME  ?= /opt/orfs/flow
+DESIGN_TOP  = punata
+json_list   = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL_FILES  ?= $(call json_list,d["files"])
+SDC_FILES  ?= $(call json_list,d["flow"]["sdc"])
+
+SYNTH_DIR  ?= build/synth
+FLOW_DIR   ?= build/flow
+NETLIST     = $(SYNTH_DIR)/$(DESIGN_TOP).v
+
+include flow/settings.mk
+include tools/tools.mk
+
+export FLOW_HOME DESIGN_TOP RTL_FILES SDC_FILES SYNTH_DIR FLOW_DIR NETLIST THREADS
+export FLOW_SCRIPTS = $(CURDIR)/flow
+
+# A stage runs again only when the content of its inputs or the values of its
+# settings differ from those of its last good run. The stamp NAME.done holds
+# their hash, and each stage reads the stamp of the stage before it.
+#   $(call stage,NAME,FOLDER,RESULT,INPUT FILES,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(2)
+	@hash=$$( { cat $(4) | sha256sum; printf '%s\n' $(foreach v,$(5),'$(v)=$($(v))') | sha256sum; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $(2)/$(1).done ] && [ -f $(3) ] && [ "$$(cat $(2)/$(1).done)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(2)/$(1).done; start=$$(date +%s); \
+	  echo "$(1): running, log in $(2)/$(1).log"; \
+	  if $(6) > $(2)/$(1).log 2>&1; then \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$hash" > $(2)/$(1).done; \
+	    echo "$(1) $$seconds s" >> $(2)/times.txt; \
+	    echo "$(1): done in $$seconds s"; \
+	  else \
+	    tail -n 20 $(2)/$(1).log; echo "$(1): failed, see $(2)/$(1).log"; exit 1; \
+	  fi; \
+	fi
+endef
+
+SDC_DEPS    ?= $(SDC_FILES) $(filter-out $(SDC_FILES),$(wildcard constraints/*.tcl))
+LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
+
+.PHONY: all synth floorplan place report picture ci-flow check-place check-floorplan \
+        check-floorplan-bad equivalence clean-flow floorplan-2_1 floorplan-2_2 place-3_1 \
+        place-3_2 place-3_3 place-3_4
+all: place
+
+# synthesis
+synth:
+	$(call stage,synth,$(SYNTH_DIR),$(NETLIST),$(RTL_FILES) $(SDC_DEPS) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS),$(run_synth))
+
+# floorplan, scan swap and power grid
+FP_SETTINGS = $(LAYOUT_SETTINGS) $(FLOORPLAN_SETTINGS)
+
+floorplan-2_1: synth
+	$(call stage,2_1_floorplan,$(FLOW_DIR),$(FLOW_DIR)/2_1_floorplan.odb,$(SYNTH_DIR)/synth.done flow/floorplan.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS),$(FP_SETTINGS),$(run_layout) flow/floorplan.tcl)
+
+floorplan-2_2: floorplan-2_1
+	$(call stage,2_2_scan_swap,$(FLOW_DIR),$(FLOW_DIR)/2_2_scan_swap.odb,$(FLOW_DIR)/2_1_floorplan.done flow/scan_swap.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS),$(run_layout) flow/scan_swap.tcl)
+
+floorplan: floorplan-2_2
+	$(call stage,2_3_pdn,$(FLOW_DIR),$(FLOW_DIR)/2_3_pdn.odb,$(FLOW_DIR)/2_2_scan_swap.done flow/pdn.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PDN_SETTINGS) MACRO_HALO,$(run_layout) flow/pdn.tcl)
+
+# placement with scan stitching
+place-3_1: floorplan
+	$(call stage,3_1_place_gp_initial,$(FLOW_DIR),$(FLOW_DIR)/3_1_place_gp_initial.odb,$(FLOW_DIR)/2_3_pdn.done flow/global_place_initial.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/global_place_initial.tcl)
+
+place-3_2: place-3_1
+	$(call stage,3_2_scan_stitch,$(FLOW_DIR),$(FLOW_DIR)/3_2_scan_stitch.odb,$(FLOW_DIR)/3_1_place_gp_initial.done flow/scan_stitch.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS),$(run_layout) flow/scan_stitch.tcl)
+
+place-3_3: place-3_2
+	$(call stage,3_3_place_gp,$(FLOW_DIR),$(FLOW_DIR)/3_3_place_gp.odb,$(FLOW_DIR)/3_2_scan_stitch.done flow/global_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/global_place.tcl)
+
+place-3_4: place-3_3
+	$(call stage,3_4_place_resized,$(FLOW_DIR),$(FLOW_DIR)/3_4_place_resized.odb,$(FLOW_DIR)/3_3_place_gp.done flow/resize.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/resize.tcl)
+
+place: place-3_4
+	$(call stage,3_5_place_dp,$(FLOW_DIR),$(FLOW_DIR)/3_5_place_dp.odb,$(FLOW_DIR)/3_4_place_resized.done flow/detail_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) PLACE_REPAIR_TIMING,$(run_layout) flow/detail_place.tcl)
+	@$(MAKE) --no-print-directory report picture
+
+# reports and picture of the placed design
+report:
+	$(call stage,report_place,$(FLOW_DIR),$(FLOW_DIR)/reports/summary.txt,$(FLOW_DIR)/3_5_place_dp.done flow/report_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS),$(run_layout) flow/report_place.tcl)
+	@cat $(FLOW_DIR)/reports/summary.txt
+
+PICTURE_SETTINGS = PICTURE_RESOLUTION
+export PICTURE_DEF ?= $(FLOW_DIR)/3_place.def
+export PICTURE_PNG ?= $(FLOW_DIR)/punata_placed.png
+export PICTURE_RESOLUTION ?= 0.15
+picture:
+	$(call stage,picture,$(FLOW_DIR),$(PICTURE_PNG),$(FLOW_DIR)/3_5_place_dp.done flow/picture.tcl,$(PICTURE_SETTINGS),$(run_picture) flow/picture.tcl)
+
+# The stage that CI runs: through global placement, then the checks of the
+# flow and of the floorplan targets
+ci-flow: place-3_3
+	@$(MAKE) --no-print-directory check-place check-floorplan
+
+check-place:
+	$(call stage,check_place,$(FLOW_DIR),$(FLOW_DIR)/check_place.rpt,$(FLOW_DIR)/3_3_place_gp.done flow/check_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS),$(run_check) flow/check_place.tcl)
+
+# Floorplan and scan targets, on the power-grid database and the latest placed one
+CHECK_PLACED_DB ?= $(lastword $(wildcard $(FLOW_DIR)/3_3_place_gp.odb $(FLOW_DIR)/3_5_place_dp.odb))
+check-floorplan:
+	@status=0; \
+	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_DIR)/2_3_pdn.odb $(run_check) scripts/check_floorplan.tcl || status=1; \
+	CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(run_check) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The same check on databases spoiled by a bad-input case; it must fail
+check-floorplan-bad:
+	@CHECK_SPOIL=tests/cases/floorplan_bad.tcl $(MAKE) --no-print-directory check-floorplan \
+	  > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
+	grep -E '^FAIL|checks fail' $(FLOW_DIR)/check_floorplan_bad.log; \
+	if grep -q 'floorplan: .* checks fail' $(FLOW_DIR)/check_floorplan_bad.log && \
+	   grep -q 'placed: .* checks fail' $(FLOW_DIR)/check_floorplan_bad.log; then \
+	  echo "check-floorplan-bad: the check fails on the spoiled databases, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on both spoiled databases"; exit 1; \
+	fi
+
+# equivalence of the netlist of the last CI stage with the RTL
+EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
+include tools/equivalence.mk
+
+# sign-off's early checks (constraints and taps) on the DEF of that stage
+.PHONY: early signoff-bench ci
+early: place-3_3
+	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def
+
+signoff-bench:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+
+# what CI runs on every landing, in this order
+ci:
+	$(MAKE) --no-print-directory signoff-bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early
+
+# targets of the models and the testbench, kept beside them
+-include $(wildcard model/*.mk tb/*.mk)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,106 @@
+# Flow settings by stage
+
+# kit
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE      = asap7sc7p5t
+export TAP_CELL        = TAPCELL_ASAP7_75t_L
+export PORT_BUFFER     = BUFx4_ASAP7_75t_L
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS         = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS      = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACROS                 = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+
+# Liberty at the slow corner (SS, 0.63 V, 100 C). LVT comes first, so flops
+# and clock buffers are LVT. The macros have a typical view only and come last.
+LIB_DIR                = $(PLATFORM_DIR)/lib/NLDM
+VT_ORDER               = LVT RVT SLVT
+LIB_GROUPS             = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+                         OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib \
+                         SIMPLE_%_SS_nldm_211120.lib.gz
+export LIBS            = $(foreach vt,$(VT_ORDER),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
+                         $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Cells barred everywhere. The kit's *xp* and *x1p* cells crowd routing,
+# DFFHQx4 and DFFLQx4 have no scan twin, nor has the flop with set and clear.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+# the folder of the SDC procedures that the constraints source
+export SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# synthesis
+# Scan flops come in after the floorplan and clock gates only where the RTL
+# places them. Flops stay LVT. The merge buffer's size is the RTL's default,
+# which simulation and sign-off see too; MERGE_ENTRIES=N on the command line
+# builds another size for a trial.
+MERGE_ENTRIES         ?=
+export SYNTH_PARAMETERS = $(if $(MERGE_ENTRIES),MERGE_ENTRIES $(MERGE_ENTRIES))
+export SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF* ICG* DHL* DLL* \
+                         DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+export SYNTH_EFFORT    = medium
+SYNTH_SETTINGS         = LIBS SYNTH_DONT_USE SYNTH_PARAMETERS SYNTH_EFFORT DESIGN_TOP
+
+# common to the layout stages
+# M1 to M7 carry signals (M1 only inside cells), M8 and M9 the supplies, which
+# take the resistance of the extraction rules.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export M8_RESISTANCE   = 8.4e-3
+export M9_RESISTANCE   = 8.9e-3
+LAYOUT_SETTINGS        = LIBS SC_LEFS MACRO_LEFS DONT_USE_CELLS MIN_ROUTING_LAYER \
+                         MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER M8_RESISTANCE M9_RESISTANCE
+
+# floorplan
+# The height is a whole number of row pairs. North macros stand on the M4
+# track pitch (0.048 um), which keeps their pins on tracks, so they may end up
+# to 0.048 um short of the north edge.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export HEIGHT_STEP     = 0.54
+export MACRO_Y_GRID    = 0.048
+export MACRO_CHANNEL   = 12
+export MACRO_HALO      = 1.0
+export PIN_KEEPOUT_WIDTH = 4
+export PIN_KEEPOUT_DENSITY = 40
+export PIN_CORNER_MARGIN = 2.0
+export TAP_DISTANCE    = 25
+export TAP_SHARE       = 0.63
+export ZONES           = west:0.00:0.08 classifier:0.08:0.30 tracker:0.30:0.55 \
+                         merge:0.55:0.85 east:0.85:1.00
+export ZONE_MACROS     = classifier:fakeram_256x64 tracker:fakeram7_256x32 \
+                         merge:fakeregfile_64x64
+FLOORPLAN_SETTINGS     = SCAN_IN_PORT SCAN_OUT_PORT PLACE_SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT_RATIO HEIGHT_STEP \
+                         MACRO_Y_GRID MACRO_CHANNEL MACRO_HALO PIN_KEEPOUT_WIDTH \
+                         PIN_KEEPOUT_DENSITY PIN_CORNER_MARGIN TAP_DISTANCE TAP_SHARE ZONES \
+                         ZONE_MACROS
+
+# scan
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT    = scan_in
+export SCAN_OUT_PORT   = scan_out
+export SCAN_DOMAINS    = clk 0-14 ring_clk 15-15
+export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
+SCAN_SETTINGS          = SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_DOMAINS \
+                         SCAN_ASYNC_INPUTS
+
+# power grid
+# M8 straps sit between the M6 straps (pitch 5.4), so the two never overlap.
+export PDN_PIN_LAYER   = M9
+export PDN_M5_PITCH    = 5.4
+export PDN_M6_PITCH    = 5.4
+export PDN_MACRO_M5_PITCH = 2.16
+export PDN_MESH_WIDTH  = 1.6
+export PDN_MESH_PITCH  = 10.8
+export PDN_M8_OFFSET   = 2.5
+export PDN_M9_OFFSET   = 2.5
+export PDN_M5_M8_CUT_PITCH = 0.078
+export PDN_M8_M9_CUT_PITCH = 0.114
+PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_MACRO_M5_PITCH \
+                         PDN_MESH_WIDTH PDN_MESH_PITCH PDN_M8_OFFSET PDN_M9_OFFSET \
+                         PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH
+
+# placement
+export PLACE_DENSITY   = 0.60
+export CASE_INPUTS     = scan_en test_mode
+export PLACE_REPAIR_TIMING ?= 0
+PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS
