@@ -1,0 +1,27 @@
+# Punata functional mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Scan enable and test mode stay low in functional operation, so they are held by case analysis. A flow run
+# that sets scan_controls_free leaves them free, so that repair buffers both nets and times what they drive.
+set free_test_controls [expr {[info exists ::scan_controls_free] && $::scan_controls_free}]
+if {!$free_test_controls} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+source [file join [file dirname [info script]] punata_common.tcl]
+
+# free test controls, timed like the scan ports of chains 0 to 14
+if {$free_test_controls} {
+  set_input_delay {*}$core_edge -max 500 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+}
+
+# resets
+# rst_n and ring_rst_n are asynchronous and reach only the first stage of their punata_reset_sync. They are
+# bounded to one core period, like the ring crossings, and have no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
