@@ -5,19 +5,21 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Scan enable and test mode stay low in functional operation, so they are held by case analysis. A flow run
-# that sets scan_controls_free leaves them free, so that repair buffers both nets and times what they drive.
+# that sets scan_controls_free leaves scan_en free, so that repair buffers its net and the shift paths get
+# hold repair. test_mode only selects the reset bypass and stays held.
 set free_test_controls [expr {[info exists ::scan_controls_free] && $::scan_controls_free}]
 if {!$free_test_controls} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] punata_common.tcl]
 
-# free test controls, timed like the scan ports of chains 0 to 14
+# Free scan enable in the flow. It switches only between shift bursts, whose period is 10 ns, so here it
+# arrives with the clock edge and its tree may take most of the cycle.
 if {$free_test_controls} {
-  set_input_delay {*}$core_edge -max 500 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_edge -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 }
 
 # resets
