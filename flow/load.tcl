@@ -17,6 +17,10 @@ if {[info exists input_db]} {
   link_design $::env(DESIGN_TOP)
 }
 
+# Scan enable and test mode stay free in the layout, so that repair buffers
+# their nets and the shift paths get hold repair. Sign-off holds them by mode.
+set ::scan_controls_free 1
+
 # The messages of the constraints are kept for the checks of the flow
 sta::redirect_string_begin
 foreach sdc $::env(SDC_FILES) {
