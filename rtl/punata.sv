@@ -140,9 +140,9 @@ module punata
 
   // ---------------------------------------------------------------- internal nets
 
-  logic         clearing;
-  logic [7:0]   clear_row;
-  logic         cfg_force_shared;
+  logic       clearing;
+  logic [7:0] clear_row;
+  logic       cfg_force_shared;
 
   // west heads
   logic         wr_head_valid;
@@ -167,6 +167,7 @@ module punata
   logic         st_head_fence_tag;
   logic         st_head_change_tag;
   logic [1:0]   st_head_older_writebacks;
+  logic         writeback_allocated;
   logic         st_pop;
   logic         merge_stage_valid;
   logic [37:0]  merge_stage_line;
@@ -177,104 +178,99 @@ module punata
   logic         cls_head_fill;
   logic [3:0]   cls_head_way;
   logic         cls_pop;
-  logic         ls_head_valid;
-  logic [10:0]  ls_head_set;
-  logic [3:0]   ls_head_way;
-  logic [1:0]   ls_head_op;
-  logic         ls_head_sw;
-  logic         ls_head_page_answer;
-  logic         ls_pop;
-  logic         ls_empty;
-  logic         wr_accept_valid;
-  logic [37:0]  wr_accept_line;
-  logic         st_accept_valid;
-  logic [37:0]  st_accept_line;
+  logic         update_head_valid;
+  logic [10:0]  update_head_set;
+  logic [3:0]   update_head_way;
+  logic [1:0]   update_head_op;
+  logic         update_head_sw;
+  logic         update_head_page_answer;
+  logic         update_pop;
+  logic         update_empty;
   logic         wr_line_answer;
   logic         ls_line_answer;
   logic         ls_page_answer;
 
   // probe bus
-  logic         probe_valid;
-  logic [1:0]   probe_kind;
-  logic [1:0]   probe_mode;
-  logic [37:0]  probe_line;
-  logic         west_probe_hit;
-  logic         merge_probe_hit;
-  logic         east_probe_hit;
-  logic         west_change_tags;
-  logic         merge_change_tags;
-  logic         east_change_tags;
-  logic         west_fence_tags;
-  logic         merge_fence_tags;
-  logic         east_fence_tags;
-  logic         fence_snapshot_request;
-  logic         fence_snapshot_grant;
-  logic         change_snapshot_request;
-  logic         change_snapshot_region_set;
-  logic [31:0]  change_snapshot_page;
-  logic         change_snapshot_grant;
+  logic        probe_valid;
+  logic [1:0]  probe_kind;
+  logic [1:0]  probe_mode;
+  logic [37:0] probe_line;
+  logic        west_probe_hit;
+  logic        merge_probe_hit;
+  logic        east_probe_hit;
+  logic        west_change_tags;
+  logic        merge_change_tags;
+  logic        east_change_tags;
+  logic        west_fence_tags;
+  logic        merge_fence_tags;
+  logic        east_fence_tags;
+  logic        fence_snapshot_request;
+  logic        fence_snapshot_grant;
+  logic        change_snapshot_request;
+  logic        change_snapshot_region_set;
+  logic [31:0] change_snapshot_page;
+  logic        change_snapshot_grant;
 
   // lookups and table operations
-  logic         wb_lookup_request;
-  logic [37:0]  wb_lookup_line;
-  logic         wb_lookup_grant;
-  logic         wb_lookup_take;
-  logic         wb_class_valid;
-  logic [1:0]   wb_class;
-  logic         table_op_valid;
-  logic         table_op_write;
-  logic [8:0]   table_op_set;
-  logic [22:0]  table_op_tag;
-  logic [1:0]   table_op_way;
-  logic [1:0]   table_op_action;
-  logic [1:0]   table_op_class;
-  logic         table_op_patch;
-  logic         table_op_ready;
-  logic         table_result_valid;
-  logic         table_result_hit;
-  logic [1:0]   table_result_way;
-  logic         table_result_full;
-  logic [1:0]   table_result_free_way;
-  logic [1:0]   table_result_oldest_way;
-  logic [22:0]  table_result_oldest_tag;
-  logic [3:0]   table_result_bad_ways;
-  logic         table_write_done;
-  logic         parity_valid;
-  logic [8:0]   parity_set;
-  logic [1:0]   parity_way;
-  logic         hold_valid;
-  logic         hold_region_set;
-  logic [31:0]  hold_page;
+  logic        writeback_lookup_request;
+  logic [37:0] writeback_lookup_line;
+  logic        writeback_lookup_grant;
+  logic        writeback_lookup_take;
+  logic        writeback_class_valid;
+  logic [1:0]  writeback_class;
+  logic        table_op_valid;
+  logic        table_op_write;
+  logic [8:0]  table_op_set;
+  logic [22:0] table_op_tag;
+  logic [1:0]  table_op_way;
+  logic [1:0]  table_op_action;
+  logic [1:0]  table_op_class;
+  logic        table_op_patch;
+  logic        table_op_ready;
+  logic        table_result_valid;
+  logic        table_result_hit;
+  logic [1:0]  table_result_way;
+  logic        table_result_full;
+  logic [1:0]  table_result_free_way;
+  logic [1:0]  table_result_oldest_way;
+  logic [22:0] table_result_oldest_tag;
+  logic [3:0]  table_result_bad_ways;
+  logic        table_write_done;
+  logic        parity_valid;
+  logic [8:0]  parity_set;
+  logic [1:0]  parity_way;
+  logic        hold_valid;
+  logic        hold_region_set;
+  logic [31:0] hold_page;
 
   // tracker and walker
-  logic         fill_valid;
-  logic [10:0]  fill_set;
-  logic [3:0]   fill_way;
-  logic         fill_sw;
-  logic         fill_ready;
-  logic         fill_block;
-  logic         ls_block;
-  logic         tracker_idle;
-  logic         walk_active;
-  logic [7:0]   walk_read_valid;
-  logic [7:0]   walk_read_row [8];
-  logic [7:0]   walk_read_grant;
-  logic [7:0]   walk_data_valid;
-  logic [31:0]  walk_data [8];
-  logic         walk_start;
-  logic         walk_acquire;
-  logic         walk_busy;
-  logic         page_cmd_valid;
-  logic         page_cmd_region_set;
-  logic [31:0]  page_cmd_page;
-  logic         page_cmd_sw;
-  logic         page_cmd_ready;
-  logic         line_cmd_issued;
+  logic        install_valid;
+  logic [10:0] install_set;
+  logic [3:0]  install_way;
+  logic        install_sw;
+  logic        install_room;
+  logic        ls_block;
+  logic        tracker_idle;
+  logic        walk_active;
+  logic [7:0]  walk_read_valid;
+  logic [7:0]  walk_read_row [8];
+  logic [7:0]  walk_read_grant;
+  logic [7:0]  walk_data_valid;
+  logic [31:0] walk_data [8];
+  logic        walk_start;
+  logic        walk_acquire;
+  logic        walk_busy;
+  logic        page_cmd_valid;
+  logic        page_cmd_region_set;
+  logic [31:0] page_cmd_page;
+  logic        page_cmd_sw;
+  logic        page_cmd_ready;
+  logic        line_cmd_issued;
 
   // writes toward the east
   logic         alloc_ready;
   logic         close_turn;
-  logic         wb_allocate;
+  logic         writeback_allocate;
   logic         beat_valid;
   logic [255:0] beat_data;
   logic [31:0]  beat_strb;
@@ -286,14 +282,17 @@ module punata
   logic         beat_credit;
   logic         alloc_close_valid;
   logic [37:0]  alloc_close_line;
-  logic         alloc_close_fence_tag;
-  logic         alloc_close_change_tag;
-  logic         alloc_wb_valid;
-  logic [37:0]  alloc_wb_line;
-  logic         alloc_wb_fence_tag;
-  logic         alloc_wb_change_tag;
+  logic         alloc_writeback_valid;
+  logic [37:0]  alloc_writeback_line;
+  logic         alloc_writeback_fence_tag;
+  logic         alloc_writeback_change_tag;
+  logic         alloc_close_slot_valid;
   logic [5:0]   alloc_close_slot;
   logic [63:0]  slot_wait;
+  logic         drain_tag_valid;
+  logic [5:0]   drain_tag_slot;
+  logic         drain_tag_fence;
+  logic         drain_tag_change;
   logic         drain_valid;
   logic [255:0] drain_data;
   logic [31:0]  drain_strb;
@@ -305,30 +304,28 @@ module punata
   logic         drain_credit;
 
   // fence
-  logic         fence_tag_writebacks;
-  logic         fence_tag_answers;
-  logic         fence_busy;
-  logic         reclass_busy;
+  logic fence_tag_writebacks;
+  logic fence_tag_answers;
+  logic fence_busy;
+  logic reclass_busy;
 
   // registers and events
-  logic         csr_req_valid;
-  logic         csr_req_write;
-  logic [7:0]   csr_req_addr;
-  logic [31:0]  csr_req_wdata;
-  logic         csr_rsp_valid;
-  logic         csr_rsp_err;
-  logic [31:0]  csr_rsp_rdata;
-  logic         ev_classify;
-  logic         ev_writeback;
-  logic         ev_store;
-  logic         ev_drain;
-  logic         ev_acquire_done;
-  logic         ev_release_done;
-  logic         ev_reclass_done;
-  logic         ev_parity_error;
-  logic [8:0]   ev_parity_set;
-  logic         ev_bresp_error;
-  logic [1:0]   ev_bresp_value;
+  logic        csr_req_valid;
+  logic        csr_req_write;
+  logic [7:0]  csr_req_addr;
+  logic [31:0] csr_req_wdata;
+  logic        csr_rsp_valid;
+  logic        csr_rsp_err;
+  logic [31:0] csr_rsp_rdata;
+  logic        ev_classify;
+  logic        ev_writeback;
+  logic        ev_store;
+  logic        ev_drain;
+  logic        ev_acquire_done;
+  logic        ev_release_done;
+  logic        ev_reclass_done;
+  logic        ev_bresp_error;
+  logic [1:0]  ev_bresp_value;
 
   // ---------------------------------------------------------------- units
 
@@ -389,6 +386,7 @@ module punata
     .st_head_fence_tag        (st_head_fence_tag),
     .st_head_change_tag       (st_head_change_tag),
     .st_head_older_writebacks (st_head_older_writebacks),
+    .writeback_allocated             (writeback_allocated),
     .st_pop                   (st_pop),
     .merge_stage_valid        (merge_stage_valid),
     .merge_stage_line         (merge_stage_line),
@@ -399,18 +397,19 @@ module punata
     .cls_head_fill            (cls_head_fill),
     .cls_head_way             (cls_head_way),
     .cls_pop                  (cls_pop),
-    .ls_head_valid            (ls_head_valid),
-    .ls_head_set              (ls_head_set),
-    .ls_head_way              (ls_head_way),
-    .ls_head_op               (ls_head_op),
-    .ls_head_sw               (ls_head_sw),
-    .ls_head_page_answer      (ls_head_page_answer),
-    .ls_pop                   (ls_pop),
-    .ls_empty                 (ls_empty),
-    .wr_accept_valid          (wr_accept_valid),
-    .wr_accept_line           (wr_accept_line),
-    .st_accept_valid          (st_accept_valid),
-    .st_accept_line           (st_accept_line),
+    .install_valid            (install_valid),
+    .install_set              (install_set),
+    .install_way              (install_way),
+    .install_sw               (install_sw),
+    .install_room             (install_room),
+    .update_head_valid        (update_head_valid),
+    .update_head_set          (update_head_set),
+    .update_head_way          (update_head_way),
+    .update_head_op           (update_head_op),
+    .update_head_sw           (update_head_sw),
+    .update_head_page_answer  (update_head_page_answer),
+    .update_pop               (update_pop),
+    .update_empty             (update_empty),
     .wr_line_answer           (wr_line_answer),
     .ls_line_answer           (ls_line_answer),
     .ls_page_answer           (ls_page_answer),
@@ -438,12 +437,12 @@ module punata
     .cls_head_fill              (cls_head_fill),
     .cls_head_way               (cls_head_way),
     .cls_pop                    (cls_pop),
-    .wb_lookup_request          (wb_lookup_request),
-    .wb_lookup_line             (wb_lookup_line),
-    .wb_lookup_grant            (wb_lookup_grant),
-    .wb_lookup_take             (wb_lookup_take),
-    .wb_class_valid             (wb_class_valid),
-    .wb_class                   (wb_class),
+    .writeback_lookup_request          (writeback_lookup_request),
+    .writeback_lookup_line             (writeback_lookup_line),
+    .writeback_lookup_grant            (writeback_lookup_grant),
+    .writeback_lookup_take             (writeback_lookup_take),
+    .writeback_class_valid             (writeback_class_valid),
+    .writeback_class                   (writeback_class),
     .table_op_valid             (table_op_valid),
     .table_op_write             (table_op_write),
     .table_op_set               (table_op_set),
@@ -481,15 +480,11 @@ module punata
     .west_probe_hit             (west_probe_hit),
     .merge_probe_hit            (merge_probe_hit),
     .east_probe_hit             (east_probe_hit),
-    .wr_accept_valid            (wr_accept_valid),
-    .wr_accept_line             (wr_accept_line),
-    .st_accept_valid            (st_accept_valid),
-    .st_accept_line             (st_accept_line),
-    .fill_valid                 (fill_valid),
-    .fill_set                   (fill_set),
-    .fill_way                   (fill_way),
-    .fill_sw                    (fill_sw),
-    .fill_ready                 (fill_ready),
+    .install_valid              (install_valid),
+    .install_set                (install_set),
+    .install_way                (install_way),
+    .install_sw                 (install_sw),
+    .install_room               (install_room),
     .l2_cls_rsp_valid           (l2_cls_rsp_valid),
     .l2_cls_rsp_id              (l2_cls_rsp_id),
     .l2_cls_rsp_class           (l2_cls_rsp_class),
@@ -501,19 +496,13 @@ module punata
     .rst_n               (core_rst_n),
     .clearing            (clearing),
     .clear_row           (clear_row),
-    .ls_head_valid       (ls_head_valid),
-    .ls_head_set         (ls_head_set),
-    .ls_head_way         (ls_head_way),
-    .ls_head_op          (ls_head_op),
-    .ls_head_sw          (ls_head_sw),
-    .ls_head_page_answer (ls_head_page_answer),
-    .ls_pop              (ls_pop),
-    .fill_valid          (fill_valid),
-    .fill_set            (fill_set),
-    .fill_way            (fill_way),
-    .fill_sw             (fill_sw),
-    .fill_ready          (fill_ready),
-    .fill_block          (fill_block),
+    .update_head_valid       (update_head_valid),
+    .update_head_set         (update_head_set),
+    .update_head_way         (update_head_way),
+    .update_head_op          (update_head_op),
+    .update_head_sw          (update_head_sw),
+    .update_head_page_answer (update_head_page_answer),
+    .update_pop              (update_pop),
     .idle                (tracker_idle),
     .walk_active         (walk_active),
     .walk_read_valid     (walk_read_valid),
@@ -563,15 +552,15 @@ module punata
     .wr_head_first     (wr_head_first),
     .wr_head_block     (wr_head_block),
     .wr_pop            (wr_pop),
-    .wb_lookup_request (wb_lookup_request),
-    .wb_lookup_line    (wb_lookup_line),
-    .wb_lookup_grant   (wb_lookup_grant),
-    .wb_lookup_take    (wb_lookup_take),
-    .wb_class_valid    (wb_class_valid),
-    .wb_class          (wb_class),
+    .writeback_lookup_request (writeback_lookup_request),
+    .writeback_lookup_line    (writeback_lookup_line),
+    .writeback_lookup_grant   (writeback_lookup_grant),
+    .writeback_lookup_take    (writeback_lookup_take),
+    .writeback_class_valid    (writeback_class_valid),
+    .writeback_class          (writeback_class),
     .alloc_ready       (alloc_ready),
     .close_turn        (close_turn),
-    .wb_allocate       (wb_allocate),
+    .writeback_allocate       (writeback_allocate),
     .beat_valid        (beat_valid),
     .beat_data         (beat_data),
     .beat_strb         (beat_strb),
@@ -601,10 +590,11 @@ module punata
     .wr_entry_valid           (wr_entry_valid),
     .wr_entry_first           (wr_entry_first),
     .wr_entry_line            (wr_entry_line),
-    .wb_allocate              (wb_allocate),
-    .wb_line                  (wr_head_line),
-    .wb_fence_tag             (wr_head_fence_tag),
-    .wb_change_tag            (wr_head_change_tag),
+    .writeback_allocate              (writeback_allocate),
+    .writeback_allocated             (writeback_allocated),
+    .writeback_line                  (wr_head_line),
+    .writeback_fence_tag             (wr_head_fence_tag),
+    .writeback_change_tag            (wr_head_change_tag),
     .close_turn               (close_turn),
     .merge_stage_valid        (merge_stage_valid),
     .merge_stage_line         (merge_stage_line),
@@ -612,14 +602,17 @@ module punata
     .alloc_ready              (alloc_ready),
     .alloc_close_valid        (alloc_close_valid),
     .alloc_close_line         (alloc_close_line),
-    .alloc_close_fence_tag    (alloc_close_fence_tag),
-    .alloc_close_change_tag   (alloc_close_change_tag),
-    .alloc_wb_valid           (alloc_wb_valid),
-    .alloc_wb_line            (alloc_wb_line),
-    .alloc_wb_fence_tag       (alloc_wb_fence_tag),
-    .alloc_wb_change_tag      (alloc_wb_change_tag),
+    .alloc_writeback_valid           (alloc_writeback_valid),
+    .alloc_writeback_line            (alloc_writeback_line),
+    .alloc_writeback_fence_tag       (alloc_writeback_fence_tag),
+    .alloc_writeback_change_tag      (alloc_writeback_change_tag),
+    .alloc_close_slot_valid   (alloc_close_slot_valid),
     .alloc_close_slot         (alloc_close_slot),
     .slot_wait                (slot_wait),
+    .drain_tag_valid          (drain_tag_valid),
+    .drain_tag_slot           (drain_tag_slot),
+    .drain_tag_fence          (drain_tag_fence),
+    .drain_tag_change         (drain_tag_change),
     .drain_valid              (drain_valid),
     .drain_data               (drain_data),
     .drain_strb               (drain_strb),
@@ -645,12 +638,11 @@ module punata
     .enable                 (!clearing),
     .alloc_close_valid      (alloc_close_valid),
     .alloc_close_line       (alloc_close_line),
-    .alloc_close_fence_tag  (alloc_close_fence_tag),
-    .alloc_close_change_tag (alloc_close_change_tag),
-    .alloc_wb_valid         (alloc_wb_valid),
-    .alloc_wb_line          (alloc_wb_line),
-    .alloc_wb_fence_tag     (alloc_wb_fence_tag),
-    .alloc_wb_change_tag    (alloc_wb_change_tag),
+    .alloc_writeback_valid         (alloc_writeback_valid),
+    .alloc_writeback_line          (alloc_writeback_line),
+    .alloc_writeback_fence_tag     (alloc_writeback_fence_tag),
+    .alloc_writeback_change_tag    (alloc_writeback_change_tag),
+    .alloc_close_slot_valid (alloc_close_slot_valid),
     .alloc_close_slot       (alloc_close_slot),
     .alloc_ready            (alloc_ready),
     .slot_wait              (slot_wait),
@@ -663,6 +655,10 @@ module punata
     .beat_length            (beat_length),
     .beat_domain            (beat_domain),
     .beat_credit            (beat_credit),
+    .drain_tag_valid        (drain_tag_valid),
+    .drain_tag_slot         (drain_tag_slot),
+    .drain_tag_fence        (drain_tag_fence),
+    .drain_tag_change       (drain_tag_change),
     .drain_valid            (drain_valid),
     .drain_data             (drain_data),
     .drain_strb             (drain_strb),
@@ -710,8 +706,7 @@ module punata
     .l2_rel_ready           (l2_rel_ready),
     .l2_rel_done            (l2_rel_done),
     .ls_block               (ls_block),
-    .fill_block             (fill_block),
-    .ls_empty               (ls_empty),
+    .update_empty           (update_empty),
     .tracker_idle           (tracker_idle),
     .fence_snapshot_request (fence_snapshot_request),
     .fence_snapshot_grant   (fence_snapshot_grant),
@@ -776,9 +771,7 @@ module punata
     .change_snapshot_grant      (change_snapshot_grant),
     .change_tags_any            (west_change_tags | merge_change_tags | east_change_tags),
     .busy                       (reclass_busy),
-    .ev_reclass_done            (ev_reclass_done),
-    .ev_parity_error            (ev_parity_error),
-    .ev_parity_set              (ev_parity_set)
+    .ev_reclass_done            (ev_reclass_done)
   );
 
   // ---------------------------------------------------------------- register ring
@@ -833,8 +826,8 @@ module punata
     .ev_acquire_done  (ev_acquire_done),
     .ev_release_done  (ev_release_done),
     .ev_reclass_done  (ev_reclass_done),
-    .ev_parity_error  (ev_parity_error),
-    .ev_parity_set    (ev_parity_set),
+    .ev_parity_error  (parity_valid),
+    .ev_parity_set    (parity_set),
     .ev_bresp_error   (ev_bresp_error),
     .ev_bresp_value   (ev_bresp_value)
   );

@@ -1,10 +1,10 @@
 // Region table and classify pipeline. One table read per cycle goes to a classify request, a
-// writeback lookup or a reclassification operation; classify and writeback lookups alternate
-// when both wait. Four tag compares, hit, class select and parity sit in the cycle after the
-// read data register. Classify results wait in an in-order queue whose head is answered once no
-// accepted write to its line lacks a B response and its page is not being reclassified. The
-// unit also owns the probe bus that finds pending writes of a line and tags writes for the
-// release and reclassification snapshots, and it clears the table after reset.
+// writeback lookup or a reclassification operation, and classify and writeback lookups take
+// turns when both wait. Classify results wait in an in-order queue whose head is answered once
+// no write to its line accepted before the request lacks its B response and its page is not
+// being reclassified. The unit also drives the probe bus, which finds pending writes of a line
+// and tags writes for the release and reclassification snapshots, and clears the table after
+// reset.
 module punata_classifier
   import punata_pkg::*;
 (
@@ -26,12 +26,12 @@ module punata_classifier
   output logic         cls_pop,
 
   // writeback lookup
-  input  logic         wb_lookup_request,
-  input  logic [37:0]  wb_lookup_line,
-  output logic         wb_lookup_grant,
-  input  logic         wb_lookup_take,
-  output logic         wb_class_valid,
-  output logic [1:0]   wb_class,
+  input  logic         writeback_lookup_request,
+  input  logic [37:0]  writeback_lookup_line,
+  output logic         writeback_lookup_grant,
+  input  logic         writeback_lookup_take,
+  output logic         writeback_class_valid,
+  output logic [1:0]   writeback_class,
 
   // table operations of reclassification control
   input  logic         table_op_valid,
@@ -80,18 +80,12 @@ module punata_classifier
   input  logic         merge_probe_hit,
   input  logic         east_probe_hit,
 
-  // writes accepted in the last cycle
-  input  logic         wr_accept_valid,
-  input  logic [37:0]  wr_accept_line,
-  input  logic         st_accept_valid,
-  input  logic [37:0]  st_accept_line,
-
-  // fill updates toward the tracker
-  output logic         fill_valid,
-  output logic [10:0]  fill_set,
-  output logic [3:0]   fill_way,
-  output logic         fill_sw,
-  input  logic         fill_ready,
+  // fill installs, posted with their response
+  output logic         install_valid,
+  output logic [10:0]  install_set,
+  output logic [3:0]   install_way,
+  output logic         install_sw,
+  input  logic         install_room,
 
   // classify response
   output logic         l2_cls_rsp_valid,
@@ -101,7 +95,6 @@ module punata_classifier
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int FILL_DEPTH = 4;
 
   localparam logic [2:0] KIND_NONE = 3'd0;
   localparam logic [2:0] KIND_CLASSIFY = 3'd1;
@@ -126,7 +119,7 @@ module punata_classifier
 
   // ---------------------------------------------------------------- table operation state
 
-  logic [1:0]  write_wait;
+  logic [2:0]  write_wait;
   logic        write_cycle;
   logic        op_blocks;
   logic [8:0]  op_set;
@@ -137,14 +130,14 @@ module punata_classifier
   logic        op_patch;
   logic        op_grant;
 
-  assign write_cycle = write_wait == 2'd1;
-  assign op_blocks = clearing | (write_wait != 2'd0);
+  assign write_cycle = write_wait == 3'd1;
+  assign op_blocks = clearing | (write_wait != 3'd0);
   assign table_op_ready = !op_blocks;
   assign op_grant = table_op_valid & !op_blocks;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_wait <= 2'd0;
+      write_wait <= 3'd0;
       op_set <= '0;
       op_tag <= '0;
       op_way <= '0;
@@ -161,9 +154,9 @@ module punata_classifier
         op_patch <= table_op_patch;
       end
       if (op_grant & table_op_write) begin
-        write_wait <= 2'd3;
-      end else if (write_wait != 2'd0) begin
-        write_wait <= write_wait - 2'd1;
+        write_wait <= 3'd4;
+      end else if (write_wait != 3'd0) begin
+        write_wait <= write_wait - 3'd1;
       end
     end
   end
@@ -177,32 +170,27 @@ module punata_classifier
   logic       snapshot_now;
   logic [2:0] queue_count;
   logic [2:0] queue_in_flight;
-  logic [2:0] fill_count;
-  logic [2:0] fill_in_flight;
   logic       queue_space;
-  logic       fill_space;
 
-  logic [2:0]  l_kind;
-  logic [37:0] l_line;
-  logic [3:0]  l_id;
-  logic        l_fill;
-  logic [3:0]  l_way;
-  logic [2:0]  r_kind;
-  logic [37:0] r_line;
-  logic [3:0]  r_id;
-  logic        r_fill;
-  logic [3:0]  r_way;
+  logic [2:0]  lookup_kind;
+  logic [37:0] lookup_line;
+  logic [3:0]  lookup_id;
+  logic        lookup_fill;
+  logic [3:0]  lookup_way;
+  logic [2:0]  read_kind;
+  logic [37:0] read_line;
+  logic [3:0]  read_id;
+  logic        read_fill;
+  logic [3:0]  read_way;
 
-  assign queue_in_flight = {2'b0, l_kind == KIND_CLASSIFY} + {2'b0, r_kind == KIND_CLASSIFY};
-  assign fill_in_flight = {2'b0, (l_kind == KIND_CLASSIFY) & l_fill} + {2'b0, (r_kind == KIND_CLASSIFY) & r_fill};
+  assign queue_in_flight = {2'b0, lookup_kind == KIND_CLASSIFY} + {2'b0, read_kind == KIND_CLASSIFY};
   assign queue_space = (queue_count + queue_in_flight) < 3'(QUEUE_DEPTH);
-  assign fill_space = (fill_count + fill_in_flight) < 3'(FILL_DEPTH);
   assign snapshot_now = fence_snapshot_request | change_snapshot_request;
 
-  assign classify_can = cls_head_valid & queue_space & (fill_space | !cls_head_fill) & !snapshot_now & !op_blocks & !table_op_valid;
-  assign writeback_can = wb_lookup_request & !op_blocks & !table_op_valid;
+  assign classify_can = cls_head_valid & queue_space & !snapshot_now & !op_blocks & !table_op_valid;
+  assign writeback_can = writeback_lookup_request & !op_blocks & !table_op_valid;
   assign classify_grant = classify_can & (!writeback_can | !lookup_turn);
-  assign wb_lookup_grant = writeback_can & (!classify_can | lookup_turn);
+  assign writeback_lookup_grant = writeback_can & (!classify_can | lookup_turn);
   assign cls_pop = classify_grant;
 
   always_ff @(posedge clk) begin
@@ -237,9 +225,9 @@ module punata_classifier
     end else if (op_grant) begin
       table_ce = 1'b1;
       table_row = table_op_set[8:1];
-    end else if (wb_lookup_grant) begin
+    end else if (writeback_lookup_grant) begin
       table_ce = 1'b1;
-      table_row = wb_lookup_line[14:7];
+      table_row = writeback_lookup_line[14:7];
     end else if (classify_grant) begin
       table_ce = 1'b1;
     end
@@ -262,65 +250,63 @@ module punata_classifier
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l_kind <= KIND_NONE;
-      l_line <= '0;
-      l_id <= '0;
-      l_fill <= 1'b0;
-      l_way <= '0;
+      lookup_kind <= KIND_NONE;
+      lookup_line <= '0;
+      lookup_id <= '0;
+      lookup_fill <= 1'b0;
+      lookup_way <= '0;
     end else begin
-      l_kind <= KIND_NONE;
+      lookup_kind <= KIND_NONE;
       if (op_grant) begin
-        l_kind <= table_op_write ? KIND_WRITE : KIND_LOOKUP;
-        l_line <= {table_op_tag, table_op_set, 6'd0};
-      end else if (wb_lookup_grant & wb_lookup_take) begin
-        l_kind <= KIND_WRITEBACK;
-        l_line <= wb_lookup_line;
+        lookup_kind <= table_op_write ? KIND_WRITE : KIND_LOOKUP;
+        lookup_line <= {table_op_tag, table_op_set, 6'd0};
+      end else if (writeback_lookup_grant & writeback_lookup_take) begin
+        lookup_kind <= KIND_WRITEBACK;
+        lookup_line <= writeback_lookup_line;
       end else if (classify_grant) begin
-        l_kind <= KIND_CLASSIFY;
-        l_line <= cls_head_line;
-        l_id <= cls_head_id;
-        l_fill <= cls_head_fill;
-        l_way <= cls_head_way;
+        lookup_kind <= KIND_CLASSIFY;
+        lookup_line <= cls_head_line;
+        lookup_id <= cls_head_id;
+        lookup_fill <= cls_head_fill;
+        lookup_way <= cls_head_way;
       end
     end
   end
 
   // ---------------------------------------------------------------- read data stage
 
-  logic [63:0] r_rows [4];
+  logic [63:0] read_rows [4];
   logic        rows_clk;
-  logic        r_new_write;
   logic        probe_any;
 
   punata_clock_gate u_rows_gate (
     .clk         (clk),
-    .enable      (l_kind != KIND_NONE),
+    .enable      (lookup_kind != KIND_NONE),
     .test_enable (scan_en),
     .gated_clk   (rows_clk)
   );
 
   always_ff @(posedge rows_clk) begin
-    r_rows <= table_rdata;
+    read_rows <= table_rdata;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_kind <= KIND_NONE;
-      r_line <= '0;
-      r_id <= '0;
-      r_fill <= 1'b0;
-      r_way <= '0;
+      read_kind <= KIND_NONE;
+      read_line <= '0;
+      read_id <= '0;
+      read_fill <= 1'b0;
+      read_way <= '0;
     end else begin
-      r_kind <= l_kind;
-      r_line <= l_line;
-      r_id <= l_id;
-      r_fill <= l_fill;
-      r_way <= l_way;
+      read_kind <= lookup_kind;
+      read_line <= lookup_line;
+      read_id <= lookup_id;
+      read_fill <= lookup_fill;
+      read_way <= lookup_way;
     end
   end
 
   assign probe_any = west_probe_hit | merge_probe_hit | east_probe_hit;
-  assign r_new_write = (wr_accept_valid & (wr_accept_line == r_line)) | (st_accept_valid & (st_accept_line == r_line));
 
   // ---------------------------------------------------------------- compare stage
 
@@ -328,30 +314,21 @@ module punata_classifier
   logic [22:0] entry_tag [4];
   logic [1:0]  entry_class [4];
   logic        entry_valid [4];
-  logic [1:0]  entry_age [4];
   logic [3:0]  entry_bad;
   logic [3:0]  entry_hit;
-  logic [3:0]  entry_free;
-  logic [3:0]  entry_good;
   logic        hit_any;
   logic [1:0]  hit_way;
   logic [1:0]  hit_class;
   logic [1:0]  lookup_class;
-  logic [1:0]  free_way;
-  logic [1:0]  oldest_way;
-  logic [1:0]  oldest_age;
   logic [1:0]  bad_way;
 
   for (genvar w = 0; w < 4; w++) begin : g_compare
-    assign entry[w] = r_line[6] ? r_rows[w][63:32] : r_rows[w][31:0];
+    assign entry[w] = read_line[6] ? read_rows[w][63:32] : read_rows[w][31:0];
     assign entry_tag[w] = entry[w][22:0];
     assign entry_class[w] = entry[w][24:23];
     assign entry_valid[w] = entry[w][25];
-    assign entry_age[w] = entry[w][28:27];
     assign entry_bad[w] = ^entry[w][28:0];
-    assign entry_hit[w] = entry_valid[w] & !entry_bad[w] & (entry_tag[w] == r_line[37:15]);
-    assign entry_free[w] = !entry_valid[w] & !entry_bad[w];
-    assign entry_good[w] = entry_valid[w] & !entry_bad[w];
+    assign entry_hit[w] = entry_valid[w] & !entry_bad[w] & (entry_tag[w] == read_line[37:15]);
   end
 
   always_comb begin
@@ -364,30 +341,10 @@ module punata_classifier
   end
 
   always_comb begin
-    free_way = 2'd0;
-    for (int w = 3; w >= 0; w--) begin
-      if (entry_free[w]) begin
-        free_way = 2'(w);
-      end
-    end
-  end
-
-  always_comb begin
     bad_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
       if (entry_bad[w]) begin
         bad_way = 2'(w);
-      end
-    end
-  end
-
-  always_comb begin
-    oldest_way = 2'd0;
-    oldest_age = 2'd0;
-    for (int w = 0; w < 4; w++) begin
-      if (entry_good[w] & (entry_age[w] > oldest_age)) begin
-        oldest_way = 2'(w);
-        oldest_age = entry_age[w];
       end
     end
   end
@@ -402,12 +359,84 @@ module punata_classifier
     end
   end
 
+  // ---------------------------------------------------------------- operation stage
+
+  // Reclassification lookups and table writes take one more register stage after the read data,
+  // which keeps their age and parity work out of the classify compare.
+  logic        operation_lookup;
+  logic        operation_write;
+  logic        operation_half;
+  logic [31:0] operation_entry [4];
+  logic [3:0]  operation_bad;
+  logic        operation_clk;
+
+  punata_clock_gate u_s_gate (
+    .clk         (clk),
+    .enable      ((read_kind == KIND_LOOKUP) | (read_kind == KIND_WRITE)),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    operation_half <= read_line[6];
+    operation_entry <= entry;
+    operation_bad <= entry_bad;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operation_lookup <= 1'b0;
+      operation_write <= 1'b0;
+    end else begin
+      operation_lookup <= read_kind == KIND_LOOKUP;
+      operation_write <= read_kind == KIND_WRITE;
+    end
+  end
+
+  logic [22:0] operation_tag [4];
+  logic [1:0]  operation_class [4];
+  logic        operation_valid [4];
+  logic [1:0]  operation_age [4];
+  logic [3:0]  operation_good;
+  logic [3:0]  operation_free;
+  logic [3:0]  operation_hit;
+  logic [3:0]  operation_at_age [4];
+  logic [1:0]  operation_hit_way;
+  logic [1:0]  operation_free_way;
+  logic [1:0]  operation_oldest_way;
+
+  for (genvar w = 0; w < 4; w++) begin : g_operation
+    assign operation_tag[w] = operation_entry[w][22:0];
+    assign operation_class[w] = operation_entry[w][24:23];
+    assign operation_valid[w] = operation_entry[w][25];
+    assign operation_age[w] = operation_entry[w][28:27];
+    assign operation_good[w] = operation_valid[w] & !operation_bad[w];
+    assign operation_free[w] = !operation_valid[w] & !operation_bad[w];
+    assign operation_hit[w] = operation_good[w] & (operation_tag[w] == op_tag);
+    for (genvar a = 0; a < 4; a++) begin : g_age
+      assign operation_at_age[a][w] = operation_good[w] & (operation_age[w] == 2'(a));
+    end
+  end
+
+  // oldest good way: the highest age present, the lowest way among equals
+  always_comb begin
+    operation_oldest_way = 2'd0;
+    for (int a = 0; a < 4; a++) begin
+      if (operation_at_age[a] != 4'd0) begin
+        operation_oldest_way = operation_at_age[a][0] ? 2'd0 : (operation_at_age[a][1] ? 2'd1 : (operation_at_age[a][2] ? 2'd2 : 2'd3));
+      end
+    end
+  end
+
+  assign operation_hit_way = operation_hit[0] ? 2'd0 : (operation_hit[1] ? 2'd1 : (operation_hit[2] ? 2'd2 : 2'd3));
+  assign operation_free_way = operation_free[0] ? 2'd0 : (operation_free[1] ? 2'd1 : (operation_free[2] ? 2'd2 : 2'd3));
+
   // ---------------------------------------------------------------- table write data
 
   logic [1:0]  op_way_age;
   logic [31:0] written [4];
 
-  assign op_way_age = entry_age[op_way];
+  assign op_way_age = operation_age[op_way];
 
   for (genvar w = 0; w < 4; w++) begin : g_write
     logic [1:0]  new_age;
@@ -418,10 +447,10 @@ module punata_classifier
 
     always_comb begin
       rewrite = 1'b0;
-      new_tag = entry_tag[w];
-      new_class = entry_class[w];
-      new_valid = entry_valid[w];
-      new_age = entry_age[w];
+      new_tag = operation_tag[w];
+      new_class = operation_class[w];
+      new_valid = operation_valid[w];
+      new_age = operation_age[w];
       if (2'(w) == op_way) begin
         rewrite = 1'b1;
         case (op_action)
@@ -441,33 +470,34 @@ module punata_classifier
             new_age = 2'd0;
           end
         endcase
-      end else if (entry_good[w]) begin
+      end else if (operation_good[w]) begin
         rewrite = 1'b1;
-        if ((op_action == TABLE_INSTALL) & (entry_age[w] != 2'd3)) begin
-          new_age = entry_age[w] + 2'd1;
+        if ((op_action == TABLE_INSTALL) & (operation_age[w] != 2'd3)) begin
+          new_age = operation_age[w] + 2'd1;
         end
-        if ((op_action == TABLE_REMOVE) & (entry_age[w] > op_way_age)) begin
-          new_age = entry_age[w] - 2'd1;
+        if ((op_action == TABLE_REMOVE) & (operation_age[w] > op_way_age)) begin
+          new_age = operation_age[w] - 2'd1;
         end
       end
     end
 
     // A way with bad parity is left as read, so a lost page still reaches its removal.
-    assign written[w] = rewrite ? {3'd0, new_age, ^{new_age, new_valid, new_class, new_tag}, new_valid, new_class, new_tag} : entry[w];
+    assign written[w] = rewrite ? {3'd0, new_age, ^{new_age, new_valid, new_class, new_tag}, new_valid, new_class, new_tag} : operation_entry[w];
   end
 
+  // The read data register holds the row through the write, since lookups wait meanwhile.
   logic write_data_clk;
 
   punata_clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (r_kind == KIND_WRITE),
+    .enable      (operation_write),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
   always_ff @(posedge write_data_clk) begin
     for (int w = 0; w < 4; w++) begin
-      write_data[w] <= r_line[6] ? {written[w], r_rows[w][31:0]} : {r_rows[w][63:32], written[w]};
+      write_data[w] <= operation_half ? {written[w], read_rows[w][31:0]} : {read_rows[w][63:32], written[w]};
     end
   end
 
@@ -475,8 +505,8 @@ module punata_classifier
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_class_valid <= 1'b0;
-      wb_class <= '0;
+      writeback_class_valid <= 1'b0;
+      writeback_class <= '0;
       table_result_valid <= 1'b0;
       table_result_hit <= 1'b0;
       table_result_way <= '0;
@@ -490,19 +520,19 @@ module punata_classifier
       parity_set <= '0;
       parity_way <= '0;
     end else begin
-      wb_class_valid <= r_kind == KIND_WRITEBACK;
-      wb_class <= lookup_class;
-      table_result_valid <= r_kind == KIND_LOOKUP;
-      table_result_hit <= hit_any;
-      table_result_way <= hit_way;
-      table_result_full <= !(|entry_free);
-      table_result_free_way <= free_way;
-      table_result_oldest_way <= oldest_way;
-      table_result_oldest_tag <= entry_tag[oldest_way];
-      table_result_bad_ways <= entry_bad;
+      writeback_class_valid <= read_kind == KIND_WRITEBACK;
+      writeback_class <= lookup_class;
+      table_result_valid <= operation_lookup;
+      table_result_hit <= |operation_hit;
+      table_result_way <= operation_hit_way;
+      table_result_full <= !(|operation_free);
+      table_result_free_way <= operation_free_way;
+      table_result_oldest_way <= operation_oldest_way;
+      table_result_oldest_tag <= operation_tag[operation_oldest_way];
+      table_result_bad_ways <= operation_bad;
       table_write_done <= write_cycle;
-      parity_valid <= (|entry_bad) & ((r_kind == KIND_CLASSIFY) | (r_kind == KIND_WRITEBACK) | (r_kind == KIND_LOOKUP));
-      parity_set <= r_line[14:6];
+      parity_valid <= (|entry_bad) & ((read_kind == KIND_CLASSIFY) | (read_kind == KIND_WRITEBACK) | (read_kind == KIND_LOOKUP));
+      parity_set <= read_line[14:6];
       parity_way <= bad_way;
     end
   end
@@ -512,13 +542,16 @@ module punata_classifier
   logic key_reprobe;
   logic result_reprobe;
   logic reprobe_launch;
+  logic send;
 
   logic        queue_valid [QUEUE_DEPTH];
   logic [3:0]  queue_id [QUEUE_DEPTH];
   logic [37:0] queue_line [QUEUE_DEPTH];
   logic [1:0]  queue_class [QUEUE_DEPTH];
   logic        queue_fill [QUEUE_DEPTH];
+  logic [3:0]  queue_way [QUEUE_DEPTH];
   logic        queue_hazard [QUEUE_DEPTH];
+  logic        queue_held [QUEUE_DEPTH];
 
   assign fence_snapshot_grant = fence_snapshot_request;
   assign change_snapshot_grant = change_snapshot_request & !fence_snapshot_request;
@@ -535,7 +568,8 @@ module punata_classifier
     end else begin
       probe_valid <= snapshot_now | classify_grant | reprobe_launch;
       key_reprobe <= reprobe_launch;
-      result_reprobe <= key_reprobe;
+      // a result that arrives after its head has been sent belongs to no entry
+      result_reprobe <= key_reprobe & !send;
       if (fence_snapshot_request) begin
         probe_kind <= PROBE_FENCE;
         probe_mode <= MATCH_ALL;
@@ -558,28 +592,25 @@ module punata_classifier
   // ---------------------------------------------------------------- response queue
 
   // Shift queue with the head at entry 0. An entry is hazardous while a write to its line may
-  // lack its B response; a fresh probe of the head clears that.
+  // lack its B response, which a fresh probe of the head clears, and held while its page (or
+  // region set) is being changed.
   logic                   push;
-  logic                   send;
-  logic [QUEUE_DEPTH-1:0] new_write;
-  logic                   head_hold;
-  logic                   fill_take;
-  logic [2:0]             posted_count;
-  logic                   head_posted;
+  logic [QUEUE_DEPTH-1:0] hold_match;
+  logic                   read_hold_match;
+  logic                   head_install_ok;
   logic                   patch_now;
   logic [1:0]             patch_class;
   logic [31:0]            patch_page;
 
-  assign push = r_kind == KIND_CLASSIFY;
+  assign push = read_kind == KIND_CLASSIFY;
 
-  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_new_write
-    assign new_write[q] = queue_valid[q] & ((wr_accept_valid & (wr_accept_line == queue_line[q])) | (st_accept_valid & (st_accept_line == queue_line[q])));
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_hold
+    assign hold_match[q] = hold_valid & (hold_region_set ? (queue_line[q][14:6] == hold_page[8:0]) : (queue_line[q][37:6] == hold_page));
   end
 
-  assign head_hold = hold_valid & (hold_region_set ? (queue_line[0][14:6] == hold_page[8:0]) : (queue_line[0][37:6] == hold_page));
-  assign fill_take = fill_valid & fill_ready;
-  assign head_posted = !queue_fill[0] | (posted_count != 3'd0) | fill_take;
-  assign send = queue_valid[0] & !queue_hazard[0] & !new_write[0] & !head_hold & head_posted;
+  assign read_hold_match = hold_valid & (hold_region_set ? (read_line[14:6] == hold_page[8:0]) : (read_line[37:6] == hold_page));
+  assign head_install_ok = !queue_fill[0] | install_room;
+  assign send = queue_valid[0] & !queue_hazard[0] & !queue_held[0] & head_install_ok;
 
   assign patch_now = write_cycle & op_patch;
   assign patch_class = ((op_action == TABLE_REMOVE) | cfg_force_shared) ? CLASS_SHARED_WR : op_class;
@@ -594,7 +625,9 @@ module punata_classifier
         queue_line[q] <= '0;
         queue_class[q] <= '0;
         queue_fill[q] <= 1'b0;
+        queue_way[q] <= '0;
         queue_hazard[q] <= 1'b0;
+        queue_held[q] <= 1'b0;
       end
     end else begin
       queue_count <= queue_count + {2'b0, push} - {2'b0, send};
@@ -606,7 +639,9 @@ module punata_classifier
         logic [37:0] next_line;
         logic [1:0]  next_class;
         logic        next_fill;
+        logic [3:0]  next_way;
         logic        next_hazard;
+        logic        next_held;
 
         // entry q after the shift
         from_next = send & (q < QUEUE_DEPTH - 1) & queue_valid[(q + 1) % QUEUE_DEPTH];
@@ -616,9 +651,11 @@ module punata_classifier
         next_line = queue_line[q];
         next_class = queue_class[q];
         next_fill = queue_fill[q];
-        next_hazard = queue_hazard[q] | new_write[q];
+        next_way = queue_way[q];
+        next_hazard = queue_hazard[q];
+        next_held = hold_match[q];
         if (q == 0) begin
-          if (result_reprobe & !probe_any & !new_write[0]) begin
+          if (result_reprobe & !probe_any) begin
             next_hazard = 1'b0;
           end
         end
@@ -630,37 +667,41 @@ module punata_classifier
           next_line = queue_line[(q + 1) % QUEUE_DEPTH];
           next_class = queue_class[(q + 1) % QUEUE_DEPTH];
           next_fill = queue_fill[(q + 1) % QUEUE_DEPTH];
-          next_hazard = queue_hazard[(q + 1) % QUEUE_DEPTH] | new_write[(q + 1) % QUEUE_DEPTH];
+          next_way = queue_way[(q + 1) % QUEUE_DEPTH];
+          next_hazard = queue_hazard[(q + 1) % QUEUE_DEPTH];
+          next_held = hold_match[(q + 1) % QUEUE_DEPTH];
           if (patch_now & (queue_line[(q + 1) % QUEUE_DEPTH][37:6] == patch_page)) begin
             next_class = patch_class;
           end
         end
         if (take_new) begin
-          next_id = r_id;
-          next_line = r_line;
+          next_id = read_id;
+          next_line = read_line;
           next_class = lookup_class;
-          next_fill = r_fill;
-          next_hazard = probe_any | r_new_write;
+          next_fill = read_fill;
+          next_way = read_way;
+          next_hazard = probe_any;
+          next_held = read_hold_match;
         end
         queue_valid[q] <= keep_valid | take_new;
         queue_id[q] <= next_id;
         queue_line[q] <= next_line;
         queue_class[q] <= next_class;
         queue_fill[q] <= next_fill;
+        queue_way[q] <= next_way;
         queue_hazard[q] <= next_hazard;
+        queue_held[q] <= next_held;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      posted_count <= 3'd0;
       l2_cls_rsp_valid <= 1'b0;
       l2_cls_rsp_id <= '0;
       l2_cls_rsp_class <= '0;
       ev_classify <= 1'b0;
     end else begin
-      posted_count <= posted_count + {2'b0, fill_take} - {2'b0, send & queue_fill[0]};
       l2_cls_rsp_valid <= send;
       ev_classify <= send;
       if (send) begin
@@ -670,44 +711,12 @@ module punata_classifier
     end
   end
 
-  // ---------------------------------------------------------------- fill updates
+  // ---------------------------------------------------------------- fill installs
 
-  logic [1:0]  fill_write_pointer;
-  logic [1:0]  fill_read_pointer;
-  logic [10:0] fill_set_entry [FILL_DEPTH];
-  logic [3:0]  fill_way_entry [FILL_DEPTH];
-  logic        fill_sw_entry [FILL_DEPTH];
-  logic        fill_push;
-
-  assign fill_push = push & r_fill;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_count <= 3'd0;
-      fill_write_pointer <= 2'd0;
-      fill_read_pointer <= 2'd0;
-      for (int f = 0; f < FILL_DEPTH; f++) begin
-        fill_set_entry[f] <= '0;
-        fill_way_entry[f] <= '0;
-        fill_sw_entry[f] <= 1'b0;
-      end
-    end else begin
-      fill_count <= fill_count + {2'b0, fill_push} - {2'b0, fill_take};
-      if (fill_push) begin
-        fill_set_entry[fill_write_pointer] <= r_line[10:0];
-        fill_way_entry[fill_write_pointer] <= r_way;
-        fill_sw_entry[fill_write_pointer] <= lookup_class == CLASS_SHARED_WR;
-        fill_write_pointer <= fill_write_pointer + 2'd1;
-      end
-      if (fill_take) begin
-        fill_read_pointer <= fill_read_pointer + 2'd1;
-      end
-    end
-  end
-
-  assign fill_valid = fill_count != 3'd0;
-  assign fill_set = fill_set_entry[fill_read_pointer];
-  assign fill_way = fill_way_entry[fill_read_pointer];
-  assign fill_sw = fill_sw_entry[fill_read_pointer];
+  // The install enters the tracker's update queue on the edge that loads the response.
+  assign install_valid = send & queue_fill[0];
+  assign install_set = queue_line[0][10:0];
+  assign install_way = queue_way[0];
+  assign install_sw = queue_class[0] == CLASS_SHARED_WR;
 
 endmodule

@@ -20,8 +20,7 @@ module punata_fence
 
   // tracker quiescing
   output logic        ls_block,
-  output logic        fill_block,
-  input  logic        ls_empty,
+  input  logic        update_empty,
   input  logic        tracker_idle,
 
   // tagging
@@ -62,14 +61,13 @@ module punata_fence
   logic [1:0]  settle_count;
   logic [15:0] outstanding;
   logic        accept;
-  logic        turn;
-  logic        choose_release;
+  logic        open;
   logic        window;
 
+  // A release offered together with an acquire is taken first.
+  assign l2_rel_ready = open & (state == IDLE) & !l2_acq_done & !l2_rel_done;
+  assign l2_acq_ready = l2_rel_ready & !l2_rel_valid;
   assign accept = (l2_acq_valid & l2_acq_ready) | (l2_rel_valid & l2_rel_ready);
-
-  // Only one of the two readies is high in a cycle, so one request is taken at a time.
-  assign choose_release = l2_rel_valid ? (!l2_acq_valid | !turn) : (!l2_acq_valid & !turn);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,9 +75,7 @@ module punata_fence
       acquire_mode <= 1'b0;
       snapshot_done <= 1'b0;
       settle_count <= 2'd0;
-      turn <= 1'b0;
-      l2_acq_ready <= 1'b0;
-      l2_rel_ready <= 1'b0;
+      open <= 1'b0;
       l2_acq_done <= 1'b0;
       l2_rel_done <= 1'b0;
       walk_start <= 1'b0;
@@ -87,25 +83,20 @@ module punata_fence
       l2_acq_done <= 1'b0;
       l2_rel_done <= 1'b0;
       walk_start <= 1'b0;
-      turn <= !turn;
-      l2_acq_ready <= 1'b0;
-      l2_rel_ready <= 1'b0;
+      open <= enable;
       case (state)
         IDLE: begin
           if (accept) begin
             state <= QUIESCE;
-            acquire_mode <= l2_acq_valid & l2_acq_ready;
-            snapshot_done <= l2_acq_valid & l2_acq_ready;
-          end else begin
-            l2_acq_ready <= enable & !choose_release;
-            l2_rel_ready <= enable & choose_release;
+            acquire_mode <= !l2_rel_valid;
+            snapshot_done <= !l2_rel_valid;
           end
         end
         QUIESCE: begin
           if (fence_snapshot_grant) begin
             snapshot_done <= 1'b1;
           end
-          if (snapshot_done & ls_empty & tracker_idle) begin
+          if (snapshot_done & update_empty & tracker_idle) begin
             state <= START;
             walk_start <= 1'b1;
           end
@@ -136,18 +127,21 @@ module punata_fence
     end
   end
 
-  // outstanding line commands
+  // outstanding line commands, one adder for the three pulses
+  logic [1:0] change;
+
+  assign change = {1'b0, line_cmd_issued} - {1'b0, wr_line_answer} - {1'b0, ls_line_answer};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 16'd0;
     end else begin
-      outstanding <= outstanding + {15'd0, line_cmd_issued} - {15'd0, wr_line_answer} - {15'd0, ls_line_answer};
+      outstanding <= outstanding + {{14{change[1]}}, change};
     end
   end
 
   assign window = (state == QUIESCE) | (state == START) | (state == WALK);
   assign ls_block = state == QUIESCE;
-  assign fill_block = state == QUIESCE;
   assign fence_snapshot_request = (state == QUIESCE) & !snapshot_done;
   assign fence_tag_writebacks = window & !acquire_mode;
   assign fence_tag_answers = window & acquire_mode;

@@ -1,11 +1,8 @@
-// Write-through merge buffer. A store beat probes the open entries by line in its first stage
-// and then merges into the hit entry, or opens a free one, by masked writes of its data rows
-// and of the entry's byte-valid row; nothing is read before it is written. Entries close in
-// one place, in a fixed order, and each close (and each writeback line, which closes its own
-// line's open entry first) asks the east side for an outstanding-write slot in that same
-// order. Closed entries drain in closing order once their slot's older same-line write has
-// its B response: the valid data rows and the byte-valid row are read, and the entry is free
-// as soon as its rows are read.
+// Write-through merge buffer. Store beats merge into the open entry of their line, or open a
+// free one, by masked writes of the data rows and the byte-valid row, so nothing is read before
+// it is written. Entries close in one place and ask the east side for outstanding-write slots in
+// closing order, writeback lines included. Closed entries drain in that order once their older
+// same-line write has its B response, and an entry is free as soon as its rows are read.
 module punata_merge_buffer
   import punata_pkg::*;
 #(
@@ -31,11 +28,12 @@ module punata_merge_buffer
   input  logic [1:0]   wr_entry_first,
   input  logic [37:0]  wr_entry_line [2],
 
-  // writeback slot request
-  input  logic         wb_allocate,
-  input  logic [37:0]  wb_line,
-  input  logic         wb_fence_tag,
-  input  logic         wb_change_tag,
+  // writeback slot request, and the same pulse one cycle later
+  input  logic         writeback_allocate,
+  input  logic         writeback_allocated,
+  input  logic [37:0]  writeback_line,
+  input  logic         writeback_fence_tag,
+  input  logic         writeback_change_tag,
   output logic         close_turn,
 
   // first stage, toward the west check
@@ -47,14 +45,19 @@ module punata_merge_buffer
   input  logic         alloc_ready,
   output logic         alloc_close_valid,
   output logic [37:0]  alloc_close_line,
-  output logic         alloc_close_fence_tag,
-  output logic         alloc_close_change_tag,
-  output logic         alloc_wb_valid,
-  output logic [37:0]  alloc_wb_line,
-  output logic         alloc_wb_fence_tag,
-  output logic         alloc_wb_change_tag,
+  output logic         alloc_writeback_valid,
+  output logic [37:0]  alloc_writeback_line,
+  output logic         alloc_writeback_fence_tag,
+  output logic         alloc_writeback_change_tag,
+  input  logic         alloc_close_slot_valid,
   input  logic [5:0]   alloc_close_slot,
   input  logic [63:0]  slot_wait,
+
+  // tags that a drained entry hands to its slot
+  output logic         drain_tag_valid,
+  output logic [5:0]   drain_tag_slot,
+  output logic         drain_tag_fence,
+  output logic         drain_tag_change,
 
   // drain beats toward the east side
   output logic         drain_valid,
@@ -83,7 +86,9 @@ module punata_merge_buffer
 
   logic probe_fence;
   logic probe_change;
+  logic probe_classify;
 
+  assign probe_classify = probe_valid & (probe_kind == PROBE_CLASSIFY);
   assign probe_fence = probe_valid & (probe_kind == PROBE_FENCE);
   assign probe_change = probe_valid & (probe_kind == PROBE_CHANGE);
 
@@ -95,43 +100,53 @@ module punata_merge_buffer
   logic [1:0]         entry_beats [ENTRIES];
   logic [ENTRIES-1:0] entry_fence_tag;
   logic [ENTRIES-1:0] entry_change_tag;
-  logic [5:0]         entry_slot [ENTRIES];
-  logic [ENTRIES-1:0] entry_slot_valid;
+  logic [ENTRIES-1:0] entry_flush;
   logic [ENTRIES-1:0] entry_match;
+
+  // writeback in the first slot register
+  logic        first_writeback_valid;
+  logic [37:0] first_writeback_line;
+  logic        first_writeback_fence_tag;
+  logic        first_writeback_change_tag;
+  logic        first_writeback_match;
+  logic        first_clk;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign entry_match[e] = entry_valid[e] & probe_match(probe_mode, probe_line, entry_line[e]);
   end
 
-  // ---------------------------------------------------------------- merge stage
+  // ---------------------------------------------------------------- landing stage
 
-  logic         m1_valid;
-  logic [37:0]  m1_line;
-  logic         m1_half;
-  logic [255:0] m1_data;
-  logic [31:0]  m1_strb;
-  logic         m1_fence_tag;
-  logic         m1_change_tag;
-  logic [1:0]   m1_older;
-  logic         m1_block;
-  logic         m1_leave;
-  logic         m1_match;
+  logic               landing_valid;
+  logic [37:0]        landing_line;
+  logic               landing_half;
+  logic [255:0]       landing_data;
+  logic [31:0]        landing_strb;
+  logic               landing_fence_tag;
+  logic               landing_change_tag;
+  logic [1:0]         landing_older;
+  logic               landing_block;
+  logic               landing_leave;
+  logic               landing_match;
   logic [ENTRIES-1:0] open_hit;
-  logic         hit_any;
-  logic [4:0]   hit_index;
-  logic         free_any;
-  logic [4:0]   free_index;
-  logic         m1_allocate;
-  logic [4:0]   m1_index;
-  logic         m1_clk;
-  logic [1:0]   rank_second;
+  logic               hit_any;
+  logic [4:0]         hit_index;
+  logic               free_any;
+  logic [4:0]         free_index;
+  logic               landing_allocate;
+  logic [4:0]         landing_index;
+  logic [ENTRIES-1:0] free_first;
+  logic [ENTRIES-1:0] land;
+  logic               landing_clk;
+  logic [1:0]         rank_second;
 
-  // A store may not merge while an older writeback of its line still waits for its slot.
+  // A store may not merge while an older writeback of its line still waits for its slot. One in
+  // the first slot register is always older than the store.
   assign rank_second = {1'b0, wr_entry_first[0]} + 2'd1;
-  assign m1_block = (wr_entry_valid[0] & wr_entry_first[0] & (m1_older != 2'd0) & (wr_entry_line[0] == m1_line)) | (wr_entry_valid[1] & wr_entry_first[1] & (m1_older >= rank_second) & (wr_entry_line[1] == m1_line));
+  assign landing_block = (wr_entry_valid[0] & wr_entry_first[0] & (landing_older != 2'd0) & (wr_entry_line[0] == landing_line)) | (wr_entry_valid[1] & wr_entry_first[1] & (landing_older >= rank_second) & (wr_entry_line[1] == landing_line)) | (first_writeback_valid & (first_writeback_line == landing_line));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_store_cam
-    assign open_hit[e] = entry_open[e] & (entry_line[e] == m1_line);
+    assign open_hit[e] = entry_open[e] & (entry_line[e] == landing_line);
   end
 
   always_comb begin
@@ -154,170 +169,219 @@ module punata_merge_buffer
 
   assign hit_any = |open_hit;
   assign free_any = !(&entry_valid);
-  assign m1_leave = m1_valid & !m1_block & (hit_any | free_any);
-  assign m1_allocate = m1_leave & !hit_any;
-  assign m1_index = hit_any ? hit_index : free_index;
-  assign st_pop = st_head_valid & (!m1_valid | m1_leave);
-  assign store_landed = m1_leave;
-  assign merge_stage_valid = m1_valid;
-  assign merge_stage_line = m1_line;
-  assign m1_match = m1_valid & probe_match(probe_mode, probe_line, m1_line);
+  assign landing_leave = landing_valid & !landing_block & (hit_any | free_any);
+  assign landing_allocate = landing_leave & !hit_any;
+  assign landing_index = hit_any ? hit_index : free_index;
 
-  punata_clock_gate u_m1_gate (
+  // the entry that takes the store, one-hot: the open entry of its line, else the lowest free
+  assign free_first = ~entry_valid & (entry_valid + {{(ENTRIES - 1){1'b0}}, 1'b1});
+  assign land = landing_leave ? (hit_any ? open_hit : free_first) : '0;
+  assign st_pop = st_head_valid & (!landing_valid | landing_leave);
+  assign store_landed = landing_leave;
+  assign merge_stage_valid = landing_valid;
+  assign merge_stage_line = landing_line;
+  assign landing_match = landing_valid & probe_match(probe_mode, probe_line, landing_line);
+
+  punata_clock_gate u_landing_gate (
     .clk         (clk),
     .enable      (st_pop),
     .test_enable (scan_en),
-    .gated_clk   (m1_clk)
+    .gated_clk   (landing_clk)
   );
 
-  always_ff @(posedge m1_clk) begin
-    m1_line <= st_head_line;
-    m1_half <= st_head_half;
-    m1_data <= st_head_data;
-    m1_strb <= st_head_strb;
+  always_ff @(posedge landing_clk) begin
+    landing_line <= st_head_line;
+    landing_half <= st_head_half;
+    landing_data <= st_head_data;
+    landing_strb <= st_head_strb;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m1_valid <= 1'b0;
-      m1_fence_tag <= 1'b0;
-      m1_change_tag <= 1'b0;
-      m1_older <= 2'd0;
+      landing_valid <= 1'b0;
+      landing_fence_tag <= 1'b0;
+      landing_change_tag <= 1'b0;
+      landing_older <= 2'd0;
     end else if (st_pop) begin
-      m1_valid <= 1'b1;
-      m1_fence_tag <= st_head_fence_tag;
-      m1_change_tag <= st_head_change_tag;
-      m1_older <= st_head_older_writebacks - {1'b0, wb_allocate & (st_head_older_writebacks != 2'd0)};
+      landing_valid <= 1'b1;
+      landing_fence_tag <= st_head_fence_tag;
+      landing_change_tag <= st_head_change_tag;
+      landing_older <= st_head_older_writebacks - {1'b0, writeback_allocated & (st_head_older_writebacks != 2'd0)};
     end else begin
-      if (m1_leave) begin
-        m1_valid <= 1'b0;
+      if (landing_leave) begin
+        landing_valid <= 1'b0;
       end
-      if (probe_fence & m1_match) begin
-        m1_fence_tag <= 1'b1;
+      if (probe_fence & landing_match) begin
+        landing_fence_tag <= 1'b1;
       end
-      if (probe_change & m1_match) begin
-        m1_change_tag <= 1'b1;
+      if (probe_change & landing_match) begin
+        landing_change_tag <= 1'b1;
       end
-      if (wb_allocate & (m1_older != 2'd0)) begin
-        m1_older <= m1_older - 2'd1;
+      if (writeback_allocated & (landing_older != 2'd0)) begin
+        landing_older <= landing_older - 2'd1;
       end
     end
   end
 
   // ---------------------------------------------------------------- masked writes
 
-  logic         m2_valid;
-  logic [4:0]   m2_index;
-  logic         m2_half;
-  logic [255:0] m2_data;
-  logic [31:0]  m2_strb;
-  logic         m2_allocate;
-  logic         m2_clk;
+  logic         row_valid;
+  logic [4:0]   row_index;
+  logic         row_half;
+  logic [255:0] row_data;
+  logic [31:0]  row_strb;
+  logic         row_allocate;
+  logic         row_clk;
 
-  punata_clock_gate u_m2_gate (
+  punata_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (m1_leave),
+    .enable      (landing_leave),
     .test_enable (scan_en),
-    .gated_clk   (m2_clk)
+    .gated_clk   (row_clk)
   );
 
-  always_ff @(posedge m2_clk) begin
-    m2_index <= m1_index;
-    m2_half <= m1_half;
-    m2_data <= m1_data;
-    m2_strb <= m1_strb;
-    m2_allocate <= m1_allocate;
+  always_ff @(posedge row_clk) begin
+    row_index <= landing_index;
+    row_half <= landing_half;
+    row_data <= landing_data;
+    row_strb <= landing_strb;
+    row_allocate <= landing_allocate;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m2_valid <= 1'b0;
+      row_valid <= 1'b0;
     end else begin
-      m2_valid <= m1_leave;
+      row_valid <= landing_leave;
     end
   end
 
   // ---------------------------------------------------------------- closing
 
-  logic               wb_close;
-  logic [4:0]         wb_close_index;
-  logic [ENTRIES-1:0] wb_hit;
-  logic [ENTRIES-1:0] tagged_open;
-  logic               tagged_any;
-  logic [4:0]         tagged_index;
+  // A writeback waits one cycle in its own register, where it closes the open entry of its line;
+  // stores of that line wait meanwhile. Other closes come from a candidate chosen one cycle
+  // earlier: a tagged or probed entry first, else under pressure the next open entry after the
+  // last one so closed.
+  logic               writeback_close;
+  logic [4:0]         writeback_close_index;
+  logic [ENTRIES-1:0] writeback_hit;
   logic [5:0]         open_count;
+  logic               closed_last;
   logic               pressure;
   logic [4:0]         rotate_pointer;
-  logic               rotate_found;
-  logic [4:0]         rotate_index;
+  logic               candidate_valid;
+  logic               candidate_tagged;
+  logic [4:0]         candidate_index;
+  logic [ENTRIES-1:0] candidate_onehot;
   logic               close_request;
-  logic [4:0]         close_request_index;
   logic               sequencer_close;
   logic               close_now;
   logic [4:0]         close_index;
+  logic [ENTRIES-1:0] close_onehot;
+  logic [ENTRIES-1:0] available;
+  logic [ENTRIES-1:0] wanted;
+  logic [ENTRIES-1:0] after_pointer;
+  logic               wanted_any;
+  logic [4:0]         wanted_index;
+  logic               later_any;
+  logic [4:0]         later_index;
+  logic               open_any;
+  logic [4:0]         open_index;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_wb_cam
-    assign wb_hit[e] = entry_open[e] & (entry_line[e] == wb_line);
+  punata_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (writeback_allocate),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_writeback_line <= writeback_line;
+  end
+
+  assign first_writeback_match = first_writeback_valid & probe_match(probe_mode, probe_line, first_writeback_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_writeback_valid <= 1'b0;
+      first_writeback_fence_tag <= 1'b0;
+      first_writeback_change_tag <= 1'b0;
+    end else begin
+      first_writeback_valid <= writeback_allocate;
+      first_writeback_fence_tag <= writeback_fence_tag;
+      first_writeback_change_tag <= writeback_change_tag;
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_writeback_cam
+    assign writeback_hit[e] = entry_open[e] & (entry_line[e] == first_writeback_line);
+    assign candidate_onehot[e] = candidate_index == 5'(e);
   end
 
   always_comb begin
-    wb_close_index = 5'd0;
+    writeback_close_index = 5'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (wb_hit[e]) begin
-        wb_close_index = 5'(e);
+      if (writeback_hit[e]) begin
+        writeback_close_index = 5'(e);
       end
     end
   end
 
-  assign wb_close = wb_allocate & (|wb_hit);
+  assign after_pointer = {ENTRIES{1'b1}} << rotate_pointer;
+  assign writeback_close = first_writeback_valid & (|writeback_hit);
+  assign close_request = candidate_valid & (|(candidate_onehot & entry_open)) & alloc_ready;
+  assign sequencer_close = close_request & !first_writeback_valid;
+  assign close_now = writeback_close | sequencer_close;
+  assign close_index = writeback_close ? writeback_close_index : candidate_index;
+  assign close_onehot = writeback_close ? writeback_hit : (sequencer_close ? candidate_onehot : '0);
 
-  // tagged entries first, then the next open entry after the last one closed under pressure
-  assign tagged_open = entry_open & (entry_fence_tag | entry_change_tag);
-  assign tagged_any = |tagged_open;
-
-  always_comb begin
-    tagged_index = 5'd0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (tagged_open[e]) begin
-        tagged_index = 5'(e);
-      end
-    end
-  end
-
-  always_comb begin
-    rotate_found = 1'b0;
-    rotate_index = 5'd0;
-    for (int step = ENTRIES - 1; step >= 0; step--) begin
-      int position;
-      position = int'(rotate_pointer) + step;
-      if (position >= ENTRIES) begin
-        position = position - ENTRIES;
-      end
-      if (entry_open[position]) begin
-        rotate_found = 1'b1;
-        rotate_index = 5'(position);
-      end
-    end
-  end
-
+  // next candidate
+  assign available = entry_open & ~(candidate_valid ? candidate_onehot : '0);
+  assign wanted = available & (entry_fence_tag | entry_change_tag | entry_flush);
   assign pressure = open_count > 6'(ENTRIES - SPARE_ENTRIES);
-  assign close_request = alloc_ready & (tagged_any | (pressure & rotate_found));
-  assign close_request_index = tagged_any ? tagged_index : rotate_index;
-  assign sequencer_close = close_request & !wb_allocate;
-  assign close_now = wb_close | sequencer_close;
-  assign close_index = wb_close ? wb_close_index : close_request_index;
+
+  always_comb begin
+    wanted_any = 1'b0;
+    wanted_index = 5'd0;
+    later_any = 1'b0;
+    later_index = 5'd0;
+    open_any = 1'b0;
+    open_index = 5'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (wanted[e]) begin
+        wanted_any = 1'b1;
+        wanted_index = 5'(e);
+      end
+      if (available[e] & after_pointer[e]) begin
+        later_any = 1'b1;
+        later_index = 5'(e);
+      end
+      if (available[e]) begin
+        open_any = 1'b1;
+        open_index = 5'(e);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_turn <= 1'b0;
       rotate_pointer <= 5'd0;
       open_count <= 6'd0;
+      closed_last <= 1'b0;
+      candidate_valid <= 1'b0;
+      candidate_tagged <= 1'b0;
+      candidate_index <= 5'd0;
     end else begin
-      close_turn <= close_request & wb_allocate;
-      if (sequencer_close & !tagged_any) begin
-        rotate_pointer <= (32'(rotate_index) == ENTRIES - 1) ? 5'd0 : rotate_index + 5'd1;
+      close_turn <= close_request & first_writeback_valid;
+      if (sequencer_close & !candidate_tagged) begin
+        rotate_pointer <= (32'(candidate_index) == ENTRIES - 1) ? 5'd0 : candidate_index + 5'd1;
       end
-      open_count <= open_count + {5'd0, m1_allocate} - {5'd0, close_now};
+      closed_last <= close_now;
+      open_count <= open_count + {5'd0, landing_allocate} - {5'd0, closed_last};
+      candidate_valid <= wanted_any | (pressure & open_any);
+      candidate_tagged <= wanted_any;
+      candidate_index <= wanted_any ? wanted_index : (later_any ? later_index : open_index);
     end
   end
 
@@ -325,98 +389,111 @@ module punata_merge_buffer
 
   logic       request_close_valid;
   logic [4:0] request_close_index;
-  logic       request_close_fence_tag;
-  logic       request_close_change_tag;
-  logic       request_wb_valid;
-  logic       request_wb_fence_tag;
-  logic       request_wb_change_tag;
+  logic       request_writeback_valid;
+  logic       request_writeback_fence_tag;
+  logic       request_writeback_change_tag;
   logic       request_close_match;
-  logic       request_wb_match;
+  logic       request_writeback_match;
   logic       request_clk;
-  logic       merge_into_close;
-
-  // a store merging into the entry that closes on the same edge
-  assign merge_into_close = m1_leave & !m1_allocate & (m1_index == close_index);
+  logic [4:0] slot_close_index;
 
   punata_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (close_now | wb_allocate),
+    .enable      (close_now | first_writeback_valid),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    alloc_close_line <= entry_line[close_index];
-    alloc_wb_line <= wb_line;
+    alloc_close_line <= first_writeback_valid ? first_writeback_line : entry_line[candidate_index];
+    alloc_writeback_line <= first_writeback_line;
     request_close_index <= close_index;
   end
 
   assign request_close_match = request_close_valid & probe_match(probe_mode, probe_line, alloc_close_line);
-  assign request_wb_match = request_wb_valid & probe_match(probe_mode, probe_line, alloc_wb_line);
+  assign request_writeback_match = request_writeback_valid & probe_match(probe_mode, probe_line, alloc_writeback_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_close_valid <= 1'b0;
-      request_close_fence_tag <= 1'b0;
-      request_close_change_tag <= 1'b0;
-      request_wb_valid <= 1'b0;
-      request_wb_fence_tag <= 1'b0;
-      request_wb_change_tag <= 1'b0;
+      request_writeback_valid <= 1'b0;
+      request_writeback_fence_tag <= 1'b0;
+      request_writeback_change_tag <= 1'b0;
+      slot_close_index <= 5'd0;
     end else begin
       request_close_valid <= close_now;
-      request_close_fence_tag <= entry_fence_tag[close_index] | (probe_fence & entry_match[close_index]) | (merge_into_close & (m1_fence_tag | (probe_fence & m1_match)));
-      request_close_change_tag <= entry_change_tag[close_index] | (probe_change & entry_match[close_index]) | (merge_into_close & (m1_change_tag | (probe_change & m1_match)));
-      request_wb_valid <= wb_allocate;
-      request_wb_fence_tag <= wb_fence_tag;
-      request_wb_change_tag <= wb_change_tag;
+      request_writeback_valid <= first_writeback_valid;
+      request_writeback_fence_tag <= first_writeback_fence_tag | (probe_fence & first_writeback_match);
+      request_writeback_change_tag <= first_writeback_change_tag | (probe_change & first_writeback_match);
+      slot_close_index <= request_close_index;
     end
   end
 
   assign alloc_close_valid = request_close_valid;
-  assign alloc_close_fence_tag = request_close_fence_tag | (probe_fence & request_close_match);
-  assign alloc_close_change_tag = request_close_change_tag | (probe_change & request_close_match);
-  assign alloc_wb_valid = request_wb_valid;
-  assign alloc_wb_fence_tag = request_wb_fence_tag | (probe_fence & request_wb_match);
-  assign alloc_wb_change_tag = request_wb_change_tag | (probe_change & request_wb_match);
+  assign alloc_writeback_valid = request_writeback_valid;
+  assign alloc_writeback_fence_tag = request_writeback_fence_tag | (probe_fence & request_writeback_match);
+  assign alloc_writeback_change_tag = request_writeback_change_tag | (probe_change & request_writeback_match);
 
   // ---------------------------------------------------------------- drain order
 
-  logic [4:0] order_entry [32];
-  logic [4:0] order_write_pointer;
-  logic [4:0] order_read_pointer;
-  logic [5:0] order_count;
-  logic [4:0] head_entry;
-  logic       head_ready;
-  logic [1:0] head_beats;
-  logic       drain_start;
-  logic       second_pending;
-  logic [2:0] drain_credits;
-  logic [1:0] beats_needed;
+  // Closed entries queue for the drain in closing order, each with its slot, which the east side
+  // returns two cycles after the close. The head waits in its own register.
+  logic [12:0] order_value [32];
+  logic [4:0]  order_write_pointer;
+  logic [4:0]  order_read_pointer;
+  logic [5:0]  order_count;
+  logic        order_pop;
+  logic        head_valid;
+  logic [4:0]  head_entry;
+  logic [5:0]  head_slot;
+  logic [1:0]  head_beats;
+  logic [37:0] head_line;
+  logic        drain_start;
+  logic        second_pending;
+  logic [2:0]  drain_credits;
+  logic [1:0]  beats_needed;
+  logic        head_clk;
 
-  assign head_entry = order_entry[order_read_pointer];
-  assign head_beats = entry_beats[head_entry];
   assign beats_needed = {1'b0, head_beats[0]} + {1'b0, head_beats[1]};
-  assign head_ready = (order_count != 6'd0) & entry_slot_valid[head_entry] & !slot_wait[entry_slot[head_entry]];
-  assign drain_start = head_ready & !second_pending & ({1'b0, drain_credits} >= {2'b0, beats_needed});
+  assign drain_start = head_valid & !second_pending & !slot_wait[head_slot] & ({1'b0, drain_credits} >= {2'b0, beats_needed});
+  assign order_pop = (order_count != 6'd0) & (!head_valid | drain_start);
+  assign head_line = entry_line[head_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write_pointer <= 5'd0;
       order_read_pointer <= 5'd0;
       order_count <= 6'd0;
+      head_valid <= 1'b0;
       for (int o = 0; o < 32; o++) begin
-        order_entry[o] <= 5'd0;
+        order_value[o] <= '0;
       end
     end else begin
-      order_count <= order_count + {5'd0, close_now} - {5'd0, drain_start};
-      if (close_now) begin
-        order_entry[order_write_pointer] <= close_index;
+      order_count <= order_count + {5'd0, alloc_close_slot_valid} - {5'd0, order_pop};
+      if (alloc_close_slot_valid) begin
+        order_value[order_write_pointer] <= {slot_close_index, alloc_close_slot, entry_beats[slot_close_index]};
         order_write_pointer <= order_write_pointer + 5'd1;
       end
-      if (drain_start) begin
+      if (order_pop) begin
         order_read_pointer <= order_read_pointer + 5'd1;
       end
+      if (order_pop) begin
+        head_valid <= 1'b1;
+      end else if (drain_start) begin
+        head_valid <= 1'b0;
+      end
     end
+  end
+
+  punata_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (order_pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {head_entry, head_slot, head_beats} <= order_value[order_read_pointer];
   end
 
   // ---------------------------------------------------------------- entries
@@ -424,11 +501,12 @@ module punata_merge_buffer
   logic [4:0] second_entry;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic allocate_here;
-    logic line_clk;
-    logic freed;
+    logic        allocate_here;
+    logic        line_clk;
+    logic        freed;
+    logic [37:0] entry_line_entry;
 
-    assign allocate_here = m1_allocate & (m1_index == 5'(e));
+    assign allocate_here = landing_allocate & free_first[e];
     assign freed = (drain_start & (head_entry == 5'(e)) & (beats_needed == 2'd1)) | (second_pending & (second_entry == 5'(e)));
 
     punata_clock_gate u_line_gate (
@@ -438,10 +516,8 @@ module punata_merge_buffer
       .gated_clk   (line_clk)
     );
 
-    logic [37:0] entry_line_entry;
-
     always_ff @(posedge line_clk) begin
-      entry_line_entry <= m1_line;
+      entry_line_entry <= landing_line;
     end
 
     assign entry_line[e] = entry_line_entry;
@@ -453,38 +529,34 @@ module punata_merge_buffer
         entry_beats[e] <= 2'd0;
         entry_fence_tag[e] <= 1'b0;
         entry_change_tag[e] <= 1'b0;
-        entry_slot[e] <= 6'd0;
-        entry_slot_valid[e] <= 1'b0;
+        entry_flush[e] <= 1'b0;
       end else begin
         if (allocate_here) begin
           entry_valid[e] <= 1'b1;
           entry_open[e] <= 1'b1;
-          entry_beats[e] <= m1_half ? 2'b10 : 2'b01;
-          entry_fence_tag[e] <= m1_fence_tag | (probe_fence & m1_match);
-          entry_change_tag[e] <= m1_change_tag | (probe_change & m1_match);
-          entry_slot_valid[e] <= 1'b0;
+          entry_beats[e] <= landing_half ? 2'b10 : 2'b01;
+          entry_fence_tag[e] <= landing_fence_tag | (probe_fence & landing_match);
+          entry_change_tag[e] <= landing_change_tag | (probe_change & landing_match);
+          entry_flush[e] <= 1'b0;
         end else begin
-          if (m1_leave & (m1_index == 5'(e))) begin
-            entry_beats[e] <= entry_beats[e] | (m1_half ? 2'b10 : 2'b01);
+          if (land[e]) begin
+            entry_beats[e] <= entry_beats[e] | (landing_half ? 2'b10 : 2'b01);
           end
-          if ((m1_leave & (m1_index == 5'(e)) & (m1_fence_tag | (probe_fence & m1_match))) | (probe_fence & entry_match[e])) begin
+          if ((land[e] & (landing_fence_tag | (probe_fence & landing_match))) | (probe_fence & entry_match[e])) begin
             entry_fence_tag[e] <= 1'b1;
           end
-          if ((m1_leave & (m1_index == 5'(e)) & (m1_change_tag | (probe_change & m1_match))) | (probe_change & entry_match[e])) begin
+          if ((land[e] & (landing_change_tag | (probe_change & landing_match))) | (probe_change & entry_match[e])) begin
             entry_change_tag[e] <= 1'b1;
           end
-          if (close_now & (close_index == 5'(e))) begin
-            entry_open[e] <= 1'b0;
+          // A classify request of the line sends the open entry east, so its response can follow.
+          if (probe_classify & entry_match[e]) begin
+            entry_flush[e] <= 1'b1;
           end
-          if (request_close_valid & (request_close_index == 5'(e))) begin
-            entry_slot[e] <= alloc_close_slot;
-            entry_slot_valid[e] <= 1'b1;
+          if (close_onehot[e]) begin
+            entry_open[e] <= 1'b0;
           end
           if (freed) begin
             entry_valid[e] <= 1'b0;
-            entry_slot_valid[e] <= 1'b0;
-            entry_fence_tag[e] <= 1'b0;
-            entry_change_tag[e] <= 1'b0;
           end
         end
       end
@@ -502,22 +574,22 @@ module punata_merge_buffer
   logic [63:0] valid_rdata;
   logic [31:0] beat_mask;
 
-  assign beat_mask = m2_strb;
-  assign valid_wdata = m2_half ? {beat_mask, 32'd0} : {32'd0, beat_mask};
-  assign valid_wmask = m2_allocate ? 64'hFFFF_FFFF_FFFF_FFFF : valid_wdata;
+  assign beat_mask = row_strb;
+  assign valid_wdata = row_half ? {beat_mask, 32'd0} : {32'd0, beat_mask};
+  assign valid_wmask = row_allocate ? 64'hFFFF_FFFF_FFFF_FFFF : valid_wdata;
 
   for (genvar k = 0; k < 4; k++) begin : g_data
     logic [63:0] mask;
 
     for (genvar j = 0; j < 8; j++) begin : g_byte
-      assign mask[8 * j +: 8] = {8{m2_strb[8 * k + j]}};
+      assign mask[8 * j +: 8] = {8{row_strb[8 * k + j]}};
     end
 
     punata_rf_64x64 u_data (
       .clk   (clk),
-      .wen   (m2_valid),
-      .waddr ({m2_index, m2_half}),
-      .wdata (m2_data[64 * k +: 64]),
+      .wen   (row_valid),
+      .waddr ({row_index, row_half}),
+      .wdata (row_data[64 * k +: 64]),
       .wmask (mask),
       .ren   (read_enable),
       .raddr ({read_entry, read_half}),
@@ -527,8 +599,8 @@ module punata_merge_buffer
 
   punata_rf_64x64 u_byte_valid (
     .clk   (clk),
-    .wen   (m2_valid),
-    .waddr ({1'b0, m2_index}),
+    .wen   (row_valid),
+    .waddr ({1'b0, row_index}),
     .wdata (valid_wdata),
     .wmask (valid_wmask),
     .ren   (read_enable),
@@ -538,17 +610,18 @@ module punata_merge_buffer
 
   // ---------------------------------------------------------------- drain reads
 
-  logic        d1_valid;
-  logic        d1_first;
-  logic        d1_last;
-  logic        d1_half;
-  logic [5:0]  d1_slot;
-  logic [37:0] d1_line;
-  logic        d1_length;
+  logic        out_valid;
+  logic        out_first;
+  logic        out_last;
+  logic        out_half;
+  logic [5:0]  out_slot;
+  logic [37:0] out_line;
+  logic        out_length;
   logic [63:0] held_valid;
-  logic        d1_clk;
+  logic        out_clk;
   logic [5:0]  second_slot;
   logic [37:0] second_line;
+  logic        second_clk;
 
   assign read_enable = drain_start | second_pending;
   assign read_entry = second_pending ? second_entry : head_entry;
@@ -572,27 +645,25 @@ module punata_merge_buffer
     .clk         (clk),
     .enable      (read_enable),
     .test_enable (scan_en),
-    .gated_clk   (d1_clk)
+    .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge d1_clk) begin
-    d1_first <= !second_pending;
-    d1_last <= second_pending | (beats_needed == 2'd1);
-    d1_half <= read_half;
-    d1_slot <= second_pending ? second_slot : entry_slot[head_entry];
-    d1_line <= second_pending ? second_line : entry_line[head_entry];
-    d1_length <= !second_pending & (beats_needed == 2'd2);
+  always_ff @(posedge out_clk) begin
+    out_first <= !second_pending;
+    out_last <= second_pending | (beats_needed == 2'd1);
+    out_half <= read_half;
+    out_slot <= second_pending ? second_slot : head_slot;
+    out_line <= second_pending ? second_line : head_line;
+    out_length <= !second_pending & (beats_needed == 2'd2);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      d1_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      d1_valid <= read_enable;
+      out_valid <= read_enable;
     end
   end
-
-  logic second_clk;
 
   punata_clock_gate u_second_gate (
     .clk         (clk),
@@ -602,16 +673,40 @@ module punata_merge_buffer
   );
 
   always_ff @(posedge second_clk) begin
-    second_slot <= entry_slot[head_entry];
-    second_line <= entry_line[head_entry];
+    second_slot <= head_slot;
+    second_line <= head_line;
   end
+
+  // A closed entry keeps its tags until its last row is read and hands them to its slot in the
+  // cycle after, reading them from the freed entry, whose tags stay until it is allocated
+  // again. A probe from the read on meets the slot itself.
+  logic       freed_last;
+  logic [4:0] freed_entry;
+  logic [5:0] freed_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_last <= 1'b0;
+      freed_entry <= 5'd0;
+      freed_slot <= 6'd0;
+    end else begin
+      freed_last <= (drain_start & (beats_needed == 2'd1)) | second_pending;
+      freed_entry <= second_pending ? second_entry : head_entry;
+      freed_slot <= second_pending ? second_slot : head_slot;
+    end
+  end
+
+  assign drain_tag_fence = entry_fence_tag[freed_entry];
+  assign drain_tag_change = entry_change_tag[freed_entry];
+  assign drain_tag_valid = freed_last & (drain_tag_fence | drain_tag_change);
+  assign drain_tag_slot = freed_slot;
 
   // The byte-valid row is read once per entry, with its first beat.
   logic held_clk;
 
   punata_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (d1_valid & d1_first),
+    .enable      (out_valid & out_first),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -622,15 +717,15 @@ module punata_merge_buffer
 
   logic [63:0] beat_valid_row;
 
-  assign beat_valid_row = d1_first ? valid_rdata : held_valid;
-  assign drain_valid = d1_valid;
+  assign beat_valid_row = out_first ? valid_rdata : held_valid;
+  assign drain_valid = out_valid;
   assign drain_data = {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
-  assign drain_strb = d1_half ? beat_valid_row[63:32] : beat_valid_row[31:0];
-  assign drain_last = d1_last;
-  assign drain_first = d1_first;
-  assign drain_slot = d1_slot;
-  assign drain_address = {d1_line, d1_half, 5'd0};
-  assign drain_length = d1_length;
+  assign drain_strb = out_half ? beat_valid_row[63:32] : beat_valid_row[31:0];
+  assign drain_last = out_last;
+  assign drain_first = out_first;
+  assign drain_slot = out_slot;
+  assign drain_address = {out_line, out_half, 5'd0};
+  assign drain_length = out_length;
 
   // ---------------------------------------------------------------- probe
 
@@ -638,7 +733,7 @@ module punata_merge_buffer
   logic change_any;
   logic fence_any;
 
-  assign probe_any = (|entry_match) | m1_match | request_close_match | request_wb_match;
+  assign probe_any = (|entry_match) | landing_match | first_writeback_match | request_close_match | request_writeback_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -648,8 +743,8 @@ module punata_merge_buffer
     end
   end
 
-  assign change_any = (|(entry_valid & entry_change_tag)) | (m1_valid & m1_change_tag) | (request_close_valid & request_close_change_tag) | (request_wb_valid & request_wb_change_tag);
-  assign fence_any = (|(entry_valid & entry_fence_tag)) | (m1_valid & m1_fence_tag) | (request_close_valid & request_close_fence_tag) | (request_wb_valid & request_wb_fence_tag);
+  assign change_any = (drain_tag_valid & drain_tag_change) | (|(entry_valid & entry_change_tag)) | (landing_valid & landing_change_tag) | (first_writeback_valid & first_writeback_change_tag) | (request_writeback_valid & request_writeback_change_tag);
+  assign fence_any = (drain_tag_valid & drain_tag_fence) | (|(entry_valid & entry_fence_tag)) | (landing_valid & landing_fence_tag) | (first_writeback_valid & first_writeback_fence_tag) | (request_writeback_valid & request_writeback_fence_tag);
   assign change_tags_any = change_any;
   assign fence_tags_any = fence_any;
 

@@ -67,15 +67,14 @@ module punata_reclass
 
   // status and events
   output logic        busy,
-  output logic        ev_reclass_done,
-  output logic        ev_parity_error,
-  output logic [8:0]  ev_parity_set
+  output logic        ev_reclass_done
 );
 
   typedef enum logic [3:0] {
     IDLE,
     LOOKUP,
     LOOKUP_WAIT,
+    HOLD,
     COMMAND,
     ANSWER,
     SNAPSHOT,
@@ -111,6 +110,11 @@ module punata_reclass
 
   // ---------------------------------------------------------------- message register
 
+  // a parity removal runs or waits
+  logic removal_next;
+
+  assign removal_next = (removing_parity & (state != IDLE)) | pending_valid | parity_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       message_held <= 1'b0;
@@ -125,7 +129,7 @@ module punata_reclass
       end else if (rcl_ack_valid & rcl_ack_ready) begin
         message_held <= 1'b0;
       end
-      rcl_msg_ready <= enable & !message_held & !(rcl_msg_valid & rcl_msg_ready);
+      rcl_msg_ready <= enable & !message_held & !(rcl_msg_valid & rcl_msg_ready) & !removal_next;
     end
   end
 
@@ -161,13 +165,10 @@ module punata_reclass
       action_class <= '0;
       lookup_set <= '0;
       settle_count <= 2'd0;
-      ev_parity_error <= 1'b0;
-      ev_parity_set <= '0;
       ev_reclass_done <= 1'b0;
       rcl_ack_valid <= 1'b0;
       rcl_ack_page <= '0;
     end else begin
-      ev_parity_error <= 1'b0;
       ev_reclass_done <= 1'b0;
       case (state)
         IDLE: begin
@@ -189,32 +190,24 @@ module punata_reclass
         end
         LOOKUP_WAIT: begin
           if (table_result_valid) begin
-            state <= COMMAND;
+            state <= HOLD;
             if (removing_parity) begin
               change_page <= {23'd0, lookup_set};
               change_region_set <= 1'b1;
               change_sw <= 1'b1;
               action <= TABLE_REMOVE;
-              if (table_result_bad_ways[action_way]) begin
-                ev_parity_error <= 1'b1;
-                ev_parity_set <= lookup_set;
-              end else begin
+              if (!table_result_bad_ways[action_way]) begin
                 state <= IDLE;
               end
             end else begin
               change_page <= message_page;
               change_region_set <= 1'b0;
+              change_sw <= class_wanted == CLASS_SHARED_WR;
               action_class <= class_wanted;
-              if (class_wanted == CLASS_SHARED_WR) begin
-                change_sw <= 1'b1;
-                action <= table_result_hit ? TABLE_REMOVE : TABLE_NONE;
-                action_way <= table_result_way;
-              end else if (table_result_hit) begin
-                change_sw <= 1'b0;
+              if (table_result_hit) begin
                 action <= TABLE_UPDATE;
                 action_way <= table_result_way;
               end else if (!table_result_full) begin
-                change_sw <= 1'b0;
                 action <= TABLE_INSTALL;
                 action_way <= table_result_free_way;
               end else begin
@@ -226,6 +219,10 @@ module punata_reclass
               end
             end
           end
+        end
+        // the classify queue registers the hold before the command leaves
+        HOLD: begin
+          state <= COMMAND;
         end
         COMMAND: begin
           if (page_cmd_ready) begin
@@ -298,7 +295,7 @@ module punata_reclass
   assign table_op_class = action_class;
   assign table_op_patch = !removing_parity;
 
-  assign hold_valid = (state == COMMAND) | (state == ANSWER) | (state == SNAPSHOT) | (state == SETTLE) | (state == TAGS) | (state == WRITE) | (state == WRITE_WAIT);
+  assign hold_valid = (state == HOLD) | (state == COMMAND) | (state == ANSWER) | (state == SNAPSHOT) | (state == SETTLE) | (state == TAGS) | (state == WRITE) | (state == WRITE_WAIT);
   assign hold_region_set = change_region_set;
   assign hold_page = change_page;
 

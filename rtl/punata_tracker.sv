@@ -1,8 +1,9 @@
 // Dirty and shared-written bits of every L2 set and way, in eight single-port banks. Line-state
-// updates and fill installs are queued per bank and applied by read-modify-write: the read
-// data is merged in the next cycle and written the cycle after, and a read that returns while
-// an older write to the same row is on the bank input takes that write's data. During a walk
-// the walker reads on every even cycle and updates start only on odd cycles.
+// updates and fill installs arrive in one ordered stream, wait in a queue per bank and are
+// applied by read-modify-write: the read data is merged in the next cycle and written the cycle
+// after, and a read that returns while an older write to the same row is on the bank input
+// takes that write's data. During a walk the walker reads on every even cycle and updates start
+// only on odd cycles.
 module punata_tracker
   import punata_pkg::*;
 (
@@ -11,22 +12,14 @@ module punata_tracker
   input  logic         clearing,
   input  logic [7:0]   clear_row,
 
-  // line-state head
-  input  logic         ls_head_valid,
-  input  logic [10:0]  ls_head_set,
-  input  logic [3:0]   ls_head_way,
-  input  logic [1:0]   ls_head_op,
-  input  logic         ls_head_sw,
-  input  logic         ls_head_page_answer,
-  output logic         ls_pop,
-
-  // fill installs
-  input  logic         fill_valid,
-  input  logic [10:0]  fill_set,
-  input  logic [3:0]   fill_way,
-  input  logic         fill_sw,
-  output logic         fill_ready,
-  input  logic         fill_block,
+  // update head, line-state updates and fill installs in order
+  input  logic         update_head_valid,
+  input  logic [10:0]  update_head_set,
+  input  logic [3:0]   update_head_way,
+  input  logic [1:0]   update_head_op,
+  input  logic         update_head_sw,
+  input  logic         update_head_page_answer,
+  output logic         update_pop,
 
   output logic         idle,
 
@@ -41,59 +34,29 @@ module punata_tracker
 
   localparam int QUEUE_DEPTH = 4;
 
-  // ---------------------------------------------------------------- input choice
+  // ---------------------------------------------------------------- input
 
-  logic       input_turn;
   logic [7:0] bank_full;
-  logic [2:0] ls_bank;
-  logic [2:0] fill_bank;
-  logic       ls_can;
-  logic       fill_can;
-  logic       same_way;
-  logic       ls_take;
-  logic       fill_take;
-  logic       enqueue;
   logic [2:0] enqueue_bank;
-  logic [7:0] enqueue_row;
-  logic [3:0] enqueue_way;
+  logic       enqueue;
+
+  // ops: set dirty, clear dirty, write shared-written, shared-written value. A fill install
+  // comes as MARK, which has the same effect.
   logic [3:0] enqueue_ops;
-  logic [3:0] ls_ops;
 
-  assign ls_bank = ls_head_set[2:0];
-  assign fill_bank = fill_set[2:0];
-
-  // An update that reached the port before the fill request of the same way goes first.
-  assign same_way = ls_head_valid & !ls_head_page_answer & fill_valid & (ls_head_set == fill_set) & (ls_head_way == fill_way);
-  assign ls_can = ls_head_valid & !clearing & (ls_head_page_answer | !bank_full[ls_bank]);
-  assign fill_can = fill_valid & !clearing & !fill_block & !same_way & !bank_full[fill_bank];
-  assign ls_take = ls_can & (!fill_can | !input_turn);
-  assign fill_take = fill_can & (!ls_can | input_turn);
-  assign ls_pop = ls_take;
-  assign fill_ready = fill_take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_turn <= 1'b0;
-    end else if (ls_can & fill_can) begin
-      input_turn <= !input_turn;
-    end
-  end
-
-  // ops: set dirty, clear dirty, write shared-written, shared-written value
   always_comb begin
-    case (ls_head_op)
-      LS_DIRTY: ls_ops = 4'b1000;
-      LS_CLEAN: ls_ops = 4'b0100;
-      LS_INVAL: ls_ops = 4'b0110;
-      default: ls_ops = {3'b001, ls_head_sw};
+    case (update_head_op)
+      LS_DIRTY: enqueue_ops = 4'b1000;
+      LS_CLEAN: enqueue_ops = 4'b0100;
+      LS_INVAL: enqueue_ops = 4'b0110;
+      default: enqueue_ops = {3'b011, update_head_sw};
     endcase
   end
 
-  assign enqueue = (ls_take & !ls_head_page_answer) | fill_take;
-  assign enqueue_bank = fill_take ? fill_bank : ls_bank;
-  assign enqueue_row = fill_take ? fill_set[10:3] : ls_head_set[10:3];
-  assign enqueue_way = fill_take ? fill_way : ls_head_way;
-  assign enqueue_ops = fill_take ? {3'b011, fill_sw} : ls_ops;
+  // A page answer changes no bit and only leaves the queue.
+  assign enqueue_bank = update_head_set[2:0];
+  assign update_pop = update_head_valid & !clearing & (update_head_page_answer | !bank_full[enqueue_bank]);
+  assign enqueue = update_pop & !update_head_page_answer;
 
   // ---------------------------------------------------------------- banks
 
@@ -189,8 +152,8 @@ module punata_tracker
       end else begin
         queue_count <= queue_count + {2'b0, push} - {2'b0, update_read};
         if (push) begin
-          queue_row[queue_write_pointer] <= enqueue_row;
-          queue_way[queue_write_pointer] <= enqueue_way;
+          queue_row[queue_write_pointer] <= update_head_set[10:3];
+          queue_way[queue_write_pointer] <= update_head_way;
           queue_ops[queue_write_pointer] <= enqueue_ops;
           queue_write_pointer <= queue_write_pointer + 2'd1;
         end

@@ -63,20 +63,24 @@ module punata_walker
 
   // ---------------------------------------------------------------- per-bank sequencers
 
+  // Each bank's candidates wait in a shift queue with the head row in entry 0.
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [8:0]  next_row;
     logic [1:0]  in_flight;
     logic [2:0]  candidate_count;
-    logic [1:0]  candidate_write_pointer;
-    logic [1:0]  candidate_read_pointer;
+    logic [2:0]  candidate_tail;
     logic [7:0]  candidate_row [CANDIDATE_DEPTH];
     logic [15:0] candidate_ways [CANDIDATE_DEPTH];
+    logic        candidate_single [CANDIDATE_DEPTH];
     logic [15:0] found;
+    logic        found_single;
+    logic        rest_single;
     logic        push;
     logic        pop;
     logic [15:0] head_ways;
     logic [3:0]  head_way;
     logic [15:0] head_rest;
+    logic        head_single;
     logic        reading;
 
     assign reading = !next_row[8];
@@ -88,7 +92,7 @@ module punata_walker
     assign push = walk_data_valid[b] & (found != 16'd0);
 
     // lowest candidate of the head row
-    assign head_ways = candidate_ways[candidate_read_pointer];
+    assign head_ways = candidate_ways[0];
 
     always_comb begin
       head_way = 4'd0;
@@ -99,22 +103,26 @@ module punata_walker
       end
     end
 
-    assign head_rest = head_ways & ~(16'd1 << head_way);
-    assign pop = bank_grant[b] & (head_rest == 16'd0);
+    // Whether a row holds a single candidate is kept with it, so a grant pops at once.
+    assign head_rest = head_ways & (head_ways - 16'd1);
+    assign rest_single = (head_rest & (head_rest - 16'd1)) == 16'd0;
+    assign found_single = (found & (found - 16'd1)) == 16'd0;
+    assign head_single = candidate_single[0];
+    assign pop = bank_grant[b] & head_single;
+    assign candidate_tail = candidate_count - {2'b0, pop};
     assign bank_request[b] = candidate_count != 3'd0;
     assign bank_way[b] = head_way;
-    assign bank_row[b] = candidate_row[candidate_read_pointer];
+    assign bank_row[b] = candidate_row[0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         next_row <= 9'h100;
         in_flight <= 2'd0;
         candidate_count <= 3'd0;
-        candidate_write_pointer <= 2'd0;
-        candidate_read_pointer <= 2'd0;
         for (int c = 0; c < CANDIDATE_DEPTH; c++) begin
           candidate_row[c] <= '0;
           candidate_ways[c] <= '0;
+          candidate_single[c] <= 1'b0;
         end
       end else begin
         if (walk_start) begin
@@ -124,16 +132,30 @@ module punata_walker
         end
         in_flight <= in_flight + {1'b0, walk_read_grant[b]} - {1'b0, walk_data_valid[b]};
         candidate_count <= candidate_count + {2'b0, push} - {2'b0, pop};
-        if (push) begin
-          candidate_row[candidate_write_pointer] <= walk_read_row_returned[b];
-          candidate_ways[candidate_write_pointer] <= found;
-          candidate_write_pointer <= candidate_write_pointer + 2'd1;
-        end
-        if (bank_grant[b]) begin
-          candidate_ways[candidate_read_pointer] <= head_rest;
-        end
-        if (pop) begin
-          candidate_read_pointer <= candidate_read_pointer + 2'd1;
+        for (int c = 0; c < CANDIDATE_DEPTH; c++) begin
+          logic [7:0]  row_in;
+          logic [15:0] ways_in;
+          logic        single_in;
+          row_in = candidate_row[c];
+          ways_in = candidate_ways[c];
+          single_in = candidate_single[c];
+          if ((c == 0) & bank_grant[b]) begin
+            ways_in = head_rest;
+            single_in = rest_single;
+          end
+          if (pop) begin
+            row_in = (c < CANDIDATE_DEPTH - 1) ? candidate_row[(c + 1) % CANDIDATE_DEPTH] : 8'd0;
+            ways_in = (c < CANDIDATE_DEPTH - 1) ? candidate_ways[(c + 1) % CANDIDATE_DEPTH] : 16'd0;
+            single_in = (c < CANDIDATE_DEPTH - 1) ? candidate_single[(c + 1) % CANDIDATE_DEPTH] : 1'b0;
+          end
+          if (push & (candidate_tail == 3'(c))) begin
+            row_in = walk_read_row_returned[b];
+            ways_in = found;
+            single_in = found_single;
+          end
+          candidate_row[c] <= row_in;
+          candidate_ways[c] <= ways_in;
+          candidate_single[c] <= single_in;
         end
       end
     end
@@ -163,25 +185,29 @@ module punata_walker
 
   // ---------------------------------------------------------------- bank arbiter
 
+  // The round-robin choice is made a cycle ahead from registered requests. A chosen bank whose
+  // queue has emptied meanwhile simply gives up its turn.
   logic [2:0] last_bank;
   logic       walker_offer;
+  logic [2:0] next_bank;
+  logic       next_valid;
   logic [2:0] chosen_bank;
   logic       chosen_valid;
 
   always_comb begin
-    chosen_valid = 1'b0;
-    chosen_bank = 3'd0;
+    next_valid = 1'b0;
+    next_bank = 3'd0;
     for (int step = 8; step >= 1; step--) begin
       logic [2:0] candidate;
       candidate = last_bank + 3'(step);
       if (bank_request[candidate]) begin
-        chosen_valid = 1'b1;
-        chosen_bank = candidate;
+        next_valid = 1'b1;
+        next_bank = candidate;
       end
     end
   end
 
-  assign walker_offer = chosen_valid & !page_cmd_valid;
+  assign walker_offer = chosen_valid & bank_request[chosen_bank] & !page_cmd_valid;
 
   always_comb begin
     bank_grant = 8'd0;
@@ -193,8 +219,14 @@ module punata_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_bank <= 3'd7;
-    end else if (walker_offer & queue_accept) begin
-      last_bank <= chosen_bank;
+      chosen_valid <= 1'b0;
+      chosen_bank <= 3'd0;
+    end else begin
+      if (walker_offer & queue_accept) begin
+        last_bank <= chosen_bank;
+      end
+      chosen_valid <= next_valid;
+      chosen_bank <= next_bank;
     end
   end
 
@@ -284,11 +316,12 @@ module punata_walker
       end else if (output_free) begin
         l2_cmd_valid <= 1'b0;
       end
-      line_commands <= line_commands + {2'b0, input_valid & input_line} - {2'b0, line_cmd_sent};
       line_cmd_issued <= line_cmd_sent;
+      line_commands <= line_commands + {2'b0, input_valid & input_line} - {2'b0, line_cmd_issued};
     end
   end
 
+  // A line command stays counted here until the cycle in which the fence counts it.
   assign line_cmd_sent = l2_cmd_valid & l2_cmd_ready & !l2_cmd_op[1];
 
   // ---------------------------------------------------------------- walk status

@@ -76,6 +76,7 @@ module punata_west
   output logic         st_head_fence_tag,
   output logic         st_head_change_tag,
   output logic [1:0]   st_head_older_writebacks,
+  output logic         writeback_allocated,
   input  logic         st_pop,
 
   // merge buffer's first stage, the oldest store not yet merged
@@ -91,21 +92,22 @@ module punata_west
   output logic [3:0]   cls_head_way,
   input  logic         cls_pop,
 
-  // line-state head
-  output logic         ls_head_valid,
-  output logic [10:0]  ls_head_set,
-  output logic [3:0]   ls_head_way,
-  output logic [1:0]   ls_head_op,
-  output logic         ls_head_sw,
-  output logic         ls_head_page_answer,
-  input  logic         ls_pop,
-  output logic         ls_empty,
+  // fill installs, pushed on the edge that loads their response
+  input  logic         install_valid,
+  input  logic [10:0]  install_set,
+  input  logic [3:0]   install_way,
+  input  logic         install_sw,
+  output logic         install_room,
 
-  // accepted writes, one cycle after the edge
-  output logic         wr_accept_valid,
-  output logic [37:0]  wr_accept_line,
-  output logic         st_accept_valid,
-  output logic [37:0]  st_accept_line,
+  // tracker update head
+  output logic         update_head_valid,
+  output logic [10:0]  update_head_set,
+  output logic [3:0]   update_head_way,
+  output logic [1:0]   update_head_op,
+  output logic         update_head_sw,
+  output logic         update_head_page_answer,
+  input  logic         update_pop,
+  output logic         update_empty,
 
   // answers and counts
   output logic         wr_line_answer,
@@ -135,33 +137,51 @@ module punata_west
   logic         wr_first [2];
   logic         wr_fence_tag [2];
   logic         wr_change_tag [2];
-  logic [1:0]   wr_older_stores [2];
+  logic [2:0]   wr_older_stores [2];
   logic [37:0]  wr_line [2];
   logic         wr_half [2];
   logic [255:0] wr_data [2];
   logic [31:0]  wr_strb [2];
   logic         wr_last [2];
   logic         wr_match [2];
-  logic         wb_allocates;
+  logic         writeback_allocates;
   logic [1:0]   wr_first_count;
   logic [1:0]   wr_count_next;
 
   assign wr_push = l2_wr_valid & l2_wr_ready;
   assign wr_count_next = wr_count + {1'b0, wr_push} - {1'b0, wr_pop};
-  assign wb_allocates = wr_pop & wr_head_first;
+  assign writeback_allocates = wr_pop & wr_head_first;
 
-  // store path occupancy seen by a new writeback
+  // Stores count older writebacks down one cycle after each allocation, which only delays them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_allocated <= 1'b0;
+    end else begin
+      writeback_allocated <= writeback_allocates;
+    end
+  end
+
+  // Stores older than a new writeback: those not yet merged, and the second beat of a
+  // store-through whose first beat came at or before the writeback's edge.
   logic [1:0] st_count;
-  logic [1:0] store_path_count;
-  logic [1:0] store_path_next;
+  logic [2:0] store_path_count;
+  logic [2:0] older_stores_new;
   logic       st_push;
+  logic       st_in_line;
+  logic       st_in_line_next;
 
-  assign store_path_count = st_count + {1'b0, merge_stage_valid};
-  assign store_path_next = store_path_count + {1'b0, st_push} - {1'b0, store_landed};
+  assign store_path_count = {1'b0, st_count} + {2'b0, merge_stage_valid};
+  assign st_in_line_next = st_push ? !l2_st_last : st_in_line;
+  assign older_stores_new = store_path_count + {2'b0, st_push} - {2'b0, store_landed} + {2'b0, st_in_line_next};
 
   for (genvar i = 0; i < 2; i++) begin : g_wr_entry
-    logic entry_load;
-    logic entry_clk;
+    logic         entry_load;
+    logic         entry_clk;
+    logic [37:0]  wr_line_entry;
+    logic         wr_half_entry;
+    logic [255:0] wr_data_entry;
+    logic [31:0]  wr_strb_entry;
+    logic         wr_last_entry;
 
     assign entry_load = wr_push & (wr_write_pointer == 1'(i));
 
@@ -171,12 +191,6 @@ module punata_west
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [37:0] wr_line_entry;
-    logic wr_half_entry;
-    logic [255:0] wr_data_entry;
-    logic [31:0] wr_strb_entry;
-    logic wr_last_entry;
 
     always_ff @(posedge entry_clk) begin
       wr_line_entry <= l2_wr_addr[43:6];
@@ -200,13 +214,13 @@ module punata_west
         wr_first[i] <= 1'b0;
         wr_fence_tag[i] <= 1'b0;
         wr_change_tag[i] <= 1'b0;
-        wr_older_stores[i] <= 2'd0;
+        wr_older_stores[i] <= 3'd0;
       end else if (entry_load) begin
         wr_valid[i] <= 1'b1;
         wr_first[i] <= !wr_in_line;
         wr_fence_tag[i] <= fence_tag_writebacks | (fence_tag_answers & l2_wr_answer);
         wr_change_tag[i] <= 1'b0;
-        wr_older_stores[i] <= store_path_next;
+        wr_older_stores[i] <= older_stores_new;
       end else begin
         if (wr_pop & (wr_read_pointer == 1'(i))) begin
           wr_valid[i] <= 1'b0;
@@ -217,8 +231,8 @@ module punata_west
         if (probe_valid & (probe_kind == PROBE_CHANGE) & wr_match[i]) begin
           wr_change_tag[i] <= 1'b1;
         end
-        if (store_landed & (wr_older_stores[i] != 2'd0)) begin
-          wr_older_stores[i] <= wr_older_stores[i] - 2'd1;
+        if (store_landed & (wr_older_stores[i] != 3'd0)) begin
+          wr_older_stores[i] <= wr_older_stores[i] - 3'd1;
         end
       end
     end
@@ -282,13 +296,20 @@ module punata_west
   assign st_push = l2_st_valid & l2_st_ready;
   assign st_count_next = st_count + {1'b0, st_push} - {1'b0, st_pop};
 
-  // A store accepted on the same edge as a writeback counts as older than it.
+  // A store accepted on the same edge as a writeback counts as older than it, and the second
+  // beat of a transfer keeps the place of the first.
+  logic [1:0] transfer_older;
+
   assign wr_first_count = {1'b0, wr_valid[0] & wr_first[0]} + {1'b0, wr_valid[1] & wr_first[1]};
-  assign older_writebacks_new = wr_first_count - {1'b0, wb_allocates};
+  assign older_writebacks_new = st_in_line ? (transfer_older - {1'b0, writeback_allocated & (transfer_older != 2'd0)}) : wr_first_count;
 
   for (genvar i = 0; i < 2; i++) begin : g_st_entry
-    logic entry_load;
-    logic entry_clk;
+    logic         entry_load;
+    logic         entry_clk;
+    logic [37:0]  st_line_entry;
+    logic         st_half_entry;
+    logic [255:0] st_data_entry;
+    logic [31:0]  st_strb_entry;
 
     assign entry_load = st_push & (st_write_pointer == 1'(i));
 
@@ -298,11 +319,6 @@ module punata_west
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [37:0] st_line_entry;
-    logic st_half_entry;
-    logic [255:0] st_data_entry;
-    logic [31:0] st_strb_entry;
 
     always_ff @(posedge entry_clk) begin
       st_line_entry <= l2_st_addr[43:6];
@@ -339,7 +355,7 @@ module punata_west
         if (probe_valid & (probe_kind == PROBE_CHANGE) & st_match[i]) begin
           st_change_tag[i] <= 1'b1;
         end
-        if (wb_allocates & (st_older_writebacks[i] != 2'd0)) begin
+        if (writeback_allocated & (st_older_writebacks[i] != 2'd0)) begin
           st_older_writebacks[i] <= st_older_writebacks[i] - 2'd1;
         end
       end
@@ -351,11 +367,17 @@ module punata_west
       st_count <= 2'd0;
       st_write_pointer <= 1'b0;
       st_read_pointer <= 1'b0;
+      st_in_line <= 1'b0;
+      transfer_older <= 2'd0;
       l2_st_ready <= 1'b0;
     end else begin
       st_count <= st_count_next;
+      st_in_line <= st_in_line_next;
       if (st_push) begin
         st_write_pointer <= !st_write_pointer;
+        transfer_older <= older_writebacks_new;
+      end else if (writeback_allocated & (transfer_older != 2'd0)) begin
+        transfer_older <= transfer_older - 2'd1;
       end
       if (st_pop) begin
         st_read_pointer <= !st_read_pointer;
@@ -377,21 +399,25 @@ module punata_west
   // ---------------------------------------------------------------- older same-line stores
 
   // The writeback at the head may close its line's merge entry only after every older store
-  // of that line has merged. The store path in age order is the merge stage, then the FIFO.
-  logic [1:0] head_older;
-  logic [1:0] rank_first;
-  logic [1:0] rank_second;
+  // of that line has merged. The store path in age order is the merge buffer's landing stage,
+  // then the FIFO.
+  logic [2:0] head_older;
+  logic [2:0] rank_first;
+  logic [2:0] rank_second;
+  logic       block_pending;
   logic       block_merge_stage;
   logic       block_first;
   logic       block_second;
 
+  // an older beat not yet accepted blocks whatever its line
   assign head_older = wr_older_stores[wr_read_pointer];
-  assign rank_first = {1'b0, merge_stage_valid} + 2'd1;
-  assign rank_second = {1'b0, merge_stage_valid} + 2'd2;
-  assign block_merge_stage = merge_stage_valid & (head_older != 2'd0) & (merge_stage_line == wr_head_line);
+  assign rank_first = {2'b0, merge_stage_valid} + 3'd1;
+  assign rank_second = {2'b0, merge_stage_valid} + 3'd2;
+  assign block_pending = head_older > store_path_count;
+  assign block_merge_stage = merge_stage_valid & (head_older != 3'd0) & (merge_stage_line == wr_head_line);
   assign block_first = st_valid[st_read_pointer] & (head_older >= rank_first) & (st_line[st_read_pointer] == wr_head_line);
   assign block_second = st_valid[!st_read_pointer] & (head_older >= rank_second) & (st_line[!st_read_pointer] == wr_head_line);
-  assign wr_head_block = block_merge_stage | block_first | block_second;
+  assign wr_head_block = block_pending | block_merge_stage | block_first | block_second;
 
   // ---------------------------------------------------------------- classify FIFO
 
@@ -409,8 +435,12 @@ module punata_west
   assign cls_count_next = cls_count + {1'b0, cls_push} - {1'b0, cls_pop};
 
   for (genvar i = 0; i < 2; i++) begin : g_cls_entry
-    logic entry_load;
-    logic entry_clk;
+    logic        entry_load;
+    logic        entry_clk;
+    logic [37:0] cls_line_entry;
+    logic [3:0]  cls_id_entry;
+    logic        cls_fill_entry;
+    logic [3:0]  cls_way_entry;
 
     assign entry_load = cls_push & (cls_write_pointer == 1'(i));
 
@@ -420,11 +450,6 @@ module punata_west
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [37:0] cls_line_entry;
-    logic [3:0] cls_id_entry;
-    logic cls_fill_entry;
-    logic [3:0] cls_way_entry;
 
     always_ff @(posedge entry_clk) begin
       cls_line_entry <= l2_cls_req_line;
@@ -463,94 +488,94 @@ module punata_west
   assign cls_head_fill = cls_fill[cls_read_pointer];
   assign cls_head_way = cls_way[cls_read_pointer];
 
-  // ---------------------------------------------------------------- line-state FIFO
+  // ---------------------------------------------------------------- tracker update queue
 
-  logic        ls_push;
-  logic [1:0]  ls_count;
-  logic [1:0]  ls_count_next;
-  logic        ls_write_pointer;
-  logic        ls_read_pointer;
-  logic [10:0] ls_set [2];
-  logic [3:0]  ls_way [2];
-  logic [1:0]  ls_op [2];
-  logic        ls_sw [2];
-  logic        ls_page [2];
+  // Line-state updates and fill installs share one queue in the order in which they take
+  // effect. An update accepted on the edge that loads a fill's response goes first.
+  localparam int UPDATE_DEPTH = 4;
+
+  logic                    ls_push;
+  logic [2:0]              update_count;
+  logic [2:0]              update_count_next;
+  logic [UPDATE_DEPTH-1:0] write_here;
+  logic [UPDATE_DEPTH-1:0] write_after;
+  logic [1:0]              update_read_pointer;
+  logic [10:0]             update_set [UPDATE_DEPTH];
+  logic [3:0]              update_way [UPDATE_DEPTH];
+  logic [1:0]              update_op [UPDATE_DEPTH];
+  logic                    update_sw [UPDATE_DEPTH];
+  logic                    update_page [UPDATE_DEPTH];
 
   assign ls_push = l2_ls_valid & l2_ls_ready;
-  assign ls_count_next = ls_count + {1'b0, ls_push} - {1'b0, ls_pop};
+  assign update_count_next = update_count + {2'b0, ls_push} + {2'b0, install_valid} - {2'b0, update_pop};
+  assign install_room = !ls_block & (update_count <= 3'd2);
 
-  for (genvar i = 0; i < 2; i++) begin : g_ls_entry
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ls_set[i] <= '0;
-        ls_way[i] <= '0;
-        ls_op[i] <= '0;
-        ls_sw[i] <= 1'b0;
-        ls_page[i] <= 1'b0;
-      end else if (ls_push & (ls_write_pointer == 1'(i))) begin
-        ls_set[i] <= l2_ls_set;
-        ls_way[i] <= l2_ls_way;
-        ls_op[i] <= l2_ls_op;
-        ls_sw[i] <= l2_ls_sw;
-        ls_page[i] <= l2_ls_page_answer;
-      end
-    end
-  end
-
+  // The write position and the one after it are kept one-hot, so the port's valid only picks
+  // between them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ls_count <= 2'd0;
-      ls_write_pointer <= 1'b0;
-      ls_read_pointer <= 1'b0;
+      update_count <= 3'd0;
+      write_here <= 4'b0001;
+      write_after <= 4'b0010;
+      update_read_pointer <= 2'd0;
       l2_ls_ready <= 1'b0;
+      for (int u = 0; u < UPDATE_DEPTH; u++) begin
+        update_set[u] <= '0;
+        update_way[u] <= '0;
+        update_op[u] <= '0;
+        update_sw[u] <= 1'b0;
+        update_page[u] <= 1'b0;
+      end
     end else begin
-      ls_count <= ls_count_next;
-      if (ls_push) begin
-        ls_write_pointer <= !ls_write_pointer;
+      update_count <= update_count_next;
+      if (ls_push & install_valid) begin
+        write_here <= {write_here[1:0], write_here[3:2]};
+        write_after <= {write_after[1:0], write_after[3:2]};
+      end else if (ls_push | install_valid) begin
+        write_here <= write_after;
+        write_after <= {write_after[2:0], write_after[3]};
       end
-      if (ls_pop) begin
-        ls_read_pointer <= !ls_read_pointer;
+      if (update_pop) begin
+        update_read_pointer <= update_read_pointer + 2'd1;
       end
-      l2_ls_ready <= enable & !ls_block & (ls_count_next != 2'd2);
+      for (int u = 0; u < UPDATE_DEPTH; u++) begin
+        if (ls_push & write_here[u]) begin
+          update_set[u] <= l2_ls_set;
+          update_way[u] <= l2_ls_way;
+          update_op[u] <= l2_ls_op;
+          update_sw[u] <= l2_ls_sw;
+          update_page[u] <= l2_ls_page_answer;
+        end else if (install_valid & (ls_push ? write_after[u] : write_here[u])) begin
+          update_set[u] <= install_set;
+          update_way[u] <= install_way;
+          // a fill install clears dirty and writes shared-written, as MARK does
+          update_op[u] <= LS_MARK;
+          update_sw[u] <= install_sw;
+          update_page[u] <= 1'b0;
+        end
+      end
+      l2_ls_ready <= enable & !ls_block & (update_count_next <= 3'd2);
     end
   end
 
-  assign ls_head_valid = ls_count != 2'd0;
-  assign ls_head_set = ls_set[ls_read_pointer];
-  assign ls_head_way = ls_way[ls_read_pointer];
-  assign ls_head_op = ls_op[ls_read_pointer];
-  assign ls_head_sw = ls_sw[ls_read_pointer];
-  assign ls_head_page_answer = ls_page[ls_read_pointer];
-  assign ls_empty = ls_count == 2'd0;
+  assign update_head_valid = update_count != 3'd0;
+  assign update_head_set = update_set[update_read_pointer];
+  assign update_head_way = update_way[update_read_pointer];
+  assign update_head_op = update_op[update_read_pointer];
+  assign update_head_sw = update_sw[update_read_pointer];
+  assign update_head_page_answer = update_page[update_read_pointer];
+  assign update_empty = update_count == 3'd0;
 
-  // ---------------------------------------------------------------- accepted writes and answers
-
-  logic accept_clk;
-
-  punata_clock_gate u_accept_gate (
-    .clk         (clk),
-    .enable      (wr_push | st_push),
-    .test_enable (scan_en),
-    .gated_clk   (accept_clk)
-  );
-
-  always_ff @(posedge accept_clk) begin
-    wr_accept_line <= l2_wr_addr[43:6];
-    st_accept_line <= l2_st_addr[43:6];
-  end
+  // ---------------------------------------------------------------- answers and counts
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_accept_valid <= 1'b0;
-      st_accept_valid <= 1'b0;
       wr_line_answer <= 1'b0;
       ls_line_answer <= 1'b0;
       ls_page_answer <= 1'b0;
       ev_writeback <= 1'b0;
       ev_store <= 1'b0;
     end else begin
-      wr_accept_valid <= wr_push;
-      st_accept_valid <= st_push;
       wr_line_answer <= wr_push & l2_wr_last & l2_wr_answer;
       ls_line_answer <= ls_push & l2_ls_answer & !l2_ls_page_answer;
       ls_page_answer <= ls_push & l2_ls_page_answer;

@@ -21,17 +21,17 @@ module punata_write_path
   output logic         wr_pop,
 
   // table lookup
-  output logic         wb_lookup_request,
-  output logic [37:0]  wb_lookup_line,
-  input  logic         wb_lookup_grant,
-  output logic         wb_lookup_take,
-  input  logic         wb_class_valid,
-  input  logic [1:0]   wb_class,
+  output logic         writeback_lookup_request,
+  output logic [37:0]  writeback_lookup_line,
+  input  logic         writeback_lookup_grant,
+  output logic         writeback_lookup_take,
+  input  logic         writeback_class_valid,
+  input  logic [1:0]   writeback_class,
 
   // slot allocation
   input  logic         alloc_ready,
   input  logic         close_turn,
-  output logic         wb_allocate,
+  output logic         writeback_allocate,
 
   // toward the east queue
   output logic         beat_valid,
@@ -54,12 +54,12 @@ module punata_write_path
   logic       take;
 
   assign credit_ok = credits != 3'd0;
-  assign wb_lookup_request = wr_head_valid & wr_head_first & credit_ok & alloc_ready & !close_turn;
-  assign wb_lookup_line = wr_head_line;
-  assign take = wr_head_first ? (wb_lookup_request & wb_lookup_grant & !wr_head_block) : (wr_head_valid & credit_ok);
+  assign writeback_lookup_request = wr_head_valid & wr_head_first & credit_ok & alloc_ready & !close_turn;
+  assign writeback_lookup_line = wr_head_line;
+  assign take = wr_head_first ? (writeback_lookup_request & writeback_lookup_grant & !wr_head_block) : (wr_head_valid & credit_ok);
   assign wr_pop = take;
-  assign wb_lookup_take = take & wr_head_first;
-  assign wb_allocate = take & wr_head_first;
+  assign writeback_lookup_take = take & wr_head_first;
+  assign writeback_allocate = take & wr_head_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,6 +155,6 @@ module punata_write_path
   assign beat_first = stage_first[2];
   assign beat_address = {stage_line[2], stage_half[2], 5'd0};
   assign beat_length = !stage_half[2] & !stage_last[2];
-  assign beat_domain = (wb_class_valid & (wb_class != CLASS_SHARED_WR)) ? DOMAIN_NON_SHAREABLE : DOMAIN_INNER_SHAREABLE;
+  assign beat_domain = (writeback_class_valid & (writeback_class != CLASS_SHARED_WR)) ? DOMAIN_NON_SHAREABLE : DOMAIN_INNER_SHAREABLE;
 
 endmodule
