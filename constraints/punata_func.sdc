@@ -15,11 +15,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] punata_common.tcl]
 
-# Free scan enable in the flow. It switches only between shift bursts, whose period is 10 ns, so here it
-# arrives with the clock edge and its tree may take most of the cycle.
+# Free scan enable in the flow. It switches only between shift bursts, whose period is 10 ns, so its
+# paths are bounded by the shift period here. Sign-off holds it in this mode and times it in shift mode.
 if {$free_test_controls} {
   set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # resets
