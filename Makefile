@@ -125,19 +125,32 @@ EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
 include tools/equivalence.mk
 
 # sign-off's early checks (constraints and taps) on the DEF of that stage
-.PHONY: early signoff-bench ci
+.PHONY: early signoff-function ci
+SIGNOFF_JOBS ?= 6
 early: place-3_3
-	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def
+	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def \
+	  --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-signoff-bench:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+# lock, design, testbench and mutants
+signoff-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants \
+	  --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-# what CI runs on every landing, in this order
+# What CI runs on every landing. Every step runs, and the last line counts
+# the steps that passed and failed.
+CI_STEPS = signoff-function ci-flow check-floorplan-bad equivalence early
 ci:
-	$(MAKE) --no-print-directory signoff-bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # targets of the models and the testbench, kept beside them
 -include $(wildcard model/*.mk tb/*.mk)
