@@ -226,7 +226,8 @@ module punata_east
     high_picked[high_free] = 1'b1;
   end
 
-  assign picked = ((alloc_close_valid | alloc_writeback_valid) ? low_picked : '0) | ((alloc_close_valid & alloc_writeback_valid) ? high_picked : '0);
+  // a close takes the lowest free slot and a writeback the highest
+  assign picked = (alloc_close_valid ? low_picked : '0) | (alloc_writeback_valid ? high_picked : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,7 +237,7 @@ module punata_east
       new_youngest <= '0;
     end else begin
       new_reserved <= picked;
-      new_youngest <= alloc_close_valid & alloc_writeback_valid ? high_picked : low_picked;
+      new_youngest <= alloc_writeback_valid ? high_picked : low_picked;
       free_count <= free_count_next;
       alloc_ready <= enable & (free_count_next >= 7'd6);
     end
@@ -257,7 +258,7 @@ module punata_east
     new_close_line <= alloc_close_line;
     new_writeback_line <= alloc_writeback_line;
     new_close_slot <= low_free;
-    new_writeback_slot <= alloc_close_valid ? high_free : low_free;
+    new_writeback_slot <= high_free;
     new_older <= new_same_line ? new_youngest : slot_older;
   end
 

@@ -59,10 +59,13 @@ module punata_fence
   logic        acquire_mode;
   logic        snapshot_done;
   logic [1:0]  settle_count;
-  logic [15:0] outstanding;
   logic        accept;
   logic        open;
   logic        window;
+  logic [15:0] issued;
+  logic [15:0] answered;
+  logic        settled;
+  logic        walk_busy_late;
 
   // A release offered together with an acquire is taken first.
   assign l2_rel_ready = open & (state == IDLE) & !l2_acq_done & !l2_rel_done;
@@ -102,10 +105,12 @@ module punata_fence
           end
         end
         START: begin
-          state <= WALK;
+          if (walk_busy_late) begin
+            state <= WALK;
+          end
         end
         WALK: begin
-          if (!walk_busy & (outstanding == 16'd0)) begin
+          if (!walk_busy_late & settled) begin
             state <= SETTLE;
             settle_count <= 2'd3;
           end
@@ -127,16 +132,20 @@ module punata_fence
     end
   end
 
-  // outstanding line commands, one adder for the three pulses
-  logic [1:0] change;
-
-  assign change = {1'b0, line_cmd_issued} - {1'b0, wr_line_answer} - {1'b0, ls_line_answer};
+  // Line commands issued and answered are counted apart and compared a cycle later, with the
+  // walk's busy signal delayed to match, so neither count needs a long adder.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 16'd0;
+      issued <= 16'd0;
+      answered <= 16'd0;
+      settled <= 1'b1;
+      walk_busy_late <= 1'b0;
     end else begin
-      outstanding <= outstanding + {{14{change[1]}}, change};
+      issued <= issued + {15'd0, line_cmd_issued};
+      answered <= answered + {15'd0, wr_line_answer} + {15'd0, ls_line_answer};
+      settled <= issued == answered;
+      walk_busy_late <= walk_busy;
     end
   end
 

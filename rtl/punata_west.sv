@@ -92,7 +92,7 @@ module punata_west
   output logic [3:0]   cls_head_way,
   input  logic         cls_pop,
 
-  // fill installs, pushed on the edge that loads their response
+  // fill installs, in the cycle before the edge that loads their response
   input  logic         install_valid,
   input  logic [10:0]  install_set,
   input  logic [3:0]   install_way,
@@ -152,12 +152,15 @@ module punata_west
   assign wr_count_next = wr_count + {1'b0, wr_push} - {1'b0, wr_pop};
   assign writeback_allocates = wr_pop & wr_head_first;
 
-  // Stores count older writebacks down one cycle after each allocation, which only delays them.
+  // Each stream counts the other's older beats down one cycle late, which only delays it.
+  logic store_landed_late;
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writeback_allocated <= 1'b0;
+      store_landed_late <= 1'b0;
     end else begin
       writeback_allocated <= writeback_allocates;
+      store_landed_late <= store_landed;
     end
   end
 
@@ -172,7 +175,7 @@ module punata_west
 
   assign store_path_count = {1'b0, st_count} + {2'b0, merge_stage_valid};
   assign st_in_line_next = st_push ? !l2_st_last : st_in_line;
-  assign older_stores_new = store_path_count + {2'b0, st_push} - {2'b0, store_landed} + {2'b0, st_in_line_next};
+  assign older_stores_new = store_path_count + {2'b0, st_push} + {2'b0, st_in_line_next};
 
   for (genvar i = 0; i < 2; i++) begin : g_wr_entry
     logic         entry_load;
@@ -231,7 +234,7 @@ module punata_west
         if (probe_valid & (probe_kind == PROBE_CHANGE) & wr_match[i]) begin
           wr_change_tag[i] <= 1'b1;
         end
-        if (store_landed & (wr_older_stores[i] != 3'd0)) begin
+        if (store_landed_late & (wr_older_stores[i] != 3'd0)) begin
           wr_older_stores[i] <= wr_older_stores[i] - 3'd1;
         end
       end
@@ -491,12 +494,25 @@ module punata_west
   // ---------------------------------------------------------------- tracker update queue
 
   // Line-state updates and fill installs share one queue in the order in which they take
-  // effect. An update accepted on the edge that loads a fill's response goes first.
+  // effect. Both first wait one cycle in a port register, and an update accepted on the edge
+  // that loads a fill's response goes ahead of that install.
   localparam int UPDATE_DEPTH = 4;
 
   logic                    ls_push;
+  logic                    ls_stage_valid;
+  logic [10:0]             ls_stage_set;
+  logic [3:0]              ls_stage_way;
+  logic [1:0]              ls_stage_op;
+  logic                    ls_stage_sw;
+  logic                    ls_stage_page;
+  logic                    install_stage_valid;
+  logic [10:0]             install_stage_set;
+  logic [3:0]              install_stage_way;
+  logic                    install_stage_sw;
   logic [2:0]              update_count;
   logic [2:0]              update_count_next;
+  logic [2:0]              occupancy;
+  logic [2:0]              occupancy_next;
   logic [UPDATE_DEPTH-1:0] write_here;
   logic [UPDATE_DEPTH-1:0] write_after;
   logic [1:0]              update_read_pointer;
@@ -507,11 +523,38 @@ module punata_west
   logic                    update_page [UPDATE_DEPTH];
 
   assign ls_push = l2_ls_valid & l2_ls_ready;
-  assign update_count_next = update_count + {2'b0, ls_push} + {2'b0, install_valid} - {2'b0, update_pop};
-  assign install_room = !ls_block & (update_count <= 3'd2);
+  assign update_count_next = update_count + {2'b0, ls_stage_valid} + {2'b0, install_stage_valid} - {2'b0, update_pop};
+  assign occupancy = update_count + {2'b0, ls_stage_valid} + {2'b0, install_stage_valid};
+  assign occupancy_next = update_count_next + {2'b0, ls_push} + {2'b0, install_valid};
+  assign install_room = !ls_block & (occupancy <= 3'd2);
 
-  // The write position and the one after it are kept one-hot, so the port's valid only picks
-  // between them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ls_stage_valid <= 1'b0;
+      ls_stage_set <= '0;
+      ls_stage_way <= '0;
+      ls_stage_op <= '0;
+      ls_stage_sw <= 1'b0;
+      ls_stage_page <= 1'b0;
+      install_stage_valid <= 1'b0;
+      install_stage_set <= '0;
+      install_stage_way <= '0;
+      install_stage_sw <= 1'b0;
+    end else begin
+      ls_stage_valid <= ls_push;
+      ls_stage_set <= l2_ls_set;
+      ls_stage_way <= l2_ls_way;
+      ls_stage_op <= l2_ls_op;
+      ls_stage_sw <= l2_ls_sw;
+      ls_stage_page <= l2_ls_page_answer;
+      install_stage_valid <= install_valid;
+      install_stage_set <= install_set;
+      install_stage_way <= install_way;
+      install_stage_sw <= install_sw;
+    end
+  end
+
+  // The write position and the one after it are kept one-hot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_count <= 3'd0;
@@ -528,10 +571,10 @@ module punata_west
       end
     end else begin
       update_count <= update_count_next;
-      if (ls_push & install_valid) begin
+      if (ls_stage_valid & install_stage_valid) begin
         write_here <= {write_here[1:0], write_here[3:2]};
         write_after <= {write_after[1:0], write_after[3:2]};
-      end else if (ls_push | install_valid) begin
+      end else if (ls_stage_valid | install_stage_valid) begin
         write_here <= write_after;
         write_after <= {write_after[2:0], write_after[3]};
       end
@@ -539,22 +582,22 @@ module punata_west
         update_read_pointer <= update_read_pointer + 2'd1;
       end
       for (int u = 0; u < UPDATE_DEPTH; u++) begin
-        if (ls_push & write_here[u]) begin
-          update_set[u] <= l2_ls_set;
-          update_way[u] <= l2_ls_way;
-          update_op[u] <= l2_ls_op;
-          update_sw[u] <= l2_ls_sw;
-          update_page[u] <= l2_ls_page_answer;
-        end else if (install_valid & (ls_push ? write_after[u] : write_here[u])) begin
-          update_set[u] <= install_set;
-          update_way[u] <= install_way;
+        if (ls_stage_valid & write_here[u]) begin
+          update_set[u] <= ls_stage_set;
+          update_way[u] <= ls_stage_way;
+          update_op[u] <= ls_stage_op;
+          update_sw[u] <= ls_stage_sw;
+          update_page[u] <= ls_stage_page;
+        end else if (install_stage_valid & (ls_stage_valid ? write_after[u] : write_here[u])) begin
+          update_set[u] <= install_stage_set;
+          update_way[u] <= install_stage_way;
           // a fill install clears dirty and writes shared-written, as MARK does
           update_op[u] <= LS_MARK;
-          update_sw[u] <= install_sw;
+          update_sw[u] <= install_stage_sw;
           update_page[u] <= 1'b0;
         end
       end
-      l2_ls_ready <= enable & !ls_block & (update_count_next <= 3'd2);
+      l2_ls_ready <= enable & !ls_block & (occupancy_next <= 3'd2);
     end
   end
 
@@ -564,7 +607,7 @@ module punata_west
   assign update_head_op = update_op[update_read_pointer];
   assign update_head_sw = update_sw[update_read_pointer];
   assign update_head_page_answer = update_page[update_read_pointer];
-  assign update_empty = update_count == 3'd0;
+  assign update_empty = occupancy == 3'd0;
 
   // ---------------------------------------------------------------- answers and counts
 
