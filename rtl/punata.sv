@@ -1,7 +1,7 @@
 module punata
   import punata_pkg::*;
 #(
-  parameter int MERGE_ENTRIES = 32
+  parameter int MERGE_ENTRIES = 24
 ) (
   // clocks, resets, test
   input  logic                clk,
