@@ -124,16 +124,19 @@ check-floorplan-bad:
 EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
 include tools/equivalence.mk
 
-# sign-off's early checks (constraints and taps) on the DEF of that stage
+# sign-off's early checks (constraints and taps) on the DEF of that stage.
+# LIBS is dropped from its environment because the testbench's C++ link reads
+# a variable of that name and would try to link the Liberty files.
 .PHONY: early signoff-function ci
 SIGNOFF_JOBS ?= 6
+SIGNOFF      ?= env -u LIBS signoff
 early: place-3_3
-	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def \
 	  --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # lock, design, testbench and mutants
 signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants \
 	  --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # What CI runs on every landing. Every step runs, and the last line counts
