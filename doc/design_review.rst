@@ -208,7 +208,7 @@ specification) unless the interface (Punata-RCA interface) is named.
      - An INVALIDATE of a way with a fill in flight is answered only after
        the fill has arrived and been dropped, and a DOWNGRADE once it has
        arrived (interface, section Rules for the L2, rule 6).
-     - test=fence (acquire with a fill in flight to a shared-written way)
+     - test=races (acquire with a fill in flight to a shared-written way)
    * - R2-6
      - high
      - A release and a page change run together. A writeback for PAGE looked
@@ -222,9 +222,9 @@ specification) unless the interface (Punata-RCA interface) is named.
 
 Noted without a change to the plan:
 
-* MERGE_ENTRIES moves only about 2% of the cells between 24 and 32. The first
-  synthesis sets it, and a larger gap corrects the planned size, never the
-  function.
+* MERGE_ENTRIES moves about 4% of the cells between 24 and 32. Synthesis set
+  it to 24, and the planned size was corrected from 50,000 to about 87,000
+  placed cells (specification, section Merge entries), never the function.
 * At the peak mix (0.5 classify fills and 0.5 writeback lookups per cycle) the
   region table has no spare read, so table writes cost west throughput. They
   are rare by design, and the workload's throughput phase runs without them.

@@ -730,7 +730,7 @@ Shared resources
 
 * Region table. A classify request and a writeback lookup that wait together
   take the table in turn, and neither starves. A table write, for a change or a
-  removal, takes the table for two cycles.
+  removal, takes the table for five cycles.
 * Tracker bank. During a walk the walker takes every other cycle of each bank
   when updates wait, and all cycles when none wait. Updates and fill installs
   queue per bank and push back on ``l2_ls_ready`` and ``l2_cls_req_ready``
@@ -748,17 +748,19 @@ Rates and the fabric B latency
 
 The B latency of a write is the number of ``clk`` cycles from the edge of its
 last W beat to the edge of its B response. **The stated rates hold for a B
-latency of at most 56 cycles.**
+latency of at most 50 cycles.**
 
 The figure comes from the 64 outstanding writes (6-bit IDs). An ID is held from
 the write's acceptance (a writeback's first beat, or a merge entry's close)
 until its B response. Uncontended, a writeback's AW and first W beat leave at
 edge 6, its last W beat at edge 7, and the ID can be taken again one cycle
 after the B response, so an ID is held for the B latency plus 8 cycles. A merge
-entry's write needs fewer. The fastest stream of writes that the agent claims is
-one per cycle, which one-beat lines give, so 64 IDs cover 64 cycles and the B
-latency may be 56. Two-beat writes come at most one every two cycles and would
-allow 120.
+entry's write needs fewer. A new write is accepted only while six IDs are free,
+because the free count is registered and up to six grants can be in flight, so
+a stream holds at most 58 IDs. The fastest stream of writes that the agent
+claims is one per cycle, which one-beat lines give, so 58 IDs cover 58 cycles
+and the B latency may be 50. Two-beat writes come at most one every two cycles
+and would allow 108.
 
 With that latency the agent sustains one west beat per cycle across both
 streams, drains one merged line every two cycles (one per cycle for one-beat
@@ -823,7 +825,7 @@ that accepted the request as edge 0.
 
 In each phase the testbench's fabric model holds ``ace_awready`` and
 ``ace_wready`` high and returns each B response 48 cycles after the write's last
-W beat, below the 56 cycles stated above.
+W beat, below the 50 cycles stated above.
 
 The throughput phase offers this traffic.
 

@@ -7,9 +7,10 @@ the slice's 2 MiB, 16-way L2 on the west and the coherent fabric on the east. A
 region table classifies every 4 KiB page as private, shared read-only or
 shared-written, so an acquire invalidates, and a release writes back, only the
 L2 lines of shared-written pages. Stores to shared-written pages are written
-through, merged in a 32-line buffer and sent east as ACE5-Lite writes. The block
+through, merged in a buffer of 24 lines and sent east as ACE5-Lite writes. The block
 is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as one flat level of about
-50,000 placed cells and 17 SRAM macros.
+87,000 placed cells and 17 SRAM macros. The plan's 50,000 cells was an
+estimate; the measured size is derived under Merge entries.
 
 The ports, registers, handshakes, the rules that the L2 must keep, the resets
 as seen from outside and the measured figures are specified in the interface
@@ -146,8 +147,9 @@ Stage  Work
 =====  ==================================================================
 
 The table has one read per cycle. When a classify request and a writeback lookup
-both wait, they take it in turn. A table write takes two cycles (read and write
-of the row) from both. A probe hit on an open merge entry closes that entry, so
+both wait, they take it in turn. A table write takes the table for five cycles
+from both. The row is read, passes the read data register and the operation
+stage that checks age and parity, and is written in the fifth cycle. A probe hit on an open merge entry closes that entry, so
 that the response does not wait for a release.
 
 A held response stays at the head of the response queue, and later responses
@@ -541,9 +543,9 @@ within 30 ps. ring_clk has a small local tree at the ring node.
 Sizes and margins
 =================
 
-Nothing below has been measured on a netlist yet. The figures are computed from
-the requirements, this plan and the kit's LEF views. Those marked estimate rest
-on the typical-only SRAM models.
+The outline and pins below were planned from the requirements, this plan and
+the kit's LEF views, and then sized again from the synthesized netlist. Figures
+marked estimate rest on the typical-only SRAM models.
 
 Macro area
 ----------
@@ -560,39 +562,43 @@ total                                              17     6,788.32
 Outline
 -------
 
-With about 7,000 um2 of cells (50,000 cells at about 0.14 um2 each, taps
-included) and 6,788 um2 of macros, 52% utilization needs a core of
-13,788 / 0.52 = 26,515 um2. A rectangle twice as wide as tall then has a height
-of sqrt(26,515 / 2) = 115.1 um and a width of 230.3 um. We take 231 um by 115 um
-(26,565 um2), which gives 51.9%. The region-table and tracker macros are 42 um
-tall, which leaves a band of 115 - 2 x 42 = 31 um between the north and south
-rows. The merge macros are 28 um tall, and the band is 59 um in that zone.
+The plan took about 7,000 um2 of cells (50,000 cells at about 0.14 um2 each)
+and 6,788 um2 of macros, which at 52% utilization gave a core of 231 um by
+115 um. The synthesized netlist at MERGE_ENTRIES = 24 is larger, so the
+floorplan sizes the core from the netlist's own cell area at 52% utilization
+and a 2:1 outline, rounded up to whole row pairs. That gives 260.60 um by
+130.68 um (34,056 um2). Placement with scan, taps, port buffers and repair then
+fills 58% of the core, which leaves room for the clock tree, hold buffers and
+the second stepping's cells.
 
-The zones fit their macros with the 10 um channels. The classifier zone is
-50.8 um wide and needs 16.72 + 10 + 16.72 = 43.4 um. The tracker zone is
-57.8 um wide and needs 2 x (8.36 + 10 + 8.36) = 53.4 um. The merge zone is
-69.3 um wide and needs 3 x 8.36 + 2 x 10 = 45.1 um in its north row.
+The region-table and tracker macros are 42 um tall, which leaves a band of
+130.68 - 2 x 42 = 46.7 um between the north and south rows. The merge macros
+are 28 um tall, and the band is 74.7 um in that zone.
+
+The zones fit their macros with the channels. The classifier zone is 57.3 um
+wide and needs 16.72 + 12 + 16.72 = 45.4 um. The tracker zone is 65.2 um wide
+and needs 2 x (8.36 + 12 + 8.36) = 57.4 um. The merge zone is 78.2 um wide and
+needs 3 x 8.36 + 2 x 12 = 49.1 um in its north row.
 
 The band carries the two west-to-east buses (about 340 and 335 wires) across the
-classifier and tracker zones. In 31 um it has 31 / 0.048 = 645 M4 tracks and 31
-/ 0.064 = 484 M6 tracks, and the buses need about 60% of them. M6 over the macro
-rows adds 2 x 42 / 0.064 = 1,312 tracks, which is why the buses may spread over
+classifier and tracker zones. In 46.7 um it has 46.7 / 0.048 = 972 M4 tracks
+and 46.7 / 0.064 = 729 M6 tracks, and the buses need about 40% of them. M6 over
+the macro rows adds 2 x 42 / 0.064 = 1,312 tracks, so the buses may spread over
 the macros.
 
 Pins
 ----
 
-=====  =======  ==========  ======  ==============================
-Edge   Length   Layers      Pins    Pitch needed
-=====  =======  ==========  ======  ==============================
-west   115 um   M4, M6      811     0.28 um per layer, 6 M4 or
-                                    4.4 M6 tracks
-east   115 um   M4, M6      433     0.53 um per layer
-south  231 um   M5, M7      134     3.4 um per layer
-=====  =======  ==========  ======  ==============================
+=====  =========  ==========  ======  ==============================
+Edge   Length     Layers      Pins    Pitch needed
+=====  =========  ==========  ======  ==============================
+west   130.68 um  M4, M6      811     0.32 um per layer
+east   130.68 um  M4, M6      433     0.60 um per layer
+south  260.60 um  M5, M7      134     3.9 um per layer
+=====  =========  ==========  ======  ==============================
 
 The west edge is the densest. Pins on every fourth M4 track (0.192 um) and every
-fourth M6 track (0.256 um) give 599 + 449 = 1,048 places for 811 pins.
+fourth M6 track (0.256 um) give 680 + 510 = 1,190 places for 811 pins.
 
 Rates and outstanding writes
 ----------------------------
@@ -601,10 +607,12 @@ The east W channel carries one beat per cycle. It drains one two-beat line
 every two cycles, which is the required drain rate, and one one-beat line per
 cycle. A slot of the outstanding-write table is held from the write's acceptance
 to its B response, which is the B latency plus about 8 cycles (6 to the AW, 1
-for the second beat, 1 to reuse the slot). A 6-bit ID gives 64 slots. At one
-write per cycle they cover 64 cycles, so the B latency may be 56 cycles, the
-figure that the interface states. Two-beat writes at one per two cycles would
-allow 120.
+for the second beat, 1 to reuse the slot). A 6-bit ID gives 64 slots. Slots are
+granted from a registered count, and up to six grants can be on their way when
+the count is read, so a new write is accepted only while six slots are free.
+A stream of writes therefore holds at most 58 slots. At one write per cycle they
+cover 58 cycles, so the B latency may be 50 cycles, the figure that the
+interface states. Two-beat writes at one per two cycles would allow 108.
 
 An earlier version kept merge entries until their B response. At 0.5 lines per
 cycle and 128 cycles of B latency that would take 67 entries. An entry is now
@@ -617,10 +625,17 @@ The data macros have 64 rows, two beats for each of 32 entries, and 32 is the
 largest size. With entries closed when fewer than eight are free, and store
 lines allocated at 0.5 per cycle, an entry stays open for about (32 - 8) / 0.5 =
 48 cycles to gather stores to its line, or 32 cycles at 24 entries. The drain
-holds an entry for about three cycles after its close. MERGE_ENTRIES moves only
-about 2% of the cells between 24 and 32. The first synthesis sets it to come
-nearest 50,000 cells, and a larger gap corrects the planned size, never the
-function.
+holds an entry for about three cycles after its close.
+
+MERGE_ENTRIES moves about 4% of the cells between 24 and 32. Synthesis at the
+three settings gave 64,402, 65,629 and 66,993 cells (24, 28 and 32 entries),
+and placement with scan, taps, port buffers and repair gave 86,708, 88,722 and
+90,403. The setting is 24, the nearest to the planned 50,000, and the default
+in the RTL. The gap is far larger than the setting can close. About 16,700
+flops (the outstanding-write table, the merge entries' line and mask registers,
+the skid buffers and the 256-bit pipeline stages) and some 14,000 buffers of
+repair come from the function and the 1.0 GHz pipelining, so the planned size
+is corrected to about 87,000 placed cells rather than cutting the function.
 
 Walk
 ----
@@ -675,7 +690,8 @@ Budgets and the second stepping
 ==================  ==========================================================
 Item                Budget
 ==================  ==========================================================
-cells               about 50,000 placed, set by MERGE_ENTRIES within 24 to 32
+cells               about 87,000 placed at MERGE_ENTRIES = 24 (the plan's
+                    50,000 corrected, see Merge entries)
 timing              SS with 5% OCV, 30 ps setup and 5 ps hold uncertainty,
                     10% on the macros. Placed slack within 50 ps of the period
                     by the end of the trial netlist
