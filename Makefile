@@ -124,6 +124,9 @@ check-floorplan-bad:
 EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
 include tools/equivalence.mk
 
+# the testbench runs in the simulator
+include tools/sim.mk
+
 # sign-off's early checks (constraints and taps) on the DEF of that stage.
 # LIBS is dropped from its environment because the testbench's C++ link reads
 # a variable of that name and would try to link the Liberty files.
