@@ -144,7 +144,7 @@ signoff-function:
 
 # What CI runs on every landing. Every step runs, and the last line counts
 # the steps that passed and failed.
-CI_STEPS = signoff-function ci-flow check-floorplan-bad equivalence early
+CI_STEPS = signoff-function sim ci-flow check-floorplan-bad equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
