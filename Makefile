@@ -92,6 +92,12 @@ export PICTURE_RESOLUTION ?= 0.15
 picture:
 	$(call stage,picture,$(FLOW_DIR),$(PICTURE_PNG),$(FLOW_DIR)/3_5_place_dp.done flow/picture.tcl,$(PICTURE_SETTINGS),$(run_picture) flow/picture.tcl)
 
+# The small picture for the records, from the full one
+PYTHON_EXE ?= python3
+RUNS_PICTURE ?= runs/punata_placed.png
+runs-picture: picture
+	$(PYTHON_EXE) scripts/shrink_png.py $(PICTURE_PNG) $(RUNS_PICTURE)
+
 # The stage that CI runs: through global placement, then the checks of the
 # flow and of the floorplan targets
 ci-flow: place-3_3
