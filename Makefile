@@ -132,6 +132,7 @@ include tools/equivalence.mk
 
 # the testbench runs in the simulator
 include tools/sim.mk
+include tools/scan_sim.mk
 
 # sign-off's early checks (constraints and taps) on the DEF of that stage.
 # LIBS is dropped from its environment because the testbench's C++ link reads
@@ -150,7 +151,7 @@ signoff-function:
 
 # What CI runs on every landing. Every step runs, and the last line counts
 # the steps that passed and failed.
-CI_STEPS = signoff-function sim ci-flow check-floorplan-bad equivalence early
+CI_STEPS = signoff-function sim reset-x reset-x-bad ci-flow check-floorplan-bad scan-sim scan-sim-bad equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
