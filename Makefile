@@ -144,9 +144,9 @@ early: place-3_3
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def \
 	  --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-# lock, design, testbench and mutants
+# lock, design, testbench, coverage and mutants
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function -j $(SIGNOFF_JOBS)
 
 # What CI runs on every landing. Every step runs, and the last line counts
