@@ -82,7 +82,7 @@ module punata_merge_buffer
 
   localparam int ENTRIES = MERGE_ENTRIES;
   localparam int DRAIN_QUEUE_DEPTH = 4;
-  localparam int SPARE_ENTRIES = 4;
+  localparam int SPARE_ENTRIES = 8;
 
   logic probe_fence;
   logic probe_change;
