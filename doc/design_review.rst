@@ -52,7 +52,9 @@ specification) unless the interface (Punata-RCA interface) is named.
      - Two beat flags per entry, and a drain reads only the rows it sends.
        The interface (section Rates and the fabric B latency) states the B
        latency under which the rates hold, and the fabric model runs below
-       it.
+       it. Entries close once fewer than eight are free, which covers the
+       six cycles from a close to the free (with four, the phase took 2,665
+       of 4,000 beats).
      - test=workload (one-beat phase at the fabric model's B latency)
    * - DR-04
      - high
