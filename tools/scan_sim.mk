@@ -29,6 +29,8 @@ SCAN_BAD_SWAP ?= 3:500 9:600
 RESET_X_DIR  ?= build/reset_x
 RESET_X_RTL  ?= $(RTL_FILES)
 RESET_X_BAD  ?= tests/cases/reset_x_bad.patch
+# models of the kit cells that the RTL instantiates
+RESET_X_CELL_MODELS = $(filter-out $(SCAN_MACRO_MODELS),$(wildcard sim/*.sv))
 
 .PHONY: scan-sim scan-sim-bad scan-netlist reset-x reset-x-bad
 
@@ -79,7 +81,7 @@ scan-sim-bad: $(SCAN_NETLIST)
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	@{ echo -DFUNCTIONAL; echo +incdir+tb; \
-	  printf '%s\n' $(SCAN_MACRO_MODELS) sim/ICGx1_ASAP7_75t_L.sv $(RESET_X_RTL) tb/reset_x_tb.sv; } \
+	  printf '%s\n' $(SCAN_MACRO_MODELS) $(RESET_X_CELL_MODELS) $(RESET_X_RTL) tb/reset_x_tb.sv; } \
 	  > $(RESET_X_DIR)/files.f
 	@start=$$(date +%s); status=0; \
 	if $(POPPY_RUN) -f $(RESET_X_DIR)/files.f --top reset_x_tb > $(RESET_X_DIR)/sim.log 2>&1 && \

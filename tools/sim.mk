@@ -10,7 +10,8 @@ SIM_THREADS ?= 2
 sim:
 	@mkdir -p $(SIM_DIR)
 	@python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
-	  print("\n".join(["-DFUNCTIONAL"] + b["files"][:4] + d["files"] + b["files"][4:]))' > $(SIM_DIR)/files.f
+	  models = [f for f in b["files"] if f.startswith("sim/")]; \
+	  print("\n".join(["-DFUNCTIONAL"] + models + d["files"] + [f for f in b["files"] if f not in models]))' > $(SIM_DIR)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
 	@status=0; index=0; \
 	while read -r run; do \

@@ -19,6 +19,10 @@ run_synth    = $(PINNED) $(GATESYN) $(SYNTH_SCRIPT)
 run_layout   = $(PINNED) $(LAYPNR) -exit
 run_check    = $(LAYPNR) -exit
 
+# laypnr's own bounds on the clock tree, which the clock tree stage passes on.
+# Without a skew bound its tree builder spends skew on timing.
+export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+
 # picture of a DEF
 run_picture  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
