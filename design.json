@@ -3,6 +3,7 @@
   "files": [
     "rtl/punata_pkg.sv",
     "rtl/punata_sync.sv",
+    "rtl/punata_reset_bypass.sv",
     "rtl/punata_reset_sync.sv",
     "rtl/punata_clock_gate.sv",
     "rtl/punata_sram_256x64.sv",
@@ -31,6 +32,7 @@
   "bench": {
     "top": "punata_tb",
     "files": ["sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv",
+              "sim/INVx1_ASAP7_75t_L.sv", "sim/OR2x2_ASAP7_75t_L.sv", "sim/OA21x2_ASAP7_75t_L.sv",
               "tb/punata_ref.sv", "tb/punata_bench_pkg.sv", "tb/punata_tb.sv"],
     "inc": [],
     "data": [],

@@ -43,6 +43,10 @@ if {[info exists input_db]} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The reset bypasses are fixed cells, so that repair keeps the raw resets away
+# from the flops while test_mode is low
+set_dont_touch [get_cells -quiet *u_bypass.u_*]
+
 proc save_stage {name} {
   write_db $::env(FLOW_DIR)/$name.odb
 }

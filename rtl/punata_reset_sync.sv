@@ -16,6 +16,11 @@ module punata_reset_sync (
     stable <= meta;
   end
 
-  assign rst_n_sync = test_mode ? rst_n_async : stable;
+  punata_reset_bypass u_bypass (
+    .rst_n_raw          (rst_n_async),
+    .rst_n_synchronized (stable),
+    .test_mode          (test_mode),
+    .rst_n_out          (rst_n_sync)
+  );
 
 endmodule

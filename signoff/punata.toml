@@ -108,3 +108,9 @@ reason = "a beat covers 32 bytes and its strobes pick the bytes, so the address 
 what = "unread_input"
 names = ["l2_wr_way[0]", "l2_wr_way[1]", "l2_wr_way[2]", "l2_wr_way[3]"]
 reason = "a writeback changes no tracker bit by itself, since the L2 reports the line's new state afterwards as a line-state update that carries the way"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["ace_awlen[1]", "ace_awlen[2]", "ace_awlen[3]", "ace_awlen[4]", "ace_awlen[5]", "ace_awlen[6]", "ace_awlen[7]"]
+reason = "a write carries one or two 256-bit beats, so AWLEN is 0 or 1 and its upper seven bits are always low"
