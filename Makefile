@@ -1,4 +1,4 @@
-# Punata-RCA: synthesis and layout through placement
+# Punata-RCA: synthesis and layout to GDS
 
 FLOW_HOME  ?= /opt/orfs/flow
 DESIGN_TOP  = punata
@@ -42,7 +42,8 @@ endef
 SDC_DEPS    ?= $(SDC_FILES) $(filter-out $(SDC_FILES),$(wildcard constraints/*.tcl))
 LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
 
-.PHONY: all synth floorplan place report picture ci-flow check-place check-floorplan \
+.PHONY: all synth floorplan place cts route-5_1 route-5_2 route finish-6_final gds picture-routed \
+        finish eco report picture ci-flow check-place check-floorplan \
         check-floorplan-bad equivalence clean-flow floorplan-2_1 floorplan-2_2 place-3_1 \
         place-3_2 place-3_3 place-3_4
 all: place
@@ -79,6 +80,45 @@ place-3_4: place-3_3
 place: place-3_4
 	$(call stage,3_5_place_dp,$(FLOW_DIR),$(FLOW_DIR)/3_5_place_dp.odb,$(FLOW_DIR)/3_4_place_resized.done flow/detail_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) PLACE_REPAIR_TIMING,$(run_layout) flow/detail_place.tcl)
 	@$(MAKE) --no-print-directory report picture
+
+# clock tree, routing and finishing
+CORNER_SCRIPTS = flow/load_corners.tcl $(SDC_DEPS)
+
+cts: place
+	$(call stage,4_1_cts,$(FLOW_DIR),$(FLOW_DIR)/4_1_cts.odb,$(FLOW_DIR)/3_5_place_dp.done flow/cts.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(CTS_SETTINGS),$(run_layout) flow/cts.tcl)
+
+route-5_1: cts
+	$(call stage,5_1_global_route,$(FLOW_DIR),$(FLOW_DIR)/5_1_global_route.odb,$(FLOW_DIR)/4_1_cts.done flow/global_route.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(ROUTE_SETTINGS),$(run_layout) flow/global_route.tcl)
+
+route-5_2: route-5_1
+	$(call stage,5_2_detail_route,$(FLOW_DIR),$(FLOW_DIR)/5_2_detail_route.odb,$(FLOW_DIR)/5_1_global_route.done flow/detail_route.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(DETAIL_ROUTE_SETTINGS),$(run_layout) flow/detail_route.tcl)
+
+route: route-5_2
+	$(call stage,5_3_fill,$(FLOW_DIR),$(FLOW_DIR)/5_3_fill.odb,$(FLOW_DIR)/5_2_detail_route.done flow/fill.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(FILL_SETTINGS),$(run_layout) flow/fill.tcl)
+
+finish-6_final: route
+	$(call stage,6_final,$(FLOW_DIR),$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/5_3_fill.done flow/final.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(FILL_SETTINGS) TAP_CELL,$(run_layout) flow/final.tcl)
+
+# GDS, merged from the DEF and the cells' layouts by KLayout
+PYTHON_EXE ?= python3
+merge_gds   = $(PYTHON_EXE) flow/merge_gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+              --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)'
+gds: finish-6_final
+	$(call stage,6_final_gds,$(FLOW_DIR),$(FLOW_DIR)/6_final.gds,$(FLOW_DIR)/6_final.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/6_final.gds)
+
+export ROUTED_PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
+export ROUTED_PICTURE_PNG ?= $(FLOW_DIR)/punata_routed.png
+picture-routed: finish-6_final
+	$(call stage,picture_routed,$(FLOW_DIR),$(ROUTED_PICTURE_PNG),$(FLOW_DIR)/6_final.done flow/picture_routed.tcl,$(PICTURE_SETTINGS),$(run_picture) flow/picture_routed.tcl)
+
+finish: gds picture-routed
+	@cat $(FLOW_DIR)/reports/6_final.txt
+
+# timing ECO on the routed database, with its own GDS
+eco: finish-6_final
+	$(call stage,6_1_eco,$(FLOW_DIR),$(FLOW_DIR)/6_1_eco.odb,$(FLOW_DIR)/6_final.done flow/eco.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(ECO_SETTINGS),$(run_layout) flow/eco.tcl)
+	$(call stage,6_1_eco_gds,$(FLOW_DIR),$(FLOW_DIR)/6_1_eco.gds,$(FLOW_DIR)/6_1_eco.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(FLOW_DIR)/6_1_eco.def --out $(FLOW_DIR)/6_1_eco.gds)
+	@cat $(FLOW_DIR)/reports/6_1_eco.txt
 
 # reports and picture of the placed design
 report:

@@ -104,3 +104,78 @@ export PLACE_DENSITY   = 0.60
 export CASE_INPUTS     = scan_en test_mode
 export PLACE_REPAIR_TIMING ?= 0
 PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS
+
+# both corners, behind placement
+# The fast corner (FF) takes the same groups. The macros' typical view
+# serves at both corners.
+export FAST_LIBS       = $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(LIBS))) \
+                         $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+CORNER_SETTINGS        = $(LAYOUT_SETTINGS) FAST_LIBS CTS_WIRE_LAYER
+
+# clock tree
+export CTS_WIRE_LAYER  = M5
+# The tree is LVT. Its skew limit keeps the registers on port
+# paths within the 30 ps of the port budgets, and its slew aim stays under the
+# 60 ps limit on clock nets, with room for the routed leaves, which came out
+# up to a fifth slower than estimated at the slow corner. The top levels
+# form the trunk.
+export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW    = 20
+export CTS_MAX_SLEW    = 30
+export CTS_TRUNK_LEVELS = 3
+export CTS_TRUNK_SPACING = M4:M7 *2
+# Macro clock branch, at the fast corner (ps): the lead over the registers'
+# mean arrival and its tolerance, the buffers at the pins and at the tap, a
+# first estimate of the two and of their wire (ps per um), and how far the
+# tap may lie (um)
+export MACRO_CLOCK_LEAD = 50
+export MACRO_CLOCK_TOLERANCE = 5
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_DRIVER = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_DELAY = 25
+export MACRO_CLOCK_WIRE_DELAY = 0.1
+export MACRO_CLOCK_REACH = 100
+# repair behind the tree (ps)
+export CTS_SETUP_MARGIN = 10
+export CTS_HOLD_MARGIN = 10
+CTS_SETTINGS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOOL_OPTIONS CTS_TRUNK_LEVELS \
+                         CTS_TRUNK_SPACING \
+                         MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_BUFFER MACRO_CLOCK_DRIVER \
+                         MACRO_CLOCK_BUFFER_DELAY MACRO_CLOCK_WIRE_DELAY MACRO_CLOCK_REACH \
+                         CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+# global route
+# The kit's share of each layer kept free of global routes, for the detailed
+# router's own detours
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 5
+ROUTE_SETTINGS         = ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+
+# detailed route
+export ROUTE_ITERATIONS = 64
+DETAIL_ROUTE_SETTINGS  = ROUTE_ITERATIONS
+
+# fill
+# Plain fillers only, of every Vt, since a gap takes the Vt of its
+# neighbours. Decap cells put in behind the router can break the spacing to
+# its wires.
+export FILL_CELLS      = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+FILL_SETTINGS          = FILL_CELLS
+
+# timing ECO on the routed database
+# Margins on extracted wires, for the last violations that the routes show.
+# The hold margin lies just under zero, so that ends that meet hold get no
+# more padding.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = -0.1
+export ECO_SLEW_MARGIN = 0
+ECO_SETTINGS           = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS FILL_CELLS
+
+# GDS of the final layout
+export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS        = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit ships no layout for its fake SRAMs
+export GDS_ALLOW_EMPTY = fake.*
+GDS_SETTINGS           = KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/punata.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
 # macros

@@ -1,0 +1,129 @@
+# Timing ECO on the routed database
+
+# Clock tree, macros, pins and grid stay as they are. Repair sizes or adds
+# cells, and only those it touches move. Their nets are routed again from
+# the global routes, the rest keeps its wires.
+
+set input_db $::env(FLOW_DIR)/6_final.odb
+set clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load_corners.tcl
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(FLOW_DIR)/6_1_eco.spef
+
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_extraction $spef
+report_stage 6_1_eco_before
+
+# Cells as they stand, and the clock network kept out of reach
+set before {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+}
+foreach port {clk ring_clk} {
+  set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match macro_clock* [$inst getName]]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
+
+# Repair, with every cell but the new and resized ones locked in place
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed, moved or went
+set touched {}
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
+    incr moved
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net_name [lindex $entry 2] {
+    dict set touched $net_name 1
+  }
+}
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts [format "eco: %d cells added, %d resized or moved, %d removed, %d nets routed again (%.2f%% of the cells moved)" \
+  $added $moved $removed [dict size $touched] [expr {100.0 * $moved / [dict size $before]}]]
+
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_DIR)/reports/6_1_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+
+set eco $::env(FLOW_DIR)/6_1_eco
+save_stage 6_1_eco
+write_def $eco.def
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $eco.v
+read_extraction $spef
+report_stage 6_1_eco
