@@ -43,7 +43,7 @@ SDC_DEPS    ?= $(SDC_FILES) $(filter-out $(SDC_FILES),$(wildcard constraints/*.t
 LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
 
 .PHONY: all synth floorplan place cts route-5_1 route-5_2 route finish-6_final gds picture-routed \
-        finish eco report picture ci-flow check-place check-floorplan \
+        finish eco check-layout check-layout-bad report picture ci-flow check-place check-floorplan \
         check-floorplan-bad equivalence clean-flow floorplan-2_1 floorplan-2_2 place-3_1 \
         place-3_2 place-3_3 place-3_4
 all: place
@@ -166,6 +166,28 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the check did not fail on both spoiled databases"; exit 1; \
 	fi
 
+# Layout targets on the routed database: SLVT share, hold-buffer area, skew
+# and insertion at the port registers, the macros' clock lead
+CHECK_LAYOUT_DB ?= $(FLOW_DIR)/6_1_eco.odb
+check-layout: eco
+	@CHECK_DB=$(CHECK_LAYOUT_DB) CHECK_SPEF=$(CHECK_LAYOUT_DB:.odb=.spef) $(run_check) scripts/check_layout_targets.tcl \
+	  > $(FLOW_DIR)/check_layout.log 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL|note|layout targets)' $(FLOW_DIR)/check_layout.log; \
+	grep -q '^layout targets: all checks pass' $(FLOW_DIR)/check_layout.log && test $$status -eq 0
+
+# The same check on a spoiled copy of that database; it must fail
+check-layout-bad: eco
+	@CHECK_SPOIL=tests/cases/layout_targets_bad.tcl CHECK_DB=$(CHECK_LAYOUT_DB) CHECK_SPEF=$(CHECK_LAYOUT_DB:.odb=.spef) \
+	  $(run_check) scripts/check_layout_targets.tcl > $(FLOW_DIR)/check_layout_bad.log 2>&1; \
+	grep -E '^FAIL|^layout targets' $(FLOW_DIR)/check_layout_bad.log; \
+	if grep -q '^layout targets: .* checks fail' $(FLOW_DIR)/check_layout_bad.log && \
+	   grep -q '^FAIL: SLVT' $(FLOW_DIR)/check_layout_bad.log && grep -q '^FAIL: hold buffers' $(FLOW_DIR)/check_layout_bad.log && \
+	   grep -q '^FAIL: clk .*skew' $(FLOW_DIR)/check_layout_bad.log && grep -q '^FAIL: .*lead' $(FLOW_DIR)/check_layout_bad.log; then \
+	  echo "check-layout-bad: every target fails on the spoiled layout, as it must"; \
+	else \
+	  echo "check-layout-bad: the check did not fail on every spoiled target"; exit 1; \
+	fi
+
 # equivalence of the netlist of the last CI stage with the RTL
 EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
 include tools/equivalence.mk
@@ -177,12 +199,18 @@ include tools/scan_sim.mk
 # sign-off's early checks (constraints and taps) on the DEF of that stage.
 # LIBS is dropped from its environment because the testbench's C++ link reads
 # a variable of that name and would try to link the Liberty files.
-.PHONY: early signoff-function ci
+.PHONY: early signoff-function signoff-full ci
 SIGNOFF_JOBS ?= 6
 SIGNOFF      ?= env -u LIBS signoff
 early: place-3_3
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/3_3_place_gp.def \
 	  --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# The whole sign-off on the routed layout after its ECO. RECORD=--record
+# renews runs/signoff.csv, which is committed with the layout it describes.
+RECORD ?=
+signoff-full: eco
+	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out build/signoff/full -j $(SIGNOFF_JOBS) $(RECORD)
 
 # lock, design, testbench, coverage and mutants
 signoff-function:

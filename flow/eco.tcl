@@ -36,6 +36,28 @@ foreach inst [$block getInsts] {
   }
   dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
 }
+# Clock buffers whose loads see more than the clock slew aim are sized up a
+# step among the tree's own sizes. A larger buffer keeps its place or moves a
+# little, and its nets are routed again with the rest.
+set tree_sizes [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+set clock_resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+  if {$worst > $::env(ECO_CLOCK_SLEW) && $size >= 0 && $size < [llength $tree_sizes] - 1} {
+    replace_cell [get_cells [$inst getName]] [lindex $tree_sizes [expr {$size + 1}]]
+    puts [format "eco: %s sized up to %s for %.1f ps at its loads" [$inst getName] \
+      [lindex $tree_sizes [expr {$size + 1}]] $worst]
+    incr clock_resized
+  }
+}
+puts "eco: $clock_resized clock buffers sized up"
+
 foreach port {clk ring_clk} {
   set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
 }

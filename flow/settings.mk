@@ -95,9 +95,10 @@ export PDN_M8_OFFSET   = 2.5
 export PDN_M9_OFFSET   = 2.5
 export PDN_M5_M8_CUT_PITCH = 0.078
 export PDN_M8_M9_CUT_PITCH = 0.114
+export PDN_STACK_CUTS  = 6
 PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_MACRO_M5_PITCH \
                          PDN_MESH_WIDTH PDN_MESH_PITCH PDN_M8_OFFSET PDN_M9_OFFSET \
-                         PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH
+                         PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH PDN_STACK_CUTS
 
 # placement
 export PLACE_DENSITY   = 0.60
@@ -171,7 +172,10 @@ FILL_SETTINGS          = FILL_CELLS
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = -0.1
 export ECO_SLEW_MARGIN = 0
-ECO_SETTINGS           = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ROUTE_ITERATIONS FILL_CELLS
+# Clock buffers whose loads see more than this (ps) at SS are sized up, 5 ps
+# inside the 60 ps limit on clock nets
+export ECO_CLOCK_SLEW = 55
+ECO_SETTINGS           = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
 
 # GDS of the final layout
 export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt

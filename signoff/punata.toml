@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/punata.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/6_1_eco.def"
+gds = "build/flow/6_1_eco.gds"
 
 # macros
 [[macro]]
