@@ -416,7 +416,8 @@ obeys them, and a test that breaks one is not a valid test.
    other than a MARK or INVAL that a page or region-set command calls for.
 5. The L2 sends the final answer to PAGE or REGION_SET only after each
    writeback of a line of that page (or region set) that it has started,
-   evictions included, has been accepted.
+   evictions included, and each store-through to that page that it has sent,
+   has been accepted.
 6. An INVALIDATE of a way whose fill is in flight is answered only after the
    fill's data has arrived and been dropped, with INVAL and ``l2_ls_answer``
    set. A DOWNGRADE of such a way is answered with CLEAN once the fill has
@@ -429,6 +430,11 @@ obeys them, and a test that breaks one is not a valid test.
    readies, and never needs a transfer on another port to do so.
 10. The L2 takes each classify response in the cycle it is sent.
 11. While ``rst_n`` is low the L2 and the fabric hold their valids low.
+12. The L2 sends a classify request for a line only after each writeback and
+    store-through of that line that it has sent has been accepted, whatever
+    way it held the line in.
+13. The L2 sends a writeback of a line only after each store-through of that
+    line sent before it has been accepted.
 
 The fabric must take each acknowledgement (``rcl_ack_ready``) and each write
 within a bounded time, and return each B response once, with the ID of an

@@ -215,7 +215,7 @@ Step   Work
 =====  ==================================================================
 close  the entry stops taking merges from the next cycle on, and takes its
        outstanding-write slot with the same-line search
-read   at the earliest one cycle after the close, and only when the entry's
+read   at the earliest two cycles after the close, and only when the entry's
        older write of its line has its B response and east arbitration grants
        it, the rows named by its beat flags and its byte-valid row are read.
        The entry is free after its last row read
@@ -249,11 +249,17 @@ Stage  Work
 The write of stage 5 occupies the bank for a cycle. An update takes two bank
 cycles and a bank sustains one update every two cycles. An update of a row whose
 previous update has read but not yet written takes that update's result instead
-of the stale read data. When a fill install and an update reach one bank's queue
-in the same cycle, the install goes first. ``l2_ls_ready`` falls when the queue
-of any bank has fewer than two free places, which leaves room for the update in
-the west register. A fill install that finds its bank's queue full stops the
-response queue, which pushes back on ``l2_cls_req_ready``.
+of the stale read data.
+
+Line-state updates and fill installs reach the banks through one queue of four
+places in the west, in the order in which they take effect. Each first waits a
+cycle in a port register, and an update accepted at the edge that loads a
+fill's response goes ahead of that install. The head of the queue moves to its
+bank's queue only when that queue has a free place, so a full bank stops the
+stream and nothing is dropped. ``l2_ls_ready`` falls when the west queue,
+counting both port registers, holds more than two, and an install waits at its
+classify response (which pushes back on ``l2_cls_req_ready``) under the same
+limit.
 
 Walk
 ----
@@ -263,8 +269,10 @@ order and keeps a row's candidate ways (dirty and shared-written for a release,
 shared-written for an acquire) in a register of 16 bits. Each cycle, a
 priority encoder offers one candidate per bank to an eight-to-one round-robin
 arbiter, whose winner enters a command queue of eight places that issues one
-command per cycle. A sequencer reads its next row only while its candidate
-register will be empty. A bank with many candidates pauses its walk.
+command per cycle. A sequencer reads its next row while at most one
+candidate will be left in its register, counting the row whose data are still
+on their way, so a walk of rows with one candidate or none reads a row every
+cycle. A bank with many candidates pauses its walk.
 
 During a walk, a bank's cycles alternate between the walker and the update
 pipeline whenever an update waits in the bank's queue, and the walker takes
@@ -318,8 +326,10 @@ counts toward the release, because an eviction during the walk can carry data
 from before the release. We do this with a writeback epoch bit in every
 outstanding-write slot, which flips when the walk has ended and every command
 is answered. ``l2_rel_done`` is pulsed when, after that, no slot of the closed
-store-through epoch or writeback epoch is left and no merge entry of the closed
-epoch remains.
+store-through epoch or writeback epoch is left, no merge entry of the closed
+epoch remains, and no store-through of the closed epoch still waits in a west
+skid buffer, the west register or the CAM stage. A store can wait there for
+many cycles when the merge buffer is full, and it has no entry or slot yet.
 
 Acquire
 -------
@@ -403,8 +413,12 @@ within the skid depth. A store-through takes its place before a writeback
 accepted at the same edge. A merge entry keeps the place of its newest store. A
 writeback, when it reaches its first stage, closes the open entries of its line
 whose newest store is older than it. A store-through whose line has an older
-writeback still in front of that writeback's first stage waits at the CAM until
-the writeback has closed its entries, and then opens a new entry. The same
+writeback still in front of that writeback's first stage, or in it, waits at
+the CAM until the writeback has closed its entries, and then opens a new entry.
+The other way round, a writeback waits in its first stage while a store-through
+of its line accepted before it (at the same edge included) is still in a skid
+buffer, the west register or the CAM stage, so that the store's entry exists
+and is closed before the writeback takes its slot. The same
 stamps carry the store-through epoch (see Release) and the reclassification
 snapshot. A store that was accepted before a release or a snapshot and reaches
 the CAM later opens its entry already closed.
