@@ -43,7 +43,7 @@ SDC_DEPS    ?= $(SDC_FILES) $(filter-out $(SDC_FILES),$(wildcard constraints/*.t
 LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
 
 .PHONY: all synth floorplan place cts route-5_1 route-5_2 route finish-6_final gds picture-routed \
-        finish eco check-layout check-layout-bad report picture ci-flow check-place check-floorplan \
+        finish eco check-layout check-layout-bad report picture runs-picture runs-picture-routed ci-flow check-place check-floorplan \
         check-floorplan-bad equivalence clean-flow floorplan-2_1 floorplan-2_2 place-3_1 \
         place-3_2 place-3_3 place-3_4
 all: place
@@ -137,6 +137,10 @@ PYTHON_EXE ?= python3
 RUNS_PICTURE ?= runs/punata_placed.png
 runs-picture: picture
 	$(PYTHON_EXE) scripts/shrink_png.py $(PICTURE_PNG) $(RUNS_PICTURE)
+
+RUNS_ROUTED_PICTURE ?= runs/punata_routed.png
+runs-picture-routed: picture-routed
+	$(PYTHON_EXE) scripts/shrink_png.py $(ROUTED_PICTURE_PNG) $(RUNS_ROUTED_PICTURE)
 
 # The stage that CI runs: through global placement, then the checks of the
 # flow and of the floorplan targets
