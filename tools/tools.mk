@@ -19,6 +19,12 @@ run_synth    = $(PINNED) $(GATESYN) $(SYNTH_SCRIPT)
 run_layout   = $(PINNED) $(LAYPNR) -exit
 run_check    = $(LAYPNR) -exit
 
+# laypnr's own options of other commands. The first placement leaves out its
+# routability pass, and repair also buffers the nets of ports under case
+# analysis, which sign-off's limits cover in every mode.
+export PLACE_INITIAL_TOOL_OPTIONS = -skip_routability
+export REPAIR_TOOL_OPTIONS = -case_ports
+
 # laypnr's own bounds on the clock tree, which the clock tree stage passes on.
 # Without a skew bound its tree builder spends skew on timing.
 export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
