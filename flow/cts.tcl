@@ -230,13 +230,13 @@ close $report
 
 # Setup repair and the legalizing of hold cells leave slew violations behind,
 # so the limits are repaired after each.
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_design
+repair_design_all
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 check_placement
 

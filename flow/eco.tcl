@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $clock_resized clock buffers sized up"
 
+
 foreach port {clk ring_clk} {
   set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
 }
@@ -76,7 +77,7 @@ foreach inst [$block getInsts] {
 # Repair, with every cell but the new and resized ones locked in place
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -15,7 +15,7 @@ report_stage 5_1_global_route_before_repair
 
 # Repair on the global routes; only the nets it touches are routed again
 global_route -start_incremental
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement

@@ -43,6 +43,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # from the flops while test_mode is low
 set_dont_touch [get_cells -quiet *u_bypass.u_*]
 
+# Electrical repair also covers test_mode's net, which runs to both reset
+# bypasses. The constraints hold test_mode by case analysis, which hides that
+# net's slew from repair, while sign-off judges it in every mode. Repair
+# changes no timing path, so the case is lifted for it alone. The bypass cells
+# are released for it as well and held again afterwards.
+proc repair_design_all {args} {
+  set fixed [get_cells -quiet *u_bypass.u_*]
+  unset_dont_touch $fixed
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args {*}$::env(REPAIR_TOOL_OPTIONS)
+  set_case_analysis 0 [get_ports test_mode]
+  set_dont_touch $fixed
+}
+
 proc save_stage {name} {
   write_db $::env(FLOW_DIR)/$name.odb
 }

@@ -39,6 +39,13 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(P
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# The core straps stop at the macros, so without stacks of their own the
+# macros and the cells in the channels beside them were fed sideways along
+# M6 and dropped 3 to 5% at the slow sign-off's current. Their M5 straps now
+# meet the M8 mesh above them too.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(PDN_M5_M8_CUT_PITCH) \
+  -max_rows $::env(PDN_STACK_CUTS) -max_columns $::env(PDN_STACK_CUTS)
+
 pdngen
 
 # The rails and straps that reach the die's edge become pins as well. Only the
