@@ -222,6 +222,106 @@ specification) unless the interface (Punata-RCA interface) is named.
        command, which changes no tracker bit.
      - test=reclass (change during a release, page with no resident line)
 
+   * - M-1
+     - high
+     - A store-through of page P waits on its port while the L2 replaces the
+       line. PAGE finds nothing and is answered at once, the snapshot misses
+       the store, and the change is acknowledged before the store reaches
+       memory (message model, scope reclass_store).
+     - The L2 sends PAGE's final answer only after every store-through to the
+       page that it has sent has been accepted (interface, Rules for the L2,
+       rule 5).
+     - the testbench's L2 model keeps rule 5 and its L2-rule check watches
+       every run (a break is flagged in test=reclass); no directed
+       case stalls a store on purpose against PAGE
+   * - M-2
+     - high
+     - A dirty line's writeback waits on its port while the L2 misses on the
+       same line into another way. The classify response is not held, and
+       the fill reads stale memory (message model, scope fence).
+     - The L2 sends a classify request for a line only after every write of
+       that line that it has sent has been accepted (rule 12).
+     - the L2 model keeps rule 12 and the L2-rule check watches every run;
+       test=races (race_classify_after_writeback)
+   * - M-3
+     - high
+     - A store-through waits on its port while the L2 evicts the line, which
+       holds a later store. The writeback is accepted first, and the older
+       store lands over it (message model, scope fence).
+     - The L2 sends a writeback of a line only after the earlier
+       store-throughs of that line have been accepted (rule 13).
+     - the L2 model keeps rule 13 and the L2-rule check watches every run; no
+       directed case, and no run produced a rule-13 case with the
+       waits removed
+   * - M-4
+     - high
+     - A store-through and a writeback of one line are accepted at one edge,
+       store first. The writeback takes its slot before the store reaches the
+       CAM, and the store's later entry lands over the writeback (pipeline
+       model, scope merge).
+     - A writeback waits in its first stage while an older store of its line
+       is still in a skid buffer, the west register or the CAM stage
+       (specification, One line).
+     - test=races (race_m4_store_and_writeback)
+   * - M-5
+     - medium
+     - A writeback in its first stage closes entry E, and in the same cycle a
+       newer store merges into E, which then drains ahead of the writeback
+       (pipeline model, scope merge).
+     - A store waits while an older writeback of its line is in front of its
+       first stage or in it (specification, One line).
+     - test=races (race_m5_store_after_writeback)
+   * - M-6
+     - medium
+     - The drain reads an entry's row one cycle after its close, in the cycle
+       in which a merged store's masked write is presented, and sends stale
+       bytes (pipeline model, scope merge). The specification's step table
+       and its text disagreed.
+     - The read comes at least two cycles after the close (specification,
+       Merge close and drain).
+     - test=races (store aimed at the close cycle, DR-10)
+   * - M-7
+     - medium
+     - A store of the closing epoch waits in a skid buffer when the release
+       is taken. No entry or slot of that epoch exists yet, and
+       ``l2_rel_done`` could pulse before the store lands (pipeline model,
+       scope merge).
+     - ``l2_rel_done`` also waits for stores of the closed epoch in the skid
+       buffers, the west register and the CAM stage (specification,
+       Release).
+     - test=fence (fence_m7_store_behind_full_buffer). Removing either west
+       term from the done condition was not caught, because a store
+       held there always waits behind an older write that is still
+       counted
+   * - M-8
+     - high
+     - A fill install takes the last place of a bank's queue at the edge at
+       which an update moves in, and the update is lost (pipeline model,
+       scope tracker_ways, with the install going first).
+     - Updates and installs share one ordered queue, an update accepted at
+       the edge of a fill's response goes first, and the head moves only into
+       a bank queue with a free place (specification, Tracker updates).
+     - test=fence (fence_m8_install_at_full_queue)
+   * - M-9
+     - low
+     - Turning the walker's forwarding off gives no counterexample, because
+       updates accepted before the fence are written before the walk.
+     - None. The forwarding is kept, since it costs little.
+     - pipeline model, scopes tracker_ways and tracker_rows
+   * - M-10
+     - low
+     - With the install first and L2 rule 4 off, no counterexample at two
+       queue places; the order was correct only through rule 4.
+     - The older update goes first (M-8), which does not rest on rule 4.
+     - pipeline model, scope tracker_ways
+   * - M-11
+     - low
+     - Read literally, the walker rule (read the next row only with an empty
+       candidate register) halves the walk rate.
+     - The sequencer reads the next row while at most one candidate will be
+       left, counting the row in flight (specification, Walk).
+     - test=workload (walk_cycles)
+
 Noted without a change to the plan:
 
 * MERGE_ENTRIES moves about 4% of the cells between 24 and 32. Synthesis set
