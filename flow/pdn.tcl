@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M5 straps through stacked vias. These, and the vias from M8 to M9, break the
 # cut spacing of the kit at the default pitch of their arrays. A full-width
 # stack leaves pads 1.5 um tall on M6 and M7, past the kit's 0.64 um limit on
-# M6, so the stacks keep to six cuts a side.
+# M6, so the stacks keep to eight cuts a side (0.58 um).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_M5_M8_CUT_PITCH) \
   -max_rows $::env(PDN_STACK_CUTS) -max_columns $::env(PDN_STACK_CUTS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
