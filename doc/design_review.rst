@@ -133,16 +133,16 @@ specification) unless the interface (Punata-RCA interface) is named.
      - The offset is set at the fast corner (about 50 ps there, about 80 ps
        at SS), hold buffers meet the rest, and room is left at the macro
        pins for the second stepping.
-     - the fast-corner hold report after the clock tree, the hold-buffer
-       area script
+     - sign-off's slack check at the fast corner (hold), and
+       ``make check-layout`` (hold-buffer area and the macros' clock lead)
    * - DR-12
      - medium
      - With synchronous resets, a valid bit behind a clock gate whose enable
        is low during reset keeps its power-up value.
      - Gated registers hold data only and have no reset. Valid and state
        bits are on ungated clocks.
-     - the four-state simulation script, test=core_reset, sign-off's gate
-       runs from random starts
+     - ``make reset-x`` (four-state reset check), test=core_reset,
+       sign-off's gate runs from random starts
    * - DR-13
      - medium
      - An outline of 250 by 125 um gives 44% utilization, not 52%. At 52%

@@ -2,11 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something. Commits are those of the
-repository; figures are read from the run's reports at SS (0.63 V, 100 C)
-with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps setup
-uncertainty in. Overflow and DRC count stay empty until a run is routed.
-Runs before the last were made on an earlier machine, and only the figures
-quoted in their commit messages and records were kept.
+repository. Placed rows are read from the flow's reports at SS (0.63 V,
+100 C) with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps setup
+uncertainty in. Placed runs before the trial netlist were made on an earlier
+machine, and only the figures quoted in their commit messages and records
+were kept.
 
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 Run                Commit     Stage reached      WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cell area   Cells
@@ -19,13 +19,25 @@ entries 24         e2d3f11    detailed place     -30.8     n/k         n/k      
 entries 28         e2d3f11    detailed place     -520.3    n/k         n/k       --        --     n/k         88,722
 entries 32         e2d3f11    detailed place     -32.1     n/k         n/k       --        --     n/k         90,403
 trial netlist      4e9c5d0    detailed place     +21.1     0           +20.0     --        --     12,745      87,317
+first routed       a4127a7+   whole sign-off     +44.7     0           +7.8      0 short   fail   13,615      94,055
+routed, ECO        af79da1    whole sign-off     +64.3     0           +6.9      0 short   pass   13,446      93,282
+signed off         5dc7d4e    whole sign-off     +50.9     0           +7.5      0 short   pass   13,422      92,813
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
-layout, a change that was not committed. The trial netlist run is `make place` at 8 threads (the RTL,
-constraints and flow are those of 3f8f850). Its picture is
-``punata_placed.png`` in this folder, made by ``make runs-picture`` (the
-placed picture shrunk by ``scripts/shrink_png.py``).
+layout, a change that was not committed; a4127a7+ is the RTL of that commit
+with the first version of the routing stages, before they were committed.
+Routed rows give sign-off's setup and hold slack over all corners and modes,
+"0 short" for a global route with no gcell edge short of tracks (some edges
+exceed the adjusted capacity), sign-off's DRC verdict (the router itself left
+no marker in any routed run) and the cells after the last stage. The last
+row ended with SIGNOFF PASS. The trial netlist run is ``make place`` at 8
+threads (the RTL, constraints and flow are those of 3f8f850).
+
+The pictures in this folder are of the signed-off layout of 5dc7d4e:
+``punata_placed.png`` after detailed placement and ``punata_routed.png``
+after routing, made by ``make runs-picture`` and ``make runs-picture-routed``
+(the flow's pictures shrunk by ``scripts/shrink_png.py``).
 
 Records
 -------
@@ -34,3 +46,8 @@ Records
 * ``placement_timing.rst``: the long paths fixed in the RTL, from -273 ps to +21.1 ps
 * ``scan_enable.rst``: how the layout treats scan_en and test_mode
 * ``ci_bench_link.rst``: a CI run whose bench did not build
+* ``one_beat_stores.rst``: the one-beat phase that failed, and the close rule that fixed it
+* ``signoff_routed_first.rst``: the first whole sign-off of the routed layout
+* ``rtl_freeze.rst``: the RTL freeze and the changes that the first pass called for
+* ``routed_closure.rst``: the fixes after the first whole sign-off, and the last run
+* ``signoff.csv``: the figures of the last whole sign-off, written by its ``--record``

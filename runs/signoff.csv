@@ -4,16 +4,16 @@ punata,bench_drain_lines_per_kcycle,500
 punata,bench_walk_cycles,256
 punata,bench_west_beats_per_kcycle,1437
 punata,bench_writeback_latency_cycles,6
-punata,cell_area_um2,13446.1
+punata,cell_area_um2,13422.3
 punata,core_area_um2,33886.9
 punata,die_area_um2,33886.9
 punata,excepted_endpoints,11426
 punata,exceptions,12
-punata,hold_slack_ns,0.006928
+punata,hold_slack_ns,0.007524
 punata,max_delays_ns,11
 punata,period_ns,1
-punata,power_mw,124.547
-punata,setup_slack_ns,0.064286
+punata,power_mw,125.235
+punata,setup_slack_ns,0.05092
 punata,synth_cells,63368
 punata,timed_endpoints,70668
-punata,wire_length_um,786829
+punata,wire_length_um,789779
