@@ -604,7 +604,9 @@ two clock edges late. The clocks must run during reset, and each reset must stay
 low for at least three cycles of its own clock. Counting the first edge
 of a domain's clock that samples the reset pin at its new level as edge 1, the
 domain's logic is in reset from edge 3 after assertion, and leaves it at edge 3
-after release.
+after release. With ``test_mode`` high the synchronizers are bypassed, and the
+logic enters and leaves reset as soon as its flops sample the pin, up to two
+edges sooner.
 
 **Core reset alone** (``rst_n``). Every flop of the clk domain takes its reset
 value, and all work in flight is dropped. The L2 and the fabric share ``rst_n``
