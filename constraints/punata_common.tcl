@@ -48,7 +48,12 @@ set_max_transition -clock_path 60 [all_clocks]
 
 # Port budgets count from the mean clock arrival at our registers. Before the clock tree is built that is the
 # ideal edge, and after it at_mean_arrival adds the register nearest the mean as a reference pin.
-source /opt/signoff/sdc.tcl
+# The folder of these procedures is SIGNOFF_SDC_DIR, set once in the flow's settings and passed to every tool
+# and sign-off run that make starts.
+if {![info exists ::env(SIGNOFF_SDC_DIR)]} {
+  error "SIGNOFF_SDC_DIR is not set: run the flow and sign-off through make, which sets it in flow/settings.mk"
+}
+source [file join $::env(SIGNOFF_SDC_DIR) sdc.tcl]
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
