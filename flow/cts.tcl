@@ -81,6 +81,22 @@ while {[llength [lindex $levels end]] > 0} {
 set levels [lrange $levels 0 end-1]
 puts "clk tree: [llength $levels] levels of buffered nets"
 
+# Trunk
+
+# The nets from the port to the middle of the die and the first branches
+# keep double spacing. They keep the least width, since the kit's width
+# table has no double width, and its next width (five times the least) left
+# a spacing marker to the grid's vias on M7.
+create_ndr -name clock_trunk -spacing $::env(CTS_TRUNK_SPACING)
+set trunk_nets 0
+foreach level [lrange $levels 0 [expr {$::env(CTS_TRUNK_LEVELS) - 1}]] {
+  foreach net $level {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clk trunk: $trunk_nets nets with double spacing"
+
 # Macro branch
 
 # Each macro gets buffers of its own, fed from the tree net whose arrival
@@ -106,33 +122,13 @@ foreach level [lrange $levels 1 end] {
   }
 }
 
-# The tap net nearest the aimed arrival, with the point where the buffer goes
-proc choose_tap {pin_x pin_y aim} {
-  global taps reach dbu
-  set best ""
-  foreach tap $taps {
-    lassign $tap net arrival points
-    set distance ""
-    foreach point $points {
-      lassign $point x y
-      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance eq "" || $d < $distance} {
-        set distance $d
-        set nearest $point
-      }
-    }
-    if {$distance > $reach} continue
-    set predicted [expr {$arrival + $::env(MACRO_CLOCK_BUFFER_DELAY) \
-      + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance / $dbu}]
-    set cost [expr {abs($predicted - $aim)}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $nearest $predicted]
-    }
+proc macro_pin_slew {name pins} {
+  set worst 0.0
+  foreach iterm $pins {
+    set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$best eq ""} {
-    error "no clk tree net lies within $::env(MACRO_CLOCK_REACH) um of a macro clock pin"
-  }
-  return [lrange $best 1 end]
+  return $worst
 }
 
 proc macro_pin_arrival {name pins} {
@@ -166,10 +162,18 @@ proc hang_macro {name pins tap_net location} {
     lappend loads "$name/[[$iterm getMTerm] getName]"
   }
   lassign [iterm_location [lindex $pins 0]] pin_x pin_y
-  set pin_side [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $loads \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name macro_clock_buffer -net_name macro_clock]
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set offset [expr {round($::env(MACRO_CLOCK_BUFFER_OFFSET) * $dbu)}]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $offset}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $offset}]
+  }
+  set buffer_y $pin_y
   lassign $location x y
+  set pin_side [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $loads \
+    -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock]
   set tap_side [insert_buffer -buffer_cell $::env(MACRO_CLOCK_DRIVER) \
     -load_pins [list "[$pin_side getName]/A"] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -177,40 +181,108 @@ proc hang_macro {name pins tap_net location} {
   dict set macro_buffers $name [list [$block findInst [$pin_side getName]] [$block findInst [$tap_side getName]]]
 }
 
-set predictions {}
-dict for {name pins} $macro_clock_pins {
+# The model above ranks the taps, and the timer decides among them. For each
+# macro the nearest-aimed taps are tried in turn, each with the branch's
+# pin-side buffer in several sizes, and the pair whose measured arrival lies
+# nearest the aim is kept. A tap's arrival moves a little once a branch loads
+# it, and the registers' mean with it, so a second round renews the aim and
+# tries again only the macros that have drifted out of the tolerance.
+proc ranked_taps {pin_x pin_y aim count} {
+  global taps reach dbu
+  set ranked {}
+  foreach tap $taps {
+    lassign $tap net arrival points
+    set distance ""
+    foreach point $points {
+      lassign $point x y
+      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance eq "" || $d < $distance} {
+        set distance $d
+        set nearest $point
+      }
+    }
+    if {$distance > $reach} continue
+    set predicted [expr {$arrival + $::env(MACRO_CLOCK_BUFFER_DELAY) \
+      + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance / $dbu}]
+    lappend ranked [list [expr {abs($predicted - $aim)}] $net $nearest $arrival [expr {$distance / $dbu}]]
+  }
+  if {![llength $ranked]} {
+    error "no clk tree net lies within $::env(MACRO_CLOCK_REACH) um of a macro clock pin"
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+}
+
+proc set_pin_buffer {name cell} {
+  global macro_buffers
+  set buffer [lindex [dict get $macro_buffers $name] 0]
+  if {[[$buffer getMaster] getName] ne $cell} {
+    replace_cell [get_cells [$buffer getName]] $cell
+  }
+}
+
+proc tune_macro {name pins aim} {
+  global macro_buffers
   lassign [iterm_location [lindex $pins 0]] pin_x pin_y
-  lassign [choose_tap $pin_x $pin_y $target] tap location predicted
-  hang_macro $name $pins $tap $location
-  dict set predictions $name $predicted
-}
-estimate_parasitics -placement
-dict for {name pins} $macro_clock_pins {
-  set arrival [macro_pin_arrival $name $pins]
-  if {abs($arrival - $target) > $::env(MACRO_CLOCK_TOLERANCE)} {
-    set model_error [expr {$arrival - [dict get $predictions $name]}]
-    lassign [iterm_location [lindex $pins 0]] pin_x pin_y
-    lassign [choose_tap $pin_x $pin_y [expr {$target - $model_error}]] tap location
+  set best ""
+  set slowest ""
+  foreach candidate [ranked_taps $pin_x $pin_y $aim $::env(MACRO_CLOCK_TAP_TRIES)] {
+    lassign $candidate predicted_error tap location tap_arrival distance
     hang_macro $name $pins $tap $location
+    detailed_placement
+    foreach cell $::env(MACRO_CLOCK_BUFFER_SIZES) {
+      set_pin_buffer $name $cell
+      estimate_parasitics -placement
+      set error [expr {[macro_pin_arrival $name $pins] - $aim}]
+      set slew [macro_pin_slew $name $pins]
+      puts [format "macro clock try: %s tap %s at %.1f ps, %.0f um, %s: %+.1f ps, slew %.1f ps" \
+        $name [$tap getName] $tap_arrival $distance $cell $error $slew]
+      if {$slowest eq "" || $slew < [lindex $slowest 0]} {
+        set slowest [list $slew $error $tap $location $cell]
+      }
+      if {$slew > $::env(MACRO_CLOCK_MAX_SLEW)} continue
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $tap $location $cell]
+      }
+      if {abs($error) <= $::env(MACRO_CLOCK_SETTLE)} break
+    }
+    if {$best ne "" && abs([lindex $best 0]) <= $::env(MACRO_CLOCK_SETTLE)} break
+  }
+
+  # With no branch inside the slew limit, the one with the least slew is kept.
+  if {$best eq ""} {
+    set best [lrange $slowest 1 end]
+    puts [format "macro clock: %s has no branch within %s ps of slew, least %.1f ps" \
+      $name $::env(MACRO_CLOCK_MAX_SLEW) [lindex $slowest 0]]
+  }
+  lassign $best error tap location cell
+  hang_macro $name $pins $tap $location
+  set_pin_buffer $name $cell
+  detailed_placement
+  estimate_parasitics -placement
+  return [expr {[macro_pin_arrival $name $pins] - $aim}]
+}
+
+dict for {name pins} $macro_clock_pins {
+  set error [tune_macro $name $pins $target]
+  puts [format "macro clock: %s %+.1f ps from the aim" $name $error]
+}
+set register_mean [mean_clock_arrival clk fast]
+set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
+dict for {name pins} $macro_clock_pins {
+  set error [expr {[macro_pin_arrival $name $pins] - $target}]
+  if {abs($error) > $::env(MACRO_CLOCK_TOLERANCE)} {
+    set error [tune_macro $name $pins $target]
+    puts [format "macro clock: %s tuned again, %+.1f ps from the aim" $name $error]
   }
 }
 
-# Trunk
-
-# The nets from the port to the middle of the die and the first branches
-# keep double spacing. They keep the least width, since the kit's width
-# table has no double width, and its next width (five times the least) left
-# a spacing marker to the grid's vias on M7.
-create_ndr -name clock_trunk -spacing $::env(CTS_TRUNK_SPACING)
-set trunk_nets 0
-foreach level [lrange $levels 0 [expr {$::env(CTS_TRUNK_LEVELS) - 1}]] {
-  foreach net $level {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+# The repair below must not resize or move the branches just timed.
+foreach buffers [dict values $macro_buffers] {
+  foreach buffer $buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
   }
 }
-puts "clk trunk: $trunk_nets nets with double spacing"
-
 detailed_placement
 estimate_parasitics -placement
 

@@ -130,20 +130,31 @@ export CTS_TRUNK_SPACING = M4:M7 *2
 # Macro clock branch, at the fast corner (ps): the lead over the registers'
 # mean arrival and its tolerance, the buffers at the pins and at the tap, a
 # first estimate of the two and of their wire (ps per um), and how far the
-# tap may lie (um)
+# tap may lie (um). The estimate ranks the taps; of the nearest few, each is
+# timed with the pin-side buffer in the sizes listed, until one lands within
+# the settle figure of the aim.
 export MACRO_CLOCK_LEAD = 50
-export MACRO_CLOCK_TOLERANCE = 5
+export MACRO_CLOCK_TOLERANCE = 3
+export MACRO_CLOCK_SETTLE = 1.5
+# the pin-side buffer stands this far out from the pin edge (um), in the
+# keep-out strip, and a branch should leave its clock pins no slower than the
+# constraints' clock transition (ps)
+export MACRO_CLOCK_BUFFER_OFFSET = 3
+export MACRO_CLOCK_MAX_SLEW = 60
+export MACRO_CLOCK_TAP_TRIES = 8
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_DRIVER = BUFx8_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER_DELAY = 25
+export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.1
-export MACRO_CLOCK_REACH = 100
+export MACRO_CLOCK_REACH = 200
 # repair behind the tree (ps)
 export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 CTS_SETTINGS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOOL_OPTIONS CTS_TRUNK_LEVELS \
                          CTS_TRUNK_SPACING \
-                         MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_BUFFER MACRO_CLOCK_DRIVER \
+                         MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_SETTLE MACRO_CLOCK_TAP_TRIES MACRO_CLOCK_BUFFER_OFFSET MACRO_CLOCK_MAX_SLEW \
+                         MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_SIZES MACRO_CLOCK_DRIVER \
                          MACRO_CLOCK_BUFFER_DELAY MACRO_CLOCK_WIRE_DELAY MACRO_CLOCK_REACH \
                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
