@@ -187,11 +187,12 @@ proc hang_macro {name pins tap_net location} {
 # nearest the aim is kept. A tap's arrival moves a little once a branch loads
 # it, and the registers' mean with it, so a second round renews the aim and
 # tries again only the macros that have drifted out of the tolerance.
-proc ranked_taps {pin_x pin_y aim count} {
+proc ranked_taps {pin_x pin_y aim bias skip} {
   global taps reach dbu
   set ranked {}
   foreach tap $taps {
     lassign $tap net arrival points
+    if {[lsearch -exact $skip $net] >= 0} continue
     set distance ""
     foreach point $points {
       lassign $point x y
@@ -202,14 +203,14 @@ proc ranked_taps {pin_x pin_y aim count} {
       }
     }
     if {$distance > $reach} continue
-    set predicted [expr {$arrival + $::env(MACRO_CLOCK_BUFFER_DELAY) \
+    set predicted [expr {$arrival + $bias + $::env(MACRO_CLOCK_BUFFER_DELAY) \
       + $::env(MACRO_CLOCK_WIRE_DELAY) * $distance / $dbu}]
-    lappend ranked [list [expr {abs($predicted - $aim)}] $net $nearest $arrival [expr {$distance / $dbu}]]
+    lappend ranked [list [expr {abs($predicted - $aim)}] $net $nearest $arrival [expr {$distance / $dbu}] $predicted]
   }
   if {![llength $ranked]} {
     error "no clk tree net lies within $::env(MACRO_CLOCK_REACH) um of a macro clock pin"
   }
-  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+  return [lsort -real -index 0 $ranked]
 }
 
 proc set_pin_buffer {name cell} {
@@ -225,14 +226,25 @@ proc tune_macro {name pins aim} {
   lassign [iterm_location [lindex $pins 0]] pin_x pin_y
   set best ""
   set slowest ""
-  foreach candidate [ranked_taps $pin_x $pin_y $aim $::env(MACRO_CLOCK_TAP_TRIES)] {
-    lassign $candidate predicted_error tap location tap_arrival distance
+  # Each timed tap corrects the model for this macro's pins and wire: the
+  # next tap is ranked with the measured bias of the first buffer size.
+  set bias 0.0
+  set tried {}
+  for {set try 0} {$try < $::env(MACRO_CLOCK_TAP_TRIES)} {incr try} {
+    lassign [lindex [ranked_taps $pin_x $pin_y $aim $bias $tried] 0] \
+      predicted_error tap location tap_arrival distance predicted
+    if {$tap eq ""} break
+    lappend tried $tap
     hang_macro $name $pins $tap $location
     detailed_placement
     foreach cell $::env(MACRO_CLOCK_BUFFER_SIZES) {
       set_pin_buffer $name $cell
       estimate_parasitics -placement
-      set error [expr {[macro_pin_arrival $name $pins] - $aim}]
+      set arrival [macro_pin_arrival $name $pins]
+      set error [expr {$arrival - $aim}]
+      if {$cell eq [lindex $::env(MACRO_CLOCK_BUFFER_SIZES) 0]} {
+        set bias [expr {$bias + $arrival - $predicted}]
+      }
       set slew [macro_pin_slew $name $pins]
       puts [format "macro clock try: %s tap %s at %.1f ps, %.0f um, %s: %+.1f ps, slew %.1f ps" \
         $name [$tap getName] $tap_arrival $distance $cell $error $slew]

@@ -137,13 +137,14 @@ export MACRO_CLOCK_LEAD = 50
 export MACRO_CLOCK_TOLERANCE = 3
 export MACRO_CLOCK_SETTLE = 1.5
 # the pin-side buffer stands this far out from the pin edge (um), in the
-# keep-out strip, and a branch should leave its clock pins no slower than the
-# constraints' clock transition (ps)
+# keep-out strip, and a branch should leave its clock pins 10 ps faster than
+# the constraints' clock transition (ps), since the routed wires added up to
+# 12 ps over the placement estimate
 export MACRO_CLOCK_BUFFER_OFFSET = 3
-export MACRO_CLOCK_MAX_SLEW = 60
+export MACRO_CLOCK_MAX_SLEW = 50
 export MACRO_CLOCK_TAP_TRIES = 8
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_DRIVER = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.1
@@ -187,7 +188,8 @@ export ECO_SLEW_MARGIN = 0
 # Clock buffers whose loads see more than this (ps) at SS are sized up, 5 ps
 # inside the 60 ps limit on clock nets
 export ECO_CLOCK_SLEW = 55
-ECO_SETTINGS           = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
+export ECO_PASSES = 3
+ECO_SETTINGS           = ECO_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
 
 # GDS of the final layout
 export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
