@@ -23,120 +23,134 @@ proc read_extraction {spef} {
 read_extraction $spef
 report_stage 6_1_eco_before
 
-# Cells as they stand, and the clock network kept out of reach
-set before {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      lappend nets [[$iterm getNet] getName]
+# Slews on the new routes can differ from the estimate of the global routes,
+# so the repair runs again on the extracted wires while limits are still
+# broken, up to ECO_PASSES times.
+remove_fillers
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  puts "eco: pass $pass"
+
+  # Cells as they stand, and the clock network kept out of reach
+  set before {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
+  }
+  # Clock buffers whose loads see more than the clock slew aim are sized up a
+  # step among the tree's own sizes. A larger buffer keeps its place or moves a
+  # little, and its nets are routed again with the rest.
+  set tree_sizes [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+  set clock_resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+    if {$worst > $::env(ECO_CLOCK_SLEW) && $size >= 0 && $size < [llength $tree_sizes] - 1} {
+      unset_dont_touch [get_cells [$inst getName]]
+      replace_cell [get_cells [$inst getName]] [lindex $tree_sizes [expr {$size + 1}]]
+      puts [format "eco: %s sized up to %s for %.1f ps at its loads" [$inst getName] \
+        [lindex $tree_sizes [expr {$size + 1}]] $worst]
+      incr clock_resized
     }
   }
-  dict set before [$inst getName] [list [$master getName] [$inst getLocation] $nets]
-}
-# Clock buffers whose loads see more than the clock slew aim are sized up a
-# step among the tree's own sizes. A larger buffer keeps its place or moves a
-# little, and its nets are routed again with the rest.
-set tree_sizes [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
-set clock_resized 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
-  if {$worst > $::env(ECO_CLOCK_SLEW) && $size >= 0 && $size < [llength $tree_sizes] - 1} {
-    replace_cell [get_cells [$inst getName]] [lindex $tree_sizes [expr {$size + 1}]]
-    puts [format "eco: %s sized up to %s for %.1f ps at its loads" [$inst getName] \
-      [lindex $tree_sizes [expr {$size + 1}]] $worst]
-    incr clock_resized
-  }
-}
-puts "eco: $clock_resized clock buffers sized up"
+  puts "eco: $clock_resized clock buffers sized up"
 
 
-foreach port {clk ring_clk} {
-  set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
-}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match macro_clock* [$inst getName]]
-      || [string match ICG* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set_dont_touch [get_nets [[$iterm getNet] getName]]
+  foreach port {clk ring_clk} {
+    set_dont_touch [get_nets [[[$block findBTerm $port] getNet] getName]]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match macro_clock* [$inst getName]]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set_dont_touch [get_nets [[$iterm getNet] getName]]
+        }
       }
     }
   }
-}
 
-# Repair, with every cell but the new and resized ones locked in place
-remove_fillers
-global_route -start_incremental
-repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  # Repair, with every cell but the new and resized ones locked in place
+  global_route -start_incremental
+  repair_design_all -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net whose pins changed, moved or went
-set touched {}
-set moved 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] old_master old_location
-    if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
-    incr moved
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-      dict set touched [[$iterm getNet] getName] 1
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr removed
-  foreach net_name [lindex $entry 2] {
-    dict set touched $net_name 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts [format "eco: %d cells added, %d resized or moved, %d removed, %d nets routed again (%.2f%% of the cells moved)" \
-  $added $moved $removed [dict size $touched] [expr {100.0 * $moved / [dict size $before]}]]
 
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_DIR)/reports/6_1_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  # Wires of every net whose pins changed, moved or went
+  set touched {}
+  set moved 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old_master old_location
+      if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
+      incr moved
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set removed 0
+  dict for {name entry} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach net_name [lindex $entry 2] {
+      dict set touched $net_name 1
+    }
+  }
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "eco: %d cells added, %d resized or moved, %d removed, %d nets routed again (%.2f%% of the cells moved)" \
+    $added $moved $removed [dict size $touched] [expr {100.0 * $moved / [dict size $before]}]]
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_DIR)/reports/6_1_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  read_extraction $spef
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  puts "eco: pass $pass leaves $slew_count slew and $cap_count capacitance violations"
+  if {$slew_count == 0 && $cap_count == 0} break
+}
 
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
