@@ -32,7 +32,7 @@ RESET_X_BAD  ?= tests/cases/reset_x_bad.patch
 # models of the kit cells that the RTL instantiates
 RESET_X_CELL_MODELS = $(filter-out $(SCAN_MACRO_MODELS),$(wildcard sim/*.sv))
 
-.PHONY: scan-sim scan-sim-bad scan-netlist reset-x reset-x-bad
+.PHONY: scan-cells scan-sim scan-sim-bad scan-netlist reset-x reset-x-bad reset-x-netlist
 
 $(SCAN_DIR)/punata_placed.v: $(SCAN_DB) flow/write_netlist.tcl
 	@test -n "$(SCAN_DB)" || { echo "scan-sim: no placed database in $(FLOW_DIR)"; exit 1; }
@@ -43,13 +43,15 @@ $(SCAN_DIR)/punata_placed.v: $(SCAN_DB) flow/write_netlist.tcl
 
 scan-netlist: $(SCAN_NETLIST)
 
-scan-sim: $(SCAN_NETLIST)
+scan-cells:
 	@mkdir -p $(SCAN_DIR)/cells
 	@for vt in $(SCAN_VTS); do \
 	  for model in $(SCAN_CELL_MODELS)/asap7sc7p5t_*.v $(SCAN_CELL_MODELS)/empty.v; do \
 	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model; \
 	  done > $(SCAN_DIR)/cells/asap7_$$vt.v; \
 	done
+
+scan-sim: $(SCAN_NETLIST) scan-cells
 	@start=$$(date +%s); status=0; rm -f $(SCAN_DIR)/scan_chains.svh; \
 	python3 scripts/scan_chains.py trace $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains.svh \
 	  --domains "$(SCAN_DOMAINS)" > $(SCAN_DIR)/trace.log 2>&1 || status=1; \
@@ -103,3 +105,18 @@ reset-x-bad:
 	else \
 	  echo "reset-x-bad: the check did not fail on the spoiled RTL"; exit 1; \
 	fi
+
+# The same reset check on a netlist (RESET_X_NETLIST, by default the one that
+# scan-sim takes), with the kit's cell models
+RESET_X_NETLIST ?= $(SCAN_NETLIST)
+reset-x-netlist: $(RESET_X_NETLIST) scan-cells
+	@mkdir -p $(RESET_X_DIR)/netlist
+	@{ echo -nospecify; echo +incdir+tb; \
+	  printf '%s\n' $(foreach vt,$(SCAN_VTS),$(SCAN_DIR)/cells/asap7_$(vt).v) $(SCAN_MACRO_MODELS) \
+	    $(RESET_X_NETLIST) tb/reset_x_tb.sv; } > $(RESET_X_DIR)/netlist/files.f
+	@start=$$(date +%s); status=0; \
+	if $(POPPY_RUN) -f $(RESET_X_DIR)/netlist/files.f --top reset_x_tb > $(RESET_X_DIR)/netlist/sim.log 2>&1 && \
+	   grep -q '^RESET X PASS' $(RESET_X_DIR)/netlist/sim.log; then :; else status=1; fi; \
+	grep -vE '^\s+Time:' $(RESET_X_DIR)/netlist/sim.log | tail -n 30; \
+	echo "reset-x-netlist: $(RESET_X_NETLIST), $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
