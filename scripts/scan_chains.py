@@ -69,7 +69,7 @@ class Netlist:
             cell, pin = self.cells[source[1]], source[2]
             if cell.startswith("ICG") and pin == "GCLK":
                 net = self.pins[source[1]].get("CLK")
-            elif re.match(r"(BUF|INV)", cell):
+            elif re.match(r"(BUF|INV|CKINVDC)", cell):
                 net = self.pins[source[1]].get("A")
             else:
                 return None
@@ -109,7 +109,7 @@ def trace_chain(netlist, index, scan_in, scan_out):
             net = netlist.pins[name]["SI"]
         elif cell.startswith(("BUF", "HB")) and pin == "Y":
             net = netlist.pins[name]["A"]
-        elif cell.startswith("INV") and pin == "Y":
+        elif cell.startswith(("INV", "CKINVDC")) and pin == "Y":
             inverters += 1
             net = netlist.pins[name]["A"]
         else:
