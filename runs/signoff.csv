@@ -4,16 +4,16 @@ punata,bench_drain_lines_per_kcycle,500
 punata,bench_walk_cycles,256
 punata,bench_west_beats_per_kcycle,1437
 punata,bench_writeback_latency_cycles,6
-punata,cell_area_um2,13422.3
+punata,cell_area_um2,13528.6
 punata,core_area_um2,33886.9
 punata,die_area_um2,33886.9
 punata,excepted_endpoints,11426
 punata,exceptions,12
-punata,hold_slack_ns,0.007524
+punata,hold_slack_ns,0.007179
 punata,max_delays_ns,11
 punata,period_ns,1
-punata,power_mw,125.235
-punata,setup_slack_ns,0.05092
+punata,power_mw,125.361
+punata,setup_slack_ns,0.076686
 punata,synth_cells,63368
 punata,timed_endpoints,70668
-punata,wire_length_um,789779
+punata,wire_length_um,785462
