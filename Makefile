@@ -216,6 +216,52 @@ RECORD ?=
 signoff-full: eco
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out build/signoff/full -j $(SIGNOFF_JOBS) $(RECORD)
 
+# The whole sign-off from the sources. Every level is rebuilt to GDS, the
+# second stepping included; then each revision gets its configuration's whole
+# sign-off and the project's own checks on its final netlist and database.
+# Both revisions share the floorplan and placement, whose targets are checked
+# once, and each own check is also run on its bad case.
+# One verdict line each; anything but PASS or N/A exits non-zero.
+SIGNOFF_LOGS       ?= build/signoff/logs
+SIGNOFF_REVISIONS  ?= base stepping
+revision_config_base      = punata
+revision_db_base          = $(FLOW_DIR)/6_1_eco
+revision_check_base       = check-layout
+revision_config_stepping  = punata_eco
+revision_db_stepping      = $(FLOW_DIR)/7_stepping
+revision_check_stepping   = check-stepping
+SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad
+
+# sign-off and own checks of one revision, as shell lines of the recipe below
+define revision_steps
+  $(SIGNOFF) run signoff/$(revision_config_$(1)).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(RECORD) \
+    > $(SIGNOFF_LOGS)/signoff-$(1).log 2>&1; \
+  line=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$(1).log | tail -n 1); \
+  if echo "$$line" | grep -q '^SIGNOFF PASS'; then result=PASS; else result=FAIL; fi; \
+  verdict $$result signoff-$(1) "$${line:-no verdict, see $(SIGNOFF_LOGS)/signoff-$(1).log}"; \
+  step scan-sim-$(1) $(MAKE) --no-print-directory scan-sim SCAN_DIR=build/scan/$(1) \
+    SCAN_NETLIST=$(revision_db_$(1)).v; \
+  step reset-x-$(1) $(MAKE) --no-print-directory reset-x-netlist SCAN_DIR=build/scan/$(1) \
+    RESET_X_DIR=build/reset_x/$(1) SCAN_NETLIST=$(revision_db_$(1)).v; \
+  step layout-targets-$(1) $(MAKE) --no-print-directory $(revision_check_$(1));
+endef
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	verdict() { printf '%-5s %-28s %s\n' "$$1" "$$2" "$$3" | tee -a $(SIGNOFF_LOGS)/verdicts.txt; }; \
+	step() { name=$$1; shift; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then verdict PASS $$name "$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	  else verdict FAIL $$name "see $(SIGNOFF_LOGS)/$$name.log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; fi; }; \
+	step build $(MAKE) --no-print-directory eco stepping; \
+	$(foreach rev,$(SIGNOFF_REVISIONS),$(call revision_steps,$(rev))) \
+	step floorplan-targets $(MAKE) --no-print-directory check-floorplan; \
+	verdict N/A flat-timing "the block is one flat level, so there is no hierarchy to time across"; \
+	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case);) \
+	misses=$$(grep -cvE '^(PASS|N/A) ' $(SIGNOFF_LOGS)/verdicts.txt); \
+	echo "make signoff: $$(grep -c '^PASS ' $(SIGNOFF_LOGS)/verdicts.txt) passed, $$misses missed, at $$(git rev-parse --short HEAD), $$(( ($$(date +%s) - start) / 60 )) min"; \
+	test $$misses -eq 0
+
 # lock, design, testbench, coverage and mutants
 signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants \
