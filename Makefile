@@ -285,6 +285,7 @@ ci:
 
 # targets of the models and the testbench, kept beside them
 -include $(wildcard model/*.mk tb/*.mk)
+include flow/views.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,0 +1,139 @@
+# Hand-off views of a revision, under build/views/REVISION
+
+REVISION  ?= base
+VIEWS_DIR  = build/views/$(REVISION)
+
+# revisions
+VIEW_STAGE_base         = 6_1_eco
+VIEW_STAGE_stepping     = 7_stepping
+VIEW_SDC_func_base      = constraints/punata_func.sdc
+VIEW_SDC_shift_base     = constraints/punata_shift.sdc
+VIEW_SDC_func_stepping  = constraints/punata_stepping_func.sdc
+VIEW_SDC_shift_stepping = constraints/punata_stepping_shift.sdc
+
+VIEW_STAGE = $(VIEW_STAGE_$(REVISION))
+VIEW_BASE  = $(FLOW_DIR)/$(VIEW_STAGE)
+VIEW_MODES = func shift
+view_sdc   = $(VIEW_SDC_$(1)_$(REVISION))
+
+# corners
+# The typical corner comes in only where the kit ships every TT library that
+# the slow corner uses. The macros have a typical view only, which serves at
+# every corner.
+TYPICAL_LIBS      = $(subst _SS_,_TT_,$(LIBS))
+VIEW_LIBS_slow    = $(LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS_fast    = $(FAST_LIBS)
+VIEW_CORNERS      = slow $(if $(filter-out $(wildcard $(TYPICAL_LIBS)),$(TYPICAL_LIBS)),,typical) fast
+corner_tag        = $(patsubst slow,ss,$(patsubst typical,tt,$(patsubst fast,ff,$(1))))
+
+export REVISION VIEWS_DIR
+export VIEW_DB  = $(VIEW_BASE).odb
+
+VIEW_FILES = punata.gds punata.lef punata.v punata_lvs.v punata.spef \
+             $(foreach mode,$(VIEW_MODES),punata_$(mode).sdc \
+               $(foreach corner,$(VIEW_CORNERS),punata_$(mode)_$(call corner_tag,$(corner)).lib))
+VIEW_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS TAP_CELL FILL_CELLS REVISION
+
+.PHONY: views views-revision views-layout views-gds views-constraints views-check \
+        pin-order pin-order-check pin-order-check-bad
+
+views: views-gds views-layout $(foreach mode,$(VIEW_MODES),views-sdc-$(mode) \
+         $(foreach corner,$(VIEW_CORNERS),views-model-$(mode)-$(corner)))
+	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+
+views-revision:
+	@test -n "$(VIEW_STAGE)" || { echo "views: REVISION is base or stepping, not $(REVISION)"; exit 1; }
+	@for file in $(VIEW_BASE).odb $(VIEW_BASE).gds $(VIEW_BASE).def \
+	    $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode))); do \
+	  test -f $$file || { echo "views: $(REVISION) has no $$file"; exit 1; }; \
+	done
+
+views-gds: views-revision
+	$(call stage,gds,$(VIEWS_DIR),$(VIEWS_DIR)/punata.gds,$(VIEW_BASE).gds,REVISION,cp $(VIEW_BASE).gds $(VIEWS_DIR)/punata.gds)
+
+# LEF abstract, logical and physical netlists, and the parasitics. The kit's
+# extraction rules hold one RC corner, which serves every timing corner.
+views-layout: views-revision
+	$(call stage,layout,$(VIEWS_DIR),$(VIEWS_DIR)/punata.spef,$(VIEW_DB) flow/views_layout.tcl,$(VIEW_SETTINGS),$(run_layout) flow/views_layout.tcl)
+
+# The Liberty models are written from copies of the constraints without the
+# port drivers. A driving cell on the clock port would be counted into every
+# arc of the model, and the integrator adds the real driver again.
+views-constraints:
+	@mkdir -p $(VIEWS_DIR)/model_constraints
+	@for file in constraints/*; do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_DIR)/model_constraints/$$(basename $$file); \
+	done
+	@! grep -l set_driving_cell $(VIEWS_DIR)/model_constraints/* || { echo "views: a driver is left in the model constraints"; exit 1; }
+
+# the SDC of each mode, as the layout reads it
+run_sdc = VIEW_KIND=sdc VIEW_MODE=$(1) VIEW_CORNER=slow VIEW_SDC=$(call view_sdc,$(1)) VIEW_LIBS="$(LIBS)" \
+          $(run_layout) flow/views_timing.tcl
+views-sdc-%: views-layout
+	$(call stage,sdc_$*,$(VIEWS_DIR),$(VIEWS_DIR)/punata_$*.sdc,$(VIEWS_DIR)/layout.done flow/views_timing.tcl $(SDC_DEPS) $(call view_sdc,$*),$(VIEW_SETTINGS) LIBS,$(call run_sdc,$*))
+
+# a Liberty model for each mode and corner, each in a session of its own
+model_mode   = $(word 1,$(subst -, ,$(1)))
+model_corner = $(word 2,$(subst -, ,$(1)))
+model_file   = $(VIEWS_DIR)/punata_$(call model_mode,$(1))_$(call corner_tag,$(call model_corner,$(1))).lib
+model_sdc    = $(VIEWS_DIR)/model_constraints/$(notdir $(call view_sdc,$(call model_mode,$(1))))
+run_model    = VIEW_KIND=model VIEW_MODE=$(call model_mode,$(1)) VIEW_CORNER=$(call model_corner,$(1)) \
+               VIEW_SDC=$(call model_sdc,$(1)) VIEW_LIBS="$(VIEW_LIBS_$(call model_corner,$(1)))" \
+               $(run_layout) flow/views_timing.tcl
+views-model-%: views-layout views-constraints
+	$(call stage,model_$*,$(VIEWS_DIR),$(call model_file,$*),$(VIEWS_DIR)/layout.done flow/views_timing.tcl $(VIEWS_DIR)/model_constraints/*,$(VIEW_SETTINGS) VIEW_LIBS_$(call model_corner,$*),$(call run_model,$*))
+
+# Read-back of every view
+# The clock ports and the two resets are left out of the port comparison.
+# Their exceptions ignore the clock latency, which a model's arcs contain.
+VIEW_CHECK_DIR   = $(VIEWS_DIR)/check
+VIEW_CHECK_SKIP  = clk ring_clk rst_n ring_rst_n
+VIEW_PORT_MARGIN = 5
+VIEW_FLOW_MARGIN = 0.5
+export VIEW_CHECK_DIR
+
+check_view = CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(call view_sdc,$(2)) \
+             VIEW_LIBS="$(VIEW_LIBS_$(3))" VIEW_MODEL=$(VIEWS_DIR)/punata_$(2)_$(call corner_tag,$(3)).lib \
+             $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3).log 2>&1 || status=1;
+views-check: views
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@start=$$(date +%s); status=0; \
+	CHECK_KIND=lef $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1 || status=1; \
+	CHECK_KIND=flow SDC_FILES=$(call view_sdc,func) $(run_layout) scripts/views_check.tcl \
+	  > $(VIEW_CHECK_DIR)/flow.log 2>&1 || status=1; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach kind,flat model,$(call check_view,$(kind),$(mode),$(corner))))) \
+	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --files $(VIEW_FILES) \
+	  --gds $(VIEW_BASE).gds --def $(VIEW_BASE).def --flow-report $(FLOW_DIR)/reports/$(VIEW_STAGE).txt \
+	  --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --skip $(VIEW_CHECK_SKIP) \
+	  --port-margin $(VIEW_PORT_MARGIN) --flow-margin $(VIEW_FLOW_MARGIN) \
+	  > $(VIEW_CHECK_DIR)/summary.txt 2>&1 || status=1; \
+	cat $(VIEW_CHECK_DIR)/summary.txt; \
+	echo "views-check: $(REVISION) read back in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Pin order of the base revision, and the same table from both revisions.
+# Until the second stepping is built, the base is checked against itself.
+PIN_ORDER_DEFS = $(FLOW_DIR)/$(VIEW_STAGE_base).def $(wildcard $(FLOW_DIR)/$(VIEW_STAGE_stepping).def)
+pin-order:
+	$(PYTHON_EXE) scripts/pin_order.py --def $(FLOW_DIR)/$(VIEW_STAGE_base).def \
+	  --commit $$(git rev-parse --short HEAD) --out doc/pin_order.rst
+
+pin-order-check:
+	@$(if $(word 2,$(PIN_ORDER_DEFS)),,echo "pin-order-check: no second stepping yet, the base is checked against itself";)
+	$(PYTHON_EXE) scripts/pin_order.py --check --doc doc/pin_order.rst \
+	  $(foreach def,$(firstword $(PIN_ORDER_DEFS)) $(lastword $(PIN_ORDER_DEFS)),--def $(def))
+
+# The same check against a copy of the base DEF with one pin moved; it must fail
+PIN_ORDER_BAD_DEF = build/views/pin_order_bad/$(VIEW_STAGE_base).def
+pin-order-check-bad:
+	@mkdir -p $(dir $(PIN_ORDER_BAD_DEF))
+	@$(PYTHON_EXE) tests/cases/pin_order_bad.py $(FLOW_DIR)/$(VIEW_STAGE_base).def $(PIN_ORDER_BAD_DEF)
+	@$(PYTHON_EXE) scripts/pin_order.py --check --def $(FLOW_DIR)/$(VIEW_STAGE_base).def --def $(PIN_ORDER_BAD_DEF) \
+	  > $(dir $(PIN_ORDER_BAD_DEF))check.log 2>&1; status=$$?; \
+	cat $(dir $(PIN_ORDER_BAD_DEF))check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .* differ in pin order' $(dir $(PIN_ORDER_BAD_DEF))check.log; then \
+	  echo "pin-order-check-bad: the check fails on the moved pin, as it must"; \
+	else \
+	  echo "pin-order-check-bad: the check did not fail on the moved pin"; exit 1; \
+	fi
