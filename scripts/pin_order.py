@@ -246,7 +246,21 @@ def render(width, height, edges, supplies, commit):
 def document(path, commit):
     width, height, pins = read_def_pins(path)
     edges, supplies = pin_table(width, height, pins)
-    return render(width, height, edges, supplies, commit)
+    places = {}
+    for edge, rows in edges.items():
+        for order, (offset, pin, _, layer, _) in enumerate(rows):
+            places[pin] = (edge, order + 1, layer, offset)
+    return render(width, height, edges, supplies, commit), places
+
+
+def moved_pins(places_a, places_b):
+    """Pins that stand elsewhere in the second table, with both places"""
+    moved = []
+    for pin in sorted(set(places_a) | set(places_b)):
+        a, b = places_a.get(pin), places_b.get(pin)
+        if a is None or b is None or (a[0], a[2], a[3]) != (b[0], b[2], b[3]):
+            moved.append((pin, a, b))
+    return moved
 
 
 def without_commit(text):
@@ -272,25 +286,28 @@ def main():
     args = parser.parse_args()
 
     try:
-        texts = [(path, document(path, args.commit)) for path in args.defs]
+        tables = [(path,) + document(path, args.commit) for path in args.defs]
     except (DefError, OSError, ValueError, IndexError) as error:
         print(f"pin order: FAIL: {error}")
         return 1
 
     if not args.check:
         with open(args.out, "w") as out:
-            out.write(texts[0][1])
+            out.write(tables[0][1])
         print(f"pin order: {args.out} written from {args.defs[0]}")
         return 0
 
     failed = 0
-    base_path, base_text = texts[0]
-    for path, text in texts[1:]:
-        if compare(base_path, base_text, path, text):
-            print(f"pass: {path} gives the same pin order as {base_path}")
-        else:
-            print(f"FAIL: {path} and {base_path} differ in pin order")
+    base_path, base_text, base_places = tables[0]
+    for path, text, places in tables[1:]:
+        moved = moved_pins(base_places, places)
+        for pin, a, b in moved[:10]:
+            print(f"{pin}: {a or 'missing'} in {base_path}, {b or 'missing'} in {path} (edge, order, layer, offset)")
+        if moved or not compare(base_path, base_text, path, text):
+            print(f"FAIL: {path} and {base_path} differ in pin order ({len(moved)} pins stand elsewhere)")
             failed += 1
+        else:
+            print(f"pass: {path} gives the same pin order as {base_path}")
     if args.doc:
         with open(args.doc) as committed:
             if compare(args.doc, committed.read(), base_path, base_text):
