@@ -1,7 +1,7 @@
 # Hand-off views of a revision, under build/views/REVISION
 
 REVISION  ?= base
-VIEWS_DIR  = build/views/$(REVISION)
+VIEWS_DIR ?= build/views/$(REVISION)
 
 # revisions
 VIEW_STAGE_base         = 6_1_eco
@@ -35,7 +35,7 @@ VIEW_FILES = punata.gds punata.lef punata.v punata_lvs.v punata.spef \
                $(foreach corner,$(VIEW_CORNERS),punata_$(mode)_$(call corner_tag,$(corner)).lib))
 VIEW_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS TAP_CELL FILL_CELLS REVISION
 
-.PHONY: views views-revision views-layout views-gds views-constraints views-check \
+.PHONY: views views-revision views-layout views-gds views-constraints views-check views-read-back views-check-bad \
         pin-order pin-order-check pin-order-check-bad
 
 views: views-gds views-layout $(foreach mode,$(VIEW_MODES),views-sdc-$(mode) \
@@ -97,6 +97,9 @@ check_view = CHECK_KIND=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SDC=$(call vie
              VIEW_LIBS="$(VIEW_LIBS_$(3))" VIEW_MODEL=$(VIEWS_DIR)/punata_$(2)_$(call corner_tag,$(3)).lib \
              $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/$(1)_$(2)_$(3).log 2>&1 || status=1;
 views-check: views
+	@$(MAKE) --no-print-directory views-read-back
+
+views-read-back:
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@start=$$(date +%s); status=0; \
 	CHECK_KIND=lef $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1 || status=1; \
@@ -111,6 +114,28 @@ views-check: views
 	cat $(VIEW_CHECK_DIR)/summary.txt; \
 	echo "views-check: $(REVISION) read back in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# The read-back of spoiled copies of the views must fail: the layout's copy
+# on its GDS, LEF and functional SS model, the parasitics' copy on the timing
+# of the flow's corners. The second is timed at one mode and corner only.
+VIEWS_BAD_DIR = build/views/$(REVISION)_bad
+views-check-bad: views
+	@rm -rf $(VIEWS_BAD_DIR)_layout $(VIEWS_BAD_DIR)_parasitics
+	@$(PYTHON_EXE) tests/cases/views_bad.py $(VIEWS_DIR) $(VIEWS_BAD_DIR)_layout layout
+	@$(PYTHON_EXE) tests/cases/views_bad.py $(VIEWS_DIR) $(VIEWS_BAD_DIR)_parasitics parasitics
+	@! $(MAKE) --no-print-directory views-read-back VIEWS_DIR=$(VIEWS_BAD_DIR)_layout > $(VIEWS_BAD_DIR)_layout.log 2>&1
+	@! $(MAKE) --no-print-directory views-read-back VIEWS_DIR=$(VIEWS_BAD_DIR)_parasitics VIEW_MODES=func VIEW_CORNERS=slow \
+	  > $(VIEWS_BAD_DIR)_parasitics.log 2>&1
+	@grep -h '^FAIL' $(VIEWS_BAD_DIR)_layout.log $(VIEWS_BAD_DIR)_parasitics.log | cut -c1-160
+	@if grep -q "^FAIL: punata.gds is the revision's" $(VIEWS_BAD_DIR)_layout.log && \
+	   grep -q "^FAIL: every LEF pin .*l2_wr_valid" $(VIEWS_BAD_DIR)_layout.log && \
+	   grep -q "^FAIL: func slow: .*l2_wr_ready" $(VIEWS_BAD_DIR)_layout.log && \
+	   [ $$(grep -c '^FAIL' $(VIEWS_BAD_DIR)_layout.log) -eq 3 ] && \
+	   grep -q "^FAIL: slow setup WNS .* with the views' SPEF" $(VIEWS_BAD_DIR)_parasitics.log; then \
+	  echo "views-check-bad: the read-back fails on each spoiled view, as it must"; \
+	else \
+	  echo "views-check-bad: the read-back did not fail on every spoiled view"; exit 1; \
+	fi
 
 # Pin order of the base revision, and the same table from both revisions.
 # Until the second stepping is built, the base is checked against itself.

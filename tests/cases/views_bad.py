@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Spoiled copies of a revision's views, for the read-back, which must fail.
+
+layout: the GDS has one byte changed, l2_wr_valid's LEF pin stands 1.92 um
+north of its DEF pin, and l2_wr_ready leaves the functional SS model 50 ps
+late. parasitics: every capacitance of the SPEF is doubled.
+"""
+
+import os
+import re
+import shutil
+import sys
+
+source, target, kind = sys.argv[1:4]
+spoiled = {"layout": ["punata.gds", "punata.lef", "punata_func_ss.lib"], "parasitics": ["punata.spef"]}[kind]
+
+os.makedirs(target)
+for name in os.listdir(source):
+    path = os.path.join(source, name)
+    if os.path.isfile(path) and name not in spoiled:
+        os.link(path, os.path.join(target, name))
+
+
+def rewrite(name, change):
+    with open(os.path.join(source, name)) as original, open(os.path.join(target, name), "w") as copy:
+        found = change(original, copy)
+    if not found:
+        sys.exit(f"{name}: nothing to spoil")
+    print(f"{os.path.join(target, name)}: spoiled")
+
+
+def move_pin(original, copy):
+    inside = moved = False
+    for line in original:
+        if line.strip() == "PIN l2_wr_valid":
+            inside = True
+        elif inside and line.strip().startswith("RECT"):
+            numbers = line.split()[1:5]
+            line = "        RECT  %s %.3f %s %.3f ;\n" % (numbers[0], float(numbers[1]) + 1.92, numbers[2], float(numbers[3]) + 1.92)
+            inside = False
+            moved = True
+        copy.write(line)
+    return moved
+
+
+def slow_output(original, copy):
+    inside = delay = False
+    changed = 0
+    for line in original:
+        if line.strip() == 'pin("l2_wr_ready") {':
+            inside = True
+        elif inside and re.match(r"^    (pin|bus)\(", line):
+            inside = False
+        if inside and re.match(r"^\s*cell_(rise|fall)\(", line):
+            delay = True
+        elif delay and line.strip() == "}":
+            delay = False
+        elif delay:
+            line = re.sub(r"-?\d+(\.\d+)?", lambda m: "%.2f" % (float(m.group(0)) + 50), line)
+            changed += 1
+        copy.write(line)
+    return changed
+
+
+def double_capacitance(original, copy):
+    found = False
+    for line in original:
+        if line.startswith("*C_UNIT"):
+            line = "*C_UNIT 2 PF\n"
+            found = True
+        copy.write(line)
+    return found
+
+
+if kind == "layout":
+    shutil.copyfile(os.path.join(source, "punata.gds"), os.path.join(target, "punata.gds"))
+    with open(os.path.join(target, "punata.gds"), "r+b") as gds:
+        gds.seek(os.path.getsize(gds.name) // 2)
+        byte = gds.read(1)
+        gds.seek(-1, os.SEEK_CUR)
+        gds.write(bytes([byte[0] ^ 0xFF]))
+    print(f"{os.path.join(target, 'punata.gds')}: spoiled")
+    rewrite("punata.lef", move_pin)
+    rewrite("punata_func_ss.lib", slow_output)
+else:
+    rewrite("punata.spef", double_capacitance)
