@@ -60,9 +60,10 @@ views-layout: views-revision
 # The Liberty models are written from copies of the constraints without the
 # port drivers. A driving cell on the clock port would be counted into every
 # arc of the model, and the integrator adds the real driver again.
+VIEW_SDC_DIRS = $(sort $(dir $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode)))))
 views-constraints:
 	@mkdir -p $(VIEWS_DIR)/model_constraints
-	@for file in constraints/*; do \
+	@for file in $(addsuffix *,$(VIEW_SDC_DIRS)); do \
 	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEWS_DIR)/model_constraints/$$(basename $$file); \
 	done
 	@! grep -l set_driving_cell $(VIEWS_DIR)/model_constraints/* || { echo "views: a driver is left in the model constraints"; exit 1; }
