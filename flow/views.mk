@@ -106,6 +106,8 @@ views-read-back:
 	CHECK_KIND=lef $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1 || status=1; \
 	CHECK_KIND=flow SDC_FILES=$(call view_sdc,func) $(run_layout) scripts/views_check.tcl \
 	  > $(VIEW_CHECK_DIR)/flow.log 2>&1 || status=1; \
+	CHECK_KIND=lvs $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/lvs.log 2>&1 || status=1; \
+	$(foreach mode,$(VIEW_MODES),$(foreach kind,source sdc,$(call check_view,$(kind),$(mode),slow))) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach kind,flat model,$(call check_view,$(kind),$(mode),$(corner))))) \
 	$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --files $(VIEW_FILES) \
 	  --gds $(VIEW_BASE).gds --def $(VIEW_BASE).def --flow-report $(FLOW_DIR)/reports/$(VIEW_STAGE).txt \
@@ -117,8 +119,9 @@ views-read-back:
 	exit $$status
 
 # The read-back of spoiled copies of the views must fail: the layout's copy
-# on its GDS, LEF and functional SS model, the parasitics' copy on the timing
-# of the flow's corners. The second is timed at one mode and corner only.
+# on its GDS, LEF, LVS netlist, functional SDC and functional SS model, and
+# nowhere else, the parasitics' copy on the timing of the flow's corners. The
+# second is timed at one mode and corner only.
 VIEWS_BAD_DIR = build/views/$(REVISION)_bad
 views-check-bad: views
 	@rm -rf $(VIEWS_BAD_DIR)_layout $(VIEWS_BAD_DIR)_parasitics
@@ -131,7 +134,9 @@ views-check-bad: views
 	@if grep -q "^FAIL: punata.gds is the revision's" $(VIEWS_BAD_DIR)_layout.log && \
 	   grep -q "^FAIL: every LEF pin .*l2_wr_valid" $(VIEWS_BAD_DIR)_layout.log && \
 	   grep -q "^FAIL: func slow: .*l2_wr_ready" $(VIEWS_BAD_DIR)_layout.log && \
-	   [ $$(grep -c '^FAIL' $(VIEWS_BAD_DIR)_layout.log) -eq 3 ] && \
+	   grep -q "^FAIL: punata_lvs.v links with" $(VIEWS_BAD_DIR)_layout.log && \
+	   grep -q "^FAIL: func slow setup WNS .* from the netlist and punata_func.sdc" $(VIEWS_BAD_DIR)_layout.log && \
+	   ! grep -q "^FAIL: .*\(typical\|fast\|shift\)" $(VIEWS_BAD_DIR)_layout.log && \
 	   grep -q "^FAIL: slow setup WNS .* with the views' SPEF" $(VIEWS_BAD_DIR)_parasitics.log; then \
 	  echo "views-check-bad: the read-back fails on each spoiled view, as it must"; \
 	else \

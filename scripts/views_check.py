@@ -95,6 +95,31 @@ def check_flow(views, report):
                   f"{corner} {name} {mine:+.1f} ps with the views' SPEF, {theirs:+.1f} ps in the flow's report")
 
 
+def check_sdc(views, mode):
+    source = read_lines(os.path.join(views, "check", f"source_{mode}.txt"))[0]
+    written = read_lines(os.path.join(views, "check", f"sdc_{mode}.txt"))[0]
+    names = ["setup WNS", "setup TNS", "hold WNS", "hold TNS"]
+    for name, theirs, mine in zip(names, [float(source[index]) for index in (2, 3, 5, 6)],
+                                  [float(written[index]) for index in (2, 3, 5, 6)]):
+        check(abs(theirs - mine) <= args.flow_margin,
+              f"{mode} slow {name} {mine:+.1f} ps from the netlist and punata_{mode}.sdc, "
+              f"{theirs:+.1f} ps from the database and the committed constraints")
+
+
+def check_lvs(views, def_path):
+    components = None
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                components = int(line.split()[1])
+                break
+    width, height, pins = read_def_pins(def_path)
+    counts = {words[0]: int(words[1]) for words in read_lines(os.path.join(views, "check", "lvs.txt"))}
+    check(counts.get("instances") == components and counts.get("ports") == len(pins),
+          f"punata_lvs.v links with {counts.get('instances')} instances and {counts.get('ports')} ports, "
+          f"the DEF has {components} components and {len(pins)} pins")
+
+
 def read_slack(path):
     slack = {}
     for words in read_lines(path):
@@ -156,7 +181,10 @@ args = parser.parse_args()
 
 steps = [("files", lambda: check_files(args.views, args.files, args.gds)),
          ("LEF", lambda: check_lef(args.views, args.def_path)),
-         ("SPEF", lambda: check_flow(args.views, args.flow_report))]
+         ("SPEF", lambda: check_flow(args.views, args.flow_report)),
+         ("LVS netlist", lambda: check_lvs(args.views, args.def_path))]
+for mode in args.modes:
+    steps.append((f"SDC {mode}", lambda mode=mode: check_sdc(args.views, mode)))
 for mode in args.modes:
     for corner in args.corners:
         steps.append((f"Liberty {mode} {corner}",

@@ -139,6 +139,49 @@ switch $kind {
     write_port_slack $check/model_$::env(VIEW_MODE)_$::env(VIEW_CORNER).txt
   }
 
+  source - sdc {
+    # A mode's timing at SS, once from the database with the committed
+    # constraints, once from the logical netlist with the written SDC
+    set_thread_count $::env(THREADS)
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    foreach lib $::env(VIEW_LIBS) {
+      read_liberty $lib
+    }
+    set mode $::env(VIEW_MODE)
+    if {$kind eq "source"} {
+      read_db $::env(VIEW_DB)
+      set clock_tree_built 1
+      read_sdc $::env(VIEW_SDC)
+    } else {
+      read_verilog $views/punata.v
+      link_design punata
+      read_sdc $views/punata_$mode.sdc
+    }
+    read_spef $views/punata.spef
+    set out [open $check/${kind}_$mode.txt w]
+    puts $out [format "%s setup %.1f %.1f hold %.1f %.1f" $mode \
+      [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+    close $out
+  }
+
+  lvs {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    read_verilog $views/punata_lvs.v
+    link_design punata
+    set block [ord::get_db_block]
+    set out [open $check/lvs.txt w]
+    puts $out "instances [llength [$block getInsts]]"
+    puts $out "ports [llength [$block getBTerms]]"
+    close $out
+  }
+
   default {
     error "unknown check kind $kind"
   }

@@ -2,8 +2,9 @@
 """Spoiled copies of a revision's views, for the read-back, which must fail.
 
 layout: the GDS has one byte changed, l2_wr_valid's LEF pin stands 1.92 um
-north of its DEF pin, and l2_wr_ready leaves the functional SS model 50 ps
-late. parasitics: every capacitance of the SPEF is doubled.
+north of its DEF pin, l2_wr_ready leaves the functional SS model 50 ps late,
+the LVS netlist lacks one filler and the functional SDC has a 900 ps clock.
+parasitics: every capacitance of the SPEF is doubled.
 """
 
 import os
@@ -12,7 +13,8 @@ import shutil
 import sys
 
 source, target, kind = sys.argv[1:4]
-spoiled = {"layout": ["punata.gds", "punata.lef", "punata_func_ss.lib"], "parasitics": ["punata.spef"]}[kind]
+spoiled = {"layout": ["punata.gds", "punata.lef", "punata_func_ss.lib", "punata_lvs.v", "punata_func.sdc"],
+           "parasitics": ["punata.spef"]}[kind]
 
 os.makedirs(target)
 for name in os.listdir(source):
@@ -62,6 +64,30 @@ def slow_output(original, copy):
     return changed
 
 
+def drop_filler(original, copy):
+    dropping = dropped = False
+    for line in original:
+        if not dropped and re.match(r"^\s*FILLER\w* ", line):
+            dropping = True
+        if dropping:
+            if line.rstrip().endswith(");"):
+                dropping = False
+                dropped = True
+            continue
+        copy.write(line)
+    return dropped
+
+
+def faster_clock(original, copy):
+    found = False
+    for line in original:
+        if line.startswith("create_clock -name clk -period 1000"):
+            line = line.replace("-period 1000", "-period 900")
+            found = True
+        copy.write(line)
+    return found
+
+
 def double_capacitance(original, copy):
     found = False
     for line in original:
@@ -82,5 +108,7 @@ if kind == "layout":
     print(f"{os.path.join(target, 'punata.gds')}: spoiled")
     rewrite("punata.lef", move_pin)
     rewrite("punata_func_ss.lib", slow_output)
+    rewrite("punata_lvs.v", drop_filler)
+    rewrite("punata_func.sdc", faster_clock)
 else:
     rewrite("punata.spef", double_capacitance)
