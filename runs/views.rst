@@ -1,0 +1,133 @@
+Hand-off views of the base revision
+===================================
+
+The views of a revision are written from its final database by
+``make views REVISION=base`` (or ``stepping``) into ``build/views/REVISION``,
+and ``make views-check`` reads each of them back. The figures below are those
+of the base revision (``6_1_eco``) at commit ed962d6, on one thread.
+
+=========================  ===============================================
+File                       Contents
+=========================  ===============================================
+punata.gds                 copy of the revision's GDS
+punata.lef                 abstract, pins and one blockage per used layer
+punata.v                   logical netlist, without taps and fillers
+punata_lvs.v               netlist for LVS, every cell and the supplies
+punata.spef                parasitics of the kit's one RC corner
+punata_func.sdc,           constraints of each mode as the layout reads
+punata_shift.sdc           them, with the port budgets resolved
+punata_MODE_CORNER.lib     Liberty model of each mode at SS, TT and FF
+=========================  ===============================================
+
+The kit's extraction rules hold a single RC corner, so one SPEF serves the
+three timing corners, as it does in sign-off. The kit ships TT libraries for
+every cell group, so the typical corner is written too. The macros have a
+typical view only, and every figure that rests on their arcs is an estimate.
+
+Each Liberty model is written in a session of its own, from copies of the
+constraints without the ``set_driving_cell`` lines (in
+``build/views/REVISION/model_constraints``). With the drivers left in, the
+clock port's driving cell is counted into every arc of the model, and the
+integrator adds the real driver once more. The layout tool warns that a model
+leaves out exceptions given with ``-through`` or ``-to``. Ours that have a
+``-to`` are the bounds between clk and ring_clk, which lie inside the block and
+touch no port.
+
+Building the views took about six minutes: 32 to 40 s for the layout session
+(LEF, netlists, extraction), 10 to 12 s for each SDC, 38 to 52 s for each of
+the six models.
+
+Read-back
+---------
+
+The LEF is read into a fresh database. Its macro is 260.388 um by 130.140 um,
+as the DEF's die, and its 1,380 pins have the DEF pins' direction, use, layer
+and shapes. M1 to M9 and the Vt layers are blocked. The LVS netlist links with
+517,302 instances and 1,380 ports, the DEF's components and pins.
+
+The SPEF goes into the flow's own timing session (both corners, each reading
+the SPEF on its own) and gives the flow's report to the tenth of a ps:
+
+======  ===========  ===========  ===========  ===========
+Corner  Setup WNS    Setup TNS    Hold WNS     Hold TNS
+======  ===========  ===========  ===========  ===========
+slow    +33.9 ps     0            +16.4 ps     0
+fast    +96.5 ps     0            +7.6 ps      0
+======  ===========  ===========  ===========  ===========
+
+Each mode is also timed at SS from the logical netlist with the written SDC
+and the SPEF, as an integrator would, and from the database with the
+committed constraints. Both give func +34.1 ps setup and +16.4 ps hold, and
+shift +698.7 ps and +16.4 ps. This single-corner run picks its own reference
+register for the port budgets, hence the 0.2 ps against the flow's +33.9 ps.
+
+The Liberty models are checked as a black box. A wrapper netlist holds one
+instance of the block, timed with the model at its corner and with the mode's
+own constraints (drivers, loads, port budgets, uncertainty). The flat block is
+timed at the same corner with the SPEF, and the slack of every port is
+compared, setup and hold. A black box has no registers to take a mean clock
+arrival from, so both runs count the budgets from the clock edge at the
+block's clock pin, with the clocks propagated inside the block. Inputs
+therefore read the mean arrival worse than in sign-off (293.5 ps at SS,
+217.8 ps at TT, 175.0 ps at FF for clk) and outputs the same amount better.
+An input hold slack of -243.9 ps at SS is +49.6 ps in sign-off's count.
+
+1,374 ports are compared, every port but the clocks and the two resets.
+Their exceptions ignore the clock latency, which the model's arcs contain.
+The 23 ports that no path constrains (scan_en, test_mode, the constant AWLEN
+bits) are unconstrained in both. The margin is 5 ps.
+
+=====  ======  ========  =================  ===============  =================  =============
+Mode   Corner  Largest   Input setup        Input hold       Output setup       Output hold
+               gap (ps)  flat / model       flat / model     flat / model       flat / model
+=====  ======  ========  =================  ===============  =================  =============
+func   SS      3.7       +76.5 / +76.4      -243.9 / -247.0  -165.6 / -169.2    +71.9 / +71.9
+func   TT      3.4       +104.8 / +104.7    -188.4 / -191.3  +8.4 / +5.1        +48.4 / +48.4
+func   FF      2.7       +120.6 / +120.4    -154.2 / -156.5  +107.9 / +105.4    +35.4 / +35.4
+shift  SS      3.7       +5328.7 / +5329.2  -243.9 / -247.0  +5672.2 / +5671.5  +71.9 / +71.9
+shift  TT      3.4       +5545.6 / +5546.0  -188.4 / -191.3  +5762.3 / +5761.6  +48.4 / +48.4
+shift  FF      2.7       +5664.8 / +5665.1  -154.2 / -156.5  +5813.0 / +5812.4  +35.4 / +35.4
+=====  ======  ========  =================  ===============  =================  =============
+
+The worst slack of each kind is in ps. The model is up to 3.7 ps pessimistic
+on output setup, and up to 2.6 ps optimistic on input setup, input hold and
+output hold. We have not traced the gap. An integrator timing the top with the
+models should keep 3 ps of hold margin at the block's ports.
+
+The read-back took 188 s. Each check is seen to fail once:
+``make views-check-bad`` spoils copies of the views (a byte of the GDS,
+l2_wr_valid's LEF pin moved 1.92 um, l2_wr_ready 50 ps later in the func SS
+model, a filler missing from the LVS netlist, a 900 ps clock in the func SDC,
+and every SPEF capacitance doubled), and each shows as a failure. The first
+copy fails nowhere else. The doubled capacitance also fails the func SS port
+comparison, whose flat run reads that SPEF (4 min 46 s)::
+
+  FAIL: punata.gds is the revision's 6_1_eco.gds
+  FAIL: every LEF pin has the DEF pin's direction, use, layer and shapes (1 differ, first ['l2_wr_valid'])
+  FAIL: punata_lvs.v links with 517301 instances and 1380 ports, the DEF has 517302 components and 1380 pins
+  FAIL: func slow setup WNS -65.9 ps from the netlist and punata_func.sdc, +34.1 ps from the database ...
+  FAIL: func slow: 1374 ports' setup and hold slack in the model within 5.0 ps of the flat block (largest gap 56.1 ps), 2 apart ...
+  FAIL: slow setup WNS -101.2 ps with the views' SPEF, +33.9 ps in the flow's report
+
+Pin order
+---------
+
+``make pin-order`` writes the pin order (the document of that name) from the
+base revision's final DEF. ``make pin-order-check`` holds a second DEF and the
+committed document to that table, apart from the document's commit line. In
+this checkout the second stepping is not built, so the base is checked against
+itself, and passes (1 s at ed962d6). ``make pin-order-check-bad`` moves
+l2_wr_valid 1.92 um north in a copy of the DEF, and the check fails on it::
+
+  l2_wr_valid: ('west', 414, 'M6', 65.296) in build/flow/6_1_eco.def, ('west', 432, 'M6', 67.216) in ... (edge, order, layer, offset)
+  FAIL: build/views/pin_order_bad/6_1_eco.def and build/flow/6_1_eco.def differ in pin order (1 pins stand elsewhere)
+
+Not checked
+-----------
+
+The GDS is only compared with the revision's own, byte for byte. Sign-off's
+DRC and LVS judge that file. The LVS netlist is linked and counted, but not
+compared with the layout. The TT corner's figures have no flow report to be held
+to, since the flow times SS and FF only. The second
+stepping's views are written and read back by the same targets once its
+database is built in the same checkout.
