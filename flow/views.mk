@@ -102,6 +102,7 @@ views-check: views
 
 views-read-back:
 	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.txt
 	@start=$$(date +%s); status=0; \
 	CHECK_KIND=lef $(run_layout) scripts/views_check.tcl > $(VIEW_CHECK_DIR)/lef.log 2>&1 || status=1; \
 	CHECK_KIND=flow SDC_FILES=$(call view_sdc,func) $(run_layout) scripts/views_check.tcl \
