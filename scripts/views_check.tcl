@@ -1,6 +1,4 @@
-# Read-back of a revision's views, one kind a session: the LEF abstract in a
-# fresh database, the flow's timing with the views' parasitics, and port
-# slack of the flat block and of its Liberty model as a black box
+# Read-back of a revision's views, one kind of check a session
 
 set kind $::env(CHECK_KIND)
 set views $::env(VIEWS_DIR)
