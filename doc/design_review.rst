@@ -231,9 +231,11 @@ specification) unless the interface (Punata-RCA interface) is named.
      - The L2 sends PAGE's final answer only after every store-through to the
        page that it has sent has been accepted (interface, Rules for the L2,
        rule 5).
-     - the testbench's L2 model keeps rule 5 and its L2-rule check watches
-       every run (a break is flagged in test=reclass); no directed
-       case stalls a store on purpose against PAGE
+     - test=reclass (reclass_m1_store_at_port: a full merge buffer holds the
+       store at its port while PAGE is served, and memory must hold the
+       store at the acknowledgement). The case fails when the L2 model
+       leaves rule 5 out (``+l2_broken_rule=5``). The L2-rule check
+       watches every run
    * - M-2
      - high
      - A dirty line's writeback waits on its port while the L2 misses on the
@@ -250,9 +252,11 @@ specification) unless the interface (Punata-RCA interface) is named.
        store lands over it (message model, scope fence).
      - The L2 sends a writeback of a line only after the earlier
        store-throughs of that line have been accepted (rule 13).
-     - the L2 model keeps rule 13 and the L2-rule check watches every run; no
-       directed case, and no run produced a rule-13 case with the
-       waits removed
+     - test=races (race_m3_store_at_port: a full merge buffer holds the
+       store at its port while the L2 stores to the line again and evicts
+       it, and memory must end with the newer store). The case fails when
+       the L2 model leaves rule 13 out (``+l2_broken_rule=13``). The
+       L2-rule check watches every run
    * - M-4
      - high
      - A store-through and a writeback of one line are accepted at one edge,
@@ -289,10 +293,18 @@ specification) unless the interface (Punata-RCA interface) is named.
      - ``l2_rel_done`` also waits for stores of the closed epoch in the skid
        buffers, the west register and the CAM stage (specification,
        Release).
-     - test=fence (fence_m7_store_behind_full_buffer). Removing either west
-       term from the done condition was not caught, because a store
-       held there always waits behind an older write that is still
-       counted
+     - test=fence (fence_m7_store_behind_full_buffer). No case can reach
+       either west term alone. With either one removed from a copy of the
+       RTL, every run of the testbench at commit bcce4f7 still passes. A
+       store of the closed epoch waits in a skid buffer only behind older
+       stores, the oldest in the CAM stage, and it moves up at the edge at
+       which that store leaves. It waits in the CAM stage only while every
+       entry is taken or an older writeback of its line waits for its
+       slot. Those entries and that writeback are older than the release,
+       so they are counted, and each stays counted until its B response.
+       That comes some cycles after the waiting store has taken an entry,
+       which carries the store's own count. The terms stay as a guard that
+       costs little
    * - M-8
      - high
      - A fill install takes the last place of a bank's queue at the edge at
