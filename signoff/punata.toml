@@ -114,3 +114,8 @@ reason = "a writeback changes no tracker bit by itself, since the L2 reports the
 what = "constant_output"
 names = ["ace_awlen[1]", "ace_awlen[2]", "ace_awlen[3]", "ace_awlen[4]", "ace_awlen[5]", "ace_awlen[6]", "ace_awlen[7]"]
 reason = "a write carries one or two 256-bit beats, so AWLEN is 0 or 1 and its upper seven bits are always low"
+
+# mutants
+[[mutants.keep]]
+module = "punata_clock_gate"
+reason = "the wrapper holds one kit ICG cell and no logic of ours. Its drawn survivor, the clock pin inverted at the gate of a merge entry's line register, is equivalent: the register then loads the same landing-stage value at the falling edge inside the allocating cycle, and no reader sees an entry's line while the entry is free, since every reader is qualified by the entry's valid or open bit or reads a valid entry at the drain. Keeping the module also takes the gate's other pin mutants out of the draw; the cell itself is checked by the gate-level runs"
