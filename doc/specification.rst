@@ -202,7 +202,9 @@ Merge close and drain
 
 An open entry is closed when
 
-* it is the oldest open entry and fewer than eight entries are free,
+* fewer than eight entries are free and it is the next open entry after the
+  last one closed this way (a rotating pointer, which reaches every open
+  entry in turn),
 * a writeback or a classify request of its line arrives,
 * a release is accepted (every open entry of the closing epoch), or
 * a reclassification snapshot covers its page.
