@@ -142,6 +142,14 @@ RUNS_ROUTED_PICTURE ?= runs/punata_routed.png
 runs-picture-routed: picture-routed
 	$(PYTHON_EXE) scripts/shrink_png.py $(ROUTED_PICTURE_PNG) $(RUNS_ROUTED_PICTURE)
 
+# The units by colour, with the macros and the supply straps, from the layout
+# that sign-off reads
+.PHONY: runs-picture-units
+RUNS_UNITS_PICTURE ?= runs/punata_units.png
+runs-picture-units: eco
+	$(PYTHON_EXE) flow/picture_units.py --def $(FLOW_DIR)/6_1_eco.def --lef $(SC_LEFS) $(MACRO_LEFS) \
+	  --out $(RUNS_UNITS_PICTURE)
+
 # The stage that CI runs: through global placement, then the checks of the
 # flow and of the floorplan targets
 ci-flow: place-3_3
