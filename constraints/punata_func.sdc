@@ -24,10 +24,7 @@ if {$free_test_controls} {
 }
 
 # resets
-set reset_first_stages [get_pins {u_core_reset.meta*/D u_ring_reset.meta*/D}]
-
 # rst_n and ring_rst_n are asynchronous and reach only the first stage of their punata_reset_sync. They are
-# bounded to one core period, like the ring crossings, and have no hold check. The bound names those stages,
-# because the raw resets also run to the test-mode bypasses, whose outputs the case analysis holds.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
+# bounded to one core period, like the ring crossings, and have no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
