@@ -120,6 +120,8 @@ eco: finish-6_final
 	$(call stage,6_1_eco_gds,$(FLOW_DIR),$(FLOW_DIR)/6_1_eco.gds,$(FLOW_DIR)/6_1_eco.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(FLOW_DIR)/6_1_eco.def --out $(FLOW_DIR)/6_1_eco.gds)
 	@cat $(FLOW_DIR)/reports/6_1_eco.txt
 
+include flow/stepping.mk
+
 # reports and picture of the placed design
 report:
 	$(call stage,report_place,$(FLOW_DIR),$(FLOW_DIR)/reports/summary.txt,$(FLOW_DIR)/3_5_place_dp.done flow/report_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS),$(run_layout) flow/report_place.tcl)
