@@ -18,7 +18,7 @@ export STEPPING_PASSES  = 3
 STEPPING_SETTINGS       = $(CORNER_SETTINGS) STEPPING_SDC_FILES STEPPING_SLEW_MARGIN STEPPING_HOLD_MARGIN \
                           STEPPING_HOLD_SETUP_ROOM STEPPING_HOLD_BUFFER STEPPING_PASSES ROUTE_ITERATIONS FILL_CELLS
 
-.PHONY: stepping eco-headroom check-stepping check-stepping-bad
+.PHONY: stepping eco-headroom check-stepping check-stepping-bad signoff-stepping signoff-stepping-quick signoff-stepping-base
 
 # Headroom of the base under the new margins
 eco-headroom: eco
@@ -61,3 +61,16 @@ check-stepping-bad: stepping
 	else \
 	  echo "check-stepping-bad: the check did not fail on every spoiled target"; exit 1; \
 	fi
+
+# Sign-off of the stepping: the whole run, and its timing and frozen checks
+# alone. The last target judges the base under the stepping's limits.
+signoff-stepping: stepping
+	$(SIGNOFF) run signoff/punata_eco.toml --out build/signoff/stepping -j $(SIGNOFF_JOBS) $(RECORD)
+
+signoff-stepping-quick: stepping
+	$(SIGNOFF) run signoff/punata_eco.toml --only slack,electrical,clocks,frozen \
+	  --out build/signoff/stepping_quick -j $(SIGNOFF_JOBS)
+
+signoff-stepping-base: eco
+	$(SIGNOFF) run signoff/punata_eco.toml -D layout=6_1_eco --only slack,electrical,clocks \
+	  --out build/signoff/stepping_base -j $(SIGNOFF_JOBS)

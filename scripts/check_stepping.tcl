@@ -48,6 +48,14 @@ proc check {ok text} {
   }
 }
 
+# the first few names of a list, for a message
+proc first_names {names} {
+  if {![llength $names]} {
+    return ""
+  }
+  return ": [join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? {, ...} : {}}]"
+}
+
 # targets
 set move_limit 3.0
 set hold_area_limit 10.0
@@ -128,7 +136,7 @@ check [expr {$share <= $move_limit}] \
   [format "%d of the base's %d cells moved and %d removed, %.2f%%, at most %.0f%%" \
     $moved $base_cells $removed $share $move_limit]
 check [expr {$macros == 17 && ![llength $macros_moved]}] \
-  "$macros macros in the base, [llength $macros_moved] moved or turned [lrange $macros_moved 0 4]"
+  "$macros macros in the base, [llength $macros_moved] moved or turned[first_names $macros_moved]"
 
 set registers {}
 foreach inst [$block getInsts] {
@@ -151,7 +159,7 @@ foreach name $base_registers {
   }
 }
 check [expr {[llength $base_registers] > 0 && ![llength $added_registers] && ![llength $lost_registers]}] \
-  "[llength $registers] registers against the base's [llength $base_registers], [llength $added_registers] added [lrange $added_registers 0 4], [llength $lost_registers] gone [lrange $lost_registers 0 4]"
+  "[llength $registers] registers against the base's [llength $base_registers], [llength $added_registers] added[first_names $added_registers], [llength $lost_registers] gone[first_names $lost_registers]"
 
 # The power grid below M8, which sign-off's frozen layers do not reach: the
 # special wiring of the database as it stands, written out, equals the base's
@@ -182,8 +190,8 @@ foreach name [setup_failures] {
 set worst_path [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
 set setup_worst [expr {[llength $worst_path] ? [[lindex $worst_path 0] slack] * 1e12 : 0.0}]
 check [expr {![llength $new_failures]}] \
-  [format "setup at SS: %d ends fail that pass in the base %s, worst slack %.1f ps" \
-    [llength $new_failures] [lrange $new_failures 0 4] $setup_worst]
+  [format "setup at SS: worst slack %.1f ps, %d ends fail that pass in the base%s" \
+    $setup_worst [llength $new_failures] [first_names $new_failures]]
 
 # hold buffers and SLVT
 set cells 0
