@@ -115,7 +115,11 @@ for {set pass 1} {$pass <= $::env(STEPPING_PASSES)} {incr pass} {
                         -group_path_count 1000000 -endpoint_path_count 1] {
       set pin [$path_end endpoint]
       if {[$pin is_top_level_port]} continue
-      dict set hold_ends [get_full_name $pin] [expr {[$path_end slack] * 1e12}]
+      set name [get_full_name $pin]
+      set slack [expr {[$path_end slack] * 1e12}]
+      if {![dict exists $hold_ends $name] || $slack < [dict get $hold_ends $name]} {
+        dict set hold_ends $name $slack
+      }
     }
   }
   set hold_added 0
