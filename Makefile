@@ -230,7 +230,8 @@ signoff-full: eco
 # second stepping included; then each revision gets its configuration's whole
 # sign-off and the project's own checks on its final netlist and database.
 # Both revisions share the floorplan and placement, whose targets are checked
-# once, and each own check is also run on its bad case.
+# once, and the pin order, which is checked to be the same. Each own check is
+# also run on its bad case.
 # One verdict line each; anything but PASS or N/A exits non-zero.
 SIGNOFF_LOGS       ?= build/signoff/logs
 SIGNOFF_REVISIONS  ?= base stepping
@@ -240,7 +241,8 @@ revision_check_base       = check-layout
 revision_config_stepping  = punata_eco
 revision_db_stepping      = $(FLOW_DIR)/7_stepping
 revision_check_stepping   = check-stepping
-SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad
+SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad \
+                      pin-order-check-bad
 
 # sign-off and own checks of one revision, as shell lines of the recipe below
 define revision_steps
@@ -266,6 +268,7 @@ signoff:
 	step build $(MAKE) --no-print-directory eco stepping; \
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(call revision_steps,$(rev))) \
 	step floorplan-targets $(MAKE) --no-print-directory check-floorplan; \
+	step pin-order $(MAKE) --no-print-directory pin-order-check; \
 	verdict N/A flat-timing "the block is one flat level, so there is no hierarchy to time across"; \
 	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case);) \
 	misses=$$(grep -cvE '^(PASS|N/A) ' $(SIGNOFF_LOGS)/verdicts.txt); \
