@@ -233,7 +233,9 @@ signoff-full: eco
 # once, and the pin order, which is checked to be the same. Each own check is
 # also run on its bad case.
 # One verdict line each; anything but PASS or N/A exits non-zero.
+# RELEASE=--release makes each whole sign-off a release run.
 SIGNOFF_LOGS       ?= build/signoff/logs
+RELEASE            ?=
 SIGNOFF_REVISIONS  ?= base stepping
 revision_config_base      = punata
 revision_db_base          = $(FLOW_DIR)/6_1_eco
@@ -246,7 +248,7 @@ SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-
 
 # sign-off and own checks of one revision, as shell lines of the recipe below
 define revision_steps
-  $(SIGNOFF) run signoff/$(revision_config_$(1)).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(RECORD) \
+  $(SIGNOFF) run signoff/$(revision_config_$(1)).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(RECORD) $(RELEASE) \
     > $(SIGNOFF_LOGS)/signoff-$(1).log 2>&1; \
   line=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-$(1).log | tail -n 1); \
   if echo "$$line" | grep -q '^SIGNOFF PASS'; then result=PASS; else result=FAIL; fi; \
