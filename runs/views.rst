@@ -1,4 +1,4 @@
-Hand-off views of the base revision
+Hand-off views of the two revisions
 ===================================
 
 The views of a revision are written from its final database by
@@ -115,12 +115,27 @@ Pin order
 ``make pin-order`` writes the pin order (the document of that name) from the
 base revision's final DEF. ``make pin-order-check`` holds a second DEF and the
 committed document to that table, apart from the document's commit line. In
-this checkout the second stepping is not built, so the base is checked against
-itself, and passes (1 s at ed962d6). ``make pin-order-check-bad`` moves
+a checkout without the second stepping the base is checked against itself;
+with both built, the stepping's DEF gives the base's table. ``make pin-order-check-bad`` moves
 l2_wr_valid 1.92 um north in a copy of the DEF, and the check fails on it::
 
   l2_wr_valid: ('west', 414, 'M6', 65.296) in build/flow/6_1_eco.def, ('west', 432, 'M6', 67.216) in ... (edge, order, layer, offset)
   FAIL: build/views/pin_order_bad/6_1_eco.def and build/flow/6_1_eco.def differ in pin order (1 pins stand elsewhere)
+
+The second stepping
+-------------------
+
+``make views views-check REVISION=stepping`` at bed8b19, on three threads,
+wrote the same files from ``7_stepping`` and read each back, and every check
+passed. The LEF matches the DEF's die and its 1,380 pins. The LVS netlist links
+with 517,286 instances, the DEF's components (16 fewer than the base, where
+fillers gave way to the ECO's cells). The views' SPEF gives the stage's report
+exactly: setup +33.9 ps and hold +11.4 ps at SS, setup +96.5 ps and hold
++4.2 ps at FF, all with 10 ps of hold uncertainty. From the netlist and the
+written SDC, func gives +34.1 ps setup and +11.4 ps hold at SS, and shift
++698.7 ps and +11.4 ps. The models lie within 3.8 ps of the flat block at SS,
+3.4 ps at TT and 2.7 ps at FF, in both modes. ``make pin-order-check`` finds the
+stepping's DEF in the base's pin order.
 
 Not checked
 -----------
@@ -128,6 +143,4 @@ Not checked
 The GDS is only compared with the revision's own, byte for byte. Sign-off's
 DRC and LVS judge that file. The LVS netlist is linked and counted, but not
 compared with the layout. The TT corner's figures have no flow report to be held
-to, since the flow times SS and FF only. The second
-stepping's views are written and read back by the same targets once its
-database is built in the same checkout.
+to, since the flow times SS and FF only.
