@@ -47,11 +47,13 @@ foreach corner {slow fast} {
 set_max_transition $data_slew_limit [current_design]
 set drivers [dict create]
 set slew_nets [dict create]
+set read_pins [dict create]
 foreach corner {slow fast} {
   with_output_to_variable report [list report_check_types -max_slew -violators -scenes $corner -digits 2]
   set count 0
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)} $line -> pin_name limit slew slack]} continue
+    dict set read_pins $pin_name 1
     if {abs($limit - $data_slew_limit) > 0.01} continue
     incr count
     set pin [get_pins -quiet $pin_name]
@@ -68,6 +70,11 @@ foreach corner {slow fast} {
     }
   }
   lappend lines [format "slew %-4s: %d data pins over %.0f ps" $corner $count $data_slew_limit]
+}
+# Every pin over its limit must have been read from the reports
+set over [sta::max_slew_violation_count]
+if {[dict size $read_pins] != $over} {
+  error "the slew reports gave [dict size $read_pins] pins over their limit, the timer counts $over"
 }
 dict for {net entry} $slew_nets {
   lassign $entry corner pin_name slew
