@@ -26,7 +26,8 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 # The second stepping is a timing ECO on the routed base. The requirements
 # freeze its clock tree, macros, pins and power grid, and allow cells to be
-# resized or added.
+# resized or added. No kind below covers the macros' places or the grid on the
+# signal layers, so make check-stepping compares those with the base DEF.
 [frozen]
 start = "build/flow/6_1_eco.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
