@@ -304,3 +304,16 @@ include flow/views.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Endpoints under each timing exception in both modes, on the routed database
+RECORD_DIR ?= build/records
+RECORD_DB  ?= $(FLOW_DIR)/6_1_eco.odb
+.PHONY: exceptions
+exceptions:
+	@mkdir -p $(RECORD_DIR)
+	@for mode in func shift; do \
+	  EXCEPTION_MODE=$$mode EXCEPTION_DB=$(RECORD_DB) EXCEPTION_OUT=$(RECORD_DIR) \
+	    $(run_layout) scripts/report_exceptions.tcl > $(RECORD_DIR)/exceptions_$$mode.log 2>&1 \
+	    || { tail -n 20 $(RECORD_DIR)/exceptions_$$mode.log; echo "exceptions: $$mode failed"; exit 1; }; \
+	  cat $(RECORD_DIR)/exceptions_$$mode.txt; \
+	done
