@@ -317,3 +317,20 @@ exceptions:
 	    || { tail -n 20 $(RECORD_DIR)/exceptions_$$mode.log; echo "exceptions: $$mode failed"; exit 1; }; \
 	  cat $(RECORD_DIR)/exceptions_$$mode.txt; \
 	done
+
+# Figures of the signed-off base for its run record: worst endpoints by group
+# in both modes, clock trees, trunk rule and hold buffers, from the routed
+# database and the parasitics of the whole sign-off, then sign-off's own
+# figures of that run
+RECORD_SIGNOFF ?= build/signoff/full
+.PHONY: base-record
+base-record: exceptions
+	@for mode in func shift; do \
+	  RECORD_MODE=$$mode RECORD_OUT=$(RECORD_DIR) RECORD_DB=$(RECORD_DB) \
+	  RECORD_SPEF_SLOW=$(RECORD_SIGNOFF)/parasitics/SS.spef RECORD_SPEF_FAST=$(RECORD_SIGNOFF)/parasitics/FF.spef \
+	    $(run_layout) scripts/base_record.tcl > $(RECORD_DIR)/base_record_$$mode.log 2>&1 \
+	    || { tail -n 20 $(RECORD_DIR)/base_record_$$mode.log; echo "base-record: $$mode failed"; exit 1; }; \
+	  cat $(RECORD_DIR)/base_record_$$mode.txt; \
+	done
+	@$(PYTHON_EXE) scripts/base_record_signoff.py $(RECORD_SIGNOFF) > $(RECORD_DIR)/base_record_signoff.txt; \
+	status=$$?; cat $(RECORD_DIR)/base_record_signoff.txt; exit $$status
