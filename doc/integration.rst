@@ -1,0 +1,337 @@
+======================
+Punata-RCA integration
+======================
+
+Punata-RCA is delivered as one flat hard block in ASAP7, 260.39 um wide
+(east-west) and 130.14 um tall. The L2 slice connects to its west edge and the
+coherent fabric to its east edge. Clocks, resets, the register ring and scan
+come in on the south edge. The block has two clocks (``clk`` and ``ring_clk``),
+two resets, 16 scan chains and 17 SRAM macros. Its ports and what is seen at
+them are specified in the interface document (Punata-RCA interface). The
+design, its floorplan and its margins are in the specification (Punata-RCA
+specification).
+
+Figures here come from three runs, and every table names its run:
+
+* ``make eco`` at commit 49fd4e8, the base layout as the flow builds it now.
+  It has not been through a whole sign-off at that commit.
+* The whole sign-off (``make signoff-full``) at commit 5dc7d4e, the last one,
+  which ended with SIGNOFF PASS.
+* Sign-off's ``ir``, ``clocks`` and ``slack`` checks alone
+  (``signoff run --only ir,clocks,slack``) on the layout of 49fd4e8.
+
+Figures marked *refresh* could not be measured yet.
+
+Outline and pins
+================
+
+=====  ========  ============  ======  =======================================
+Edge   Length    Layers        Pins    Contents
+=====  ========  ============  ======  =======================================
+west   130.14    M4, M6        811     L2 streams, classify, line state,
+                                       commands, acquire and release
+east   130.14    M4, M6        433     ACE5-Lite writes, reclassification
+south  260.39    M5, M7        134     clocks, resets, scan, register ring
+top    area      M9            2       VDD and VSS, 24 straps each
+=====  ========  ============  ======  =======================================
+
+Pin counts and places are read from the DEF of ``make eco`` at 49fd4e8. The
+data buses sit in the middle of the west and east edges. On the south edge
+``clk`` is at x = 130.19 um, ``ring_clk`` and ``ring_rst_n`` are near
+x = 222 um, the ring ports are at the east end, and the scan pins are spread
+along the whole edge. The order and place of every pin, edge by edge, are
+given in the pin-order table (Punata-RCA pin order). It is the same for both
+revisions.
+
+The block routes its signals on M2 to M7 and its supplies on M8 and M9 over
+its whole area, so the SoC routes no wire across it.
+
+Clocks
+======
+
+==========  ==============================  ==================================
+Pin         Frequency                       Clocks
+==========  ==============================  ==================================
+clk         1.0 GHz, 100 MHz in scan shift  every register but the ring node
+                                            (16,607 flops) and the 17 macros
+ring_clk    100 MHz, asynchronous to clk    the ring node (99 flops)
+==========  ==============================  ==================================
+
+``clk`` is also the fabric clock, since the LPDDR5X rate of 8,000 MT/s divided
+by eight is 1.0 GHz. The L2 and the fabric must therefore run their ports on
+the same clock as the block, and no crossing is needed on either side. Each
+clock pin is driven from a buffer of at least drive 8 (the constraints assume
+BUFx8_ASAP7_75t_L), and each clock must run while its reset is low.
+
+The budgets of the next sections count from the mean clock arrival at our
+registers, not from the pin. The SoC's clock tree should therefore reach the
+partner's port registers at about the time our tree reaches ours.
+
+=========  ======  ===============  ===============================
+Clock      Corner  Mean insertion   Registers on port paths, about
+                                    their own mean
+=========  ======  ===============  ===============================
+clk        SS      293.6 ps         -7.6 to +12.4 ps (mean 291.7)
+clk        FF      175.1 ps         -6.6 to +7.2 ps (mean 174.7)
+ring_clk   SS      103.1 ps         -0.7 to +0.9 ps (all 99 flops)
+ring_clk   FF      62.5 ps          -0.7 to +0.6 ps (all 99 flops)
+=========  ======  ===============  ===============================
+
+The table is the flow's latency report after its closing ECO stage
+(``make eco`` at 49fd4e8). The specification keeps the registers on port
+paths within 30 ps of each other.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each
+passes a two-flop reset synchronizer (punata_reset_sync) in its own clock
+domain. Because the kit's scan flops have no asynchronous clear, every flop
+resets synchronously, and the synchronizer delays assertion as well as
+release. This has three consequences for the SoC.
+
+* The clock of the domain must run while its reset is low.
+* Each reset must stay low for at least three cycles of its own clock.
+* The logic enters and leaves reset at about the third clock edge after the
+  pin changes. The interface document (section Resets) counts the edges
+  exactly.
+
+Either reset may be asserted and released alone, at any time, and in either
+order against the other. No sequence between them is needed.
+
+=================  ===========================================================
+Case               What happens
+=================  ===========================================================
+power-up           Both resets low with both clocks running, then released
+                   in any order. After ``rst_n`` is released the block clears
+                   its region table and tracker in 256 cycles. All west and
+                   east readies stay low until then and rise together.
+core reset alone   The clk domain is reset and all work in flight is dropped.
+                   The L2 slice and the fabric port must take the same
+                   ``rst_n``, since they drop their own side's work with it
+                   and hold their valids low while it is low. The ring node
+                   keeps running and refuses register accesses with an error
+                   until the core is up.
+ring reset alone   Only the ring node is reset. Packets that arrive meanwhile
+                   are lost, and a request that the node had consumed is never
+                   answered. The core keeps running and its registers keep
+                   their values.
+=================  ===========================================================
+
+The only other crossings are in the ring node, which hands a register access
+to the core by a four-phase handshake. Each of its three levels passes a
+two-flop punata_sync, while the request and answer fields are held stable on
+the sending side.
+
+===========================================  =========  =======================
+Synchronizer                                 Clock      Carries
+===========================================  =========  =======================
+u_core_reset                                 clk        ``rst_n``
+u_ring_reset                                 ring_clk   ``ring_rst_n``
+u_ring_node.u_request_sync                   clk        ring side's request
+u_ring_node.u_acknowledge_sync               ring_clk   core side's acknowledge
+u_ring_node.u_core_ready_sync                ring_clk   core side ready, out of
+                                                        reset and clearing
+===========================================  =========  =======================
+
+``test_mode`` bypasses both reset synchronizers, so in test the resets act as
+soon as the flops sample the pins. ``test_mode`` and ``scan_en`` are held low in
+functional operation. Change ``test_mode`` only while both resets are released
+and settled, or with the clocks stopped. With a reset pin low, the bypass can
+pass a short pulse of the released level while it switches.
+
+Port timing
+===========
+
+Each port's budget is the part of the cycle that the partner takes outside the
+block, counted from the mean clock arrival at our registers. The block meets
+its timing in the rest, less setup and uncertainty. Every minimum delay is
+zero, so each side holds its outputs until the clock edge.
+
+=========================================  ========  =========  ==========  =========
+Ports                                      Clock     Input      Output      Left to
+                                                     delay      delay       the block
+=========================================  ========  =========  ==========  =========
+``l2_*`` but the classify response         clk       400 ps     400 ps      60%
+                                                     (40%)      (40%)
+``l2_cls_rsp_*``                           clk       none       450 ps      55%
+                                                                (45%)
+``ace_*``, ``rcl_*``                       clk       500 ps     500 ps      50%
+                                                     (50%)      (50%)
+``scan_in``, ``scan_out`` [14:0]           clk       500 ps     500 ps      50%
+``ring_in_*``, ``ring_out_*``,             ring_clk  4,000 ps   4,000 ps    60%
+``scan_in``, ``scan_out`` [15]                       (40%)      (40%)
+=========================================  ========  =========  ==========  =========
+
+The shift mode keeps these delays in ps at its 10 ns period. The resets are
+asynchronous and have no budget. The constraints bound each reset from its pin
+to its synchronizer with one core cycle in the functional mode, and to every
+flop through the bypass with one shift period in the shift mode.
+
+The budgets assume this environment, which the SoC must match or better.
+
+* Every input is launched from a register through BUFx4_ASAP7_75t_L.
+* Both clock pins are driven by BUFx8_ASAP7_75t_L.
+* Every output sees 5 fF, which is about 20 um of M4 or M6 (3.8 fF at
+  0.19 fF/um) and 0.5 fF of input pin. A partner farther away takes the extra
+  wire out of its own share.
+* Input transitions stay within the data limit of the revision (100 ps base,
+  75 ps second stepping) and clock transitions within 60 ps.
+
+In the whole sign-off of 5dc7d4e every port path met its budget at both
+corners (slack, 36 of 36 items, worst setup +50.9 ps and hold +7.5 ps over all
+paths). The flow's own report after ``make eco`` at 49fd4e8 gives setup WNS
++33.9 ps at SS and +96.5 ps at FF, hold WNS +16.4 ps at SS and +7.6 ps at FF,
+and no slew, capacitance or fanout violation.
+
+Power and static drop
+=====================
+
+The block's supply pins are the M9 straps, 24 for each net, 1.6 um wide and
+running the whole height of the block on a pitch of 10.8 um. The VSS straps
+are centred at x = 2.5 + 10.8 k um and the VDD straps at x = 7.9 + 10.8 k um
+(k = 0 to 23). Below them the block has an M8 mesh of the same width and pitch
+running east-west, M5 and M6 straps, and M1 and M2 rails. Every M9 strap must
+be connected by the SoC.
+
+The requirements limit the static drop to 2% of each rail, and in a hierarchy
+the drops of the levels add, so the limit is shared out. Sign-off's ``ir``
+check feeds each net over its M9 pins along their whole length, at the power of
+the testbench's workload at the typical corner (0.7 V), with 3 mW for each
+256x64 macro and 2 mW for each other macro. Its figure is therefore the block's
+own drop from its M9 straps to the cells.
+
+======  ===========================  ===================================  ==========================
+Net     Block's drop                 Worst place                          Run
+======  ===========================  ===================================  ==========================
+VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       whole sign-off, 5dc7d4e
+VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       whole sign-off, 5dc7d4e
+VDD     *refresh*                    *refresh*                            ``--only ir``, 49fd4e8
+VSS     *refresh*                    *refresh*                            ``--only ir``, 49fd4e8
+======  ===========================  ===================================  ==========================
+
+The SoC's share is what is left of the 2%, 0.77% on VDD and 0.79% on VSS at
+5dc7d4e. It covers the package, the bumps and the current's path along our M9
+straps to the nearest bump, which sign-off left out by feeding the straps
+everywhere. The block drew 125.2 mW in the same whole sign-off (``power``, at
+the workload, typical corner).
+
+Scan
+====
+
+Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
+hold the clk flops, balanced within one flop, and chain 15 holds the ring node's
+flops on ``ring_clk``, so no chain crosses a clock domain. The chains are
+stitched by placement after the floorplan, so the order of the flops comes
+from the netlist of each revision and not from the RTL.
+
+=======  =========  =========  ================
+Chains   Clock      Flops      Polarity
+=======  =========  =========  ================
+0, 1     clk        1,108      not inverting
+2 to 14  clk        1,107      inverting
+15       ring_clk   99         inverting
+=======  =========  =========  ================
+
+Lengths are the flow's stitching report, and the polarity is traced from
+``scan_out`` back to ``scan_in`` through the final netlist (``make eco`` at
+49fd4e8). The scan flops have only an inverted output, so each chain inverts
+whenever its flops and the inverters on its path add up to an odd number.
+
+Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz,
+since chain 15 shifts on ``ring_clk``. A full load takes 1,108 shift cycles,
+11.08 us. The clock gates take ``scan_en`` as their test enable, so every
+gated register shifts. ``scan_en`` changes only between shift bursts, and its
+paths are bounded by one shift period. The macros are in no chain and have no
+test access of their own.
+
+The constraints have two modes, functional and shift. A capture cycle
+(``scan_en`` low, ``test_mode`` high) is not a mode of its own. Its data paths
+are the functional ones, which are timed at 1.0 GHz, but the reset paths
+through the bypass are timed only at the shift period, so a capture in which a
+reset pin moves must run at 100 MHz.
+
+The two revisions
+=================
+
+The base tapes out on the requirements' present figures. The second
+stepping is a timing ECO on the routed base for the SoC's second stepping,
+after fast-corner hold escapes on a sister SoC's silicon. Both are delivered.
+
+===========================  =========================  ===========================
+Item                         Base                       Second stepping
+===========================  =========================  ===========================
+hold uncertainty             5 ps                       10 ps
+data transition limit        100 ps                     75 ps
+clock transition limit       60 ps                      60 ps
+setup uncertainty            30 ps                      30 ps
+outline, pins, LEF abstract  as built                   the same
+clock tree, macros, grid     as built                   the same (frozen)
+cells                        as placed and repaired     resized or added, at most
+                                                        3% of the instances moved,
+                                                        no new flop
+setup slack at SS            at least zero              at least zero, with no new
+                                                        violating endpoint
+sign-off                     SIGNOFF PASS at 5dc7d4e    *refresh*
+===========================  =========================  ===========================
+
+For the SoC the two revisions differ only inside the block. The LEF abstract,
+the pin order, the supply pins and the clock pins are the same, and the
+clock's insertion moves only as far as resized cells load it (*refresh* for
+the second stepping). The GDS, both netlists, the SPEF and the Liberty models
+differ. The SDC of the second stepping differs from the base's in the hold
+uncertainty and the data transition limit alone. The scan chains keep their
+flops and order, and their polarity must be read from each revision's netlist,
+because added buffers may be inverting.
+
+Hand-off views
+==============
+
+``make views`` builds both revisions' views under ``build/views/REVISION/``,
+with REVISION ``base`` or ``stepping``. The file names below are to be
+finalized with that target.
+
+========================  ==============================  ==========================
+View                      File                            Corner or contents
+========================  ==============================  ==========================
+layout                    ``punata.gds``                  every layer
+abstract                  ``punata.lef``                  pins, obstructions
+timing models             ``punata_ss.lib``,              SS 0.63 V 100 C,
+                          ``punata_tt.lib``,              TT 0.7 V 25 C,
+                          ``punata_ff.lib``               FF 0.77 V 0 C
+logical netlist           ``punata.v``                    cells only
+physical netlist for LVS  ``punata_lvs.v``                with taps, fill and
+                                                          supplies
+parasitics                ``punata.spef``                 the kit's one RC set,
+                                                          which serves every corner
+constraints               ``punata_func.sdc``,            functional and shift modes
+                          ``punata_shift.sdc``
+========================  ==============================  ==========================
+
+The timing models are written from the constraints without their port drivers,
+so that they carry the block's own arcs. The SoC's own drivers and loads then
+apply.
+
+Estimates
+=========
+
+The SRAM macros have a Liberty view at the typical corner only. Timing at SS
+and FF uses that view with a 10% derate each way, and the macros' power comes
+from the requirements' figures. These figures are therefore estimates:
+
+* setup and hold slack on paths into and out of the macros, and every worst
+  slack above where such a path is the worst
+* the macros' clock lead over the registers
+* the timing models at SS and FF, as far as their arcs pass a macro
+* the power (125.2 mW) and the static drop, which rest on the macros' 38 mW
+
+Rules for the partners
+======================
+
+The block is correct only if the L2 keeps the rules in the interface document's
+section Rules for the L2, and the fabric returns each B response once and takes
+each write and acknowledgement within a bounded time, as the same section says.
+The fields of AW that the block does not drive are tied by the SoC as its
+section ACE5-Lite use states. The stated rates hold for a fabric B latency of
+at most 50 cycles (section Rates and the fabric B latency), and the register
+ring behaves as its section Register ring says.
