@@ -79,7 +79,10 @@ ring_clk   FF      62.5 ps          -0.7 to +0.6 ps (all 99 flops)
 
 The table is the flow's latency report after its closing ECO stage
 (``make eco`` at 49fd4e8). The specification keeps the registers on port
-paths within 30 ps of each other.
+paths within 30 ps of each other. Sign-off's ``clocks`` check on the same
+layout passed (16 of 16 items) with a mean arrival of 295.8 ps at SS and
+177.1 ps at FF, a port-register skew of 10.0 ps and a clock-pin slew of
+33.1 ps.
 
 Resets
 ======
@@ -159,6 +162,7 @@ Ports                                      Clock     Input      Output      Left
 ``ace_*``, ``rcl_*``                       clk       500 ps     500 ps      50%
                                                      (50%)      (50%)
 ``scan_in``, ``scan_out`` [14:0]           clk       500 ps     500 ps      50%
+                                                     (50%)      (50%)
 ``ring_in_*``, ``ring_out_*``,             ring_clk  4,000 ps   4,000 ps    60%
 ``scan_in``, ``scan_out`` [15]                       (40%)      (40%)
 =========================================  ========  =========  ==========  =========
@@ -178,9 +182,11 @@ The budgets assume this environment, which the SoC must match or better.
 * Input transitions stay within the data limit of the revision (100 ps base,
   75 ps second stepping) and clock transitions within 60 ps.
 
-In the whole sign-off of 5dc7d4e every port path met its budget at both
-corners (slack, 36 of 36 items, worst setup +50.9 ps and hold +7.5 ps over all
-paths). The flow's own report after ``make eco`` at 49fd4e8 gives setup WNS
+In the whole sign-off of 5dc7d4e every port path met its budget at every
+corner (slack, 36 of 36 items, worst setup +50.9 ps and hold +7.5 ps over all
+paths). Sign-off's ``slack`` check on the layout of 49fd4e8 passed as well
+(36 of 36 items, worst setup +76.7 ps at SS, worst hold +7.2 ps at FF).
+The flow's own report after ``make eco`` at 49fd4e8 gives setup WNS
 +33.9 ps at SS and +96.5 ps at FF, hold WNS +16.4 ps at SS and +7.6 ps at FF,
 and no slew, capacitance or fanout violation.
 
@@ -206,12 +212,12 @@ Net     Block's drop                 Worst place                          Run
 ======  ===========================  ===================================  ==========================
 VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       whole sign-off, 5dc7d4e
 VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       whole sign-off, 5dc7d4e
-VDD     *refresh*                    *refresh*                            ``--only ir``, 49fd4e8
-VSS     *refresh*                    *refresh*                            ``--only ir``, 49fd4e8
+VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       ``--only ir``, 49fd4e8
+VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       ``--only ir``, 49fd4e8
 ======  ===========================  ===================================  ==========================
 
 The SoC's share is what is left of the 2%, 0.77% on VDD and 0.79% on VSS at
-5dc7d4e. It covers the package, the bumps and the current's path along our M9
+both commits. It covers the package, the bumps and the current's path along our M9
 straps to the nearest bump, which sign-off left out by feeding the straps
 everywhere. The block drew 125.2 mW in the same whole sign-off (``power``, at
 the workload, typical corner).
