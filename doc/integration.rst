@@ -40,7 +40,7 @@ data buses sit in the middle of the west and east edges. On the south edge
 ``clk`` is at x = 130.19 um, ``ring_clk`` and ``ring_rst_n`` are near
 x = 222 um, the ring ports are at the east end, and the scan pins are spread
 along the whole edge. The order and place of every pin, edge by edge, are
-given in the pin-order table (Punata-RCA pin order). It is the same for both
+given in the pin-order table (the document Pin order). It is the same for both
 revisions.
 
 The block routes its signals on M2 to M7 and its supplies on M8 and M9 over
@@ -293,18 +293,19 @@ because added buffers may be inverting.
 Hand-off views
 ==============
 
-``make views`` builds both revisions' views under ``build/views/REVISION/``,
-with REVISION ``base`` or ``stepping``. The file names below are to be
-finalized with that target.
+``make views`` builds a revision's views under ``build/views/REVISION/``,
+with REVISION ``base`` or ``stepping``, and ``make views-check`` reads each of
+them back.
 
 ========================  ==============================  ==========================
 View                      File                            Corner or contents
 ========================  ==============================  ==========================
 layout                    ``punata.gds``                  every layer
 abstract                  ``punata.lef``                  pins, obstructions
-timing models             ``punata_ss.lib``,              SS 0.63 V 100 C,
-                          ``punata_tt.lib``,              TT 0.7 V 25 C,
-                          ``punata_ff.lib``               FF 0.77 V 0 C
+timing models             ``punata_MODE_ss.lib``,         SS 0.63 V 100 C,
+                          ``punata_MODE_tt.lib``,         TT 0.7 V 25 C,
+                          ``punata_MODE_ff.lib``          FF 0.77 V 0 C,
+                                                          MODE func or shift
 logical netlist           ``punata.v``                    cells only
 physical netlist for LVS  ``punata_lvs.v``                with taps, fill and
                                                           supplies
