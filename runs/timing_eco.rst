@@ -99,6 +99,8 @@ grid, crossings, equiv, parasitics, corners, routing, macros, exceptions,
 constrained and sdc (``--only`` with those checks, ``--out
 build/signoff/stepping_layout``). Equivalence compares the stepping's netlist
 with the synthesized one, so the added and resized cells changed no function.
+A third subset (``--only drc,lvs``) passed on the stepping's GDS. The DRC deck
+ran on 76 of the die's 378 windows, as sign-off draws them.
 
 The scan shift through all 16 chains passed on the stepping's netlist
 (``make scan-sim SCAN_NETLIST=build/flow/7_stepping.v``) with the scan trace
@@ -111,8 +113,8 @@ those judged above.
 What was not run
 ----------------
 
-DRC, LVS, the testbench on the netlist, power and drop, goals and record were
-not run on the stepping, and the whole sign-off of ``punata_eco.toml``
+The testbench on the netlist, power and drop, goals and record were not run
+on the stepping, and the whole sign-off of ``punata_eco.toml``
 (``make signoff-stepping``) has not been run yet. Its record check needs rows
 of ``punata_eco`` in ``runs/signoff.csv``, which its first whole run with
 ``RECORD=--record`` writes.
