@@ -1,6 +1,8 @@
 # A spoiled layout for the layout-target check, which must fail on it: a third
 # of the cells become SLVT, a fifth of them are renamed as hold buffers, one
-# port register and one macro take their clock straight from the port.
+# port register and one macro take their clock straight from the port. The
+# clock port's net and the macro's branch are kept from repair, so both are
+# released first.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,16 +25,26 @@ foreach inst [$block getInsts] {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-set register [$block findInst {u_west.wr_valid[1]$_DFFE_PP_}]
-if {$register ne "NULL"} {
-  set pin [$register findITerm CLK]
-  $pin disconnect
-  $pin connect $clock_net
+$clock_net setDoNotTouch 0
+set register ""
+foreach inst [$block getInsts] {
+  if {[string match {u_west.wr_valid\[1\]*} [string map {\\ {}} [$inst getName]]]} {
+    set register $inst
+    break
+  }
 }
+if {$register eq ""} {
+  error "the bad case finds no port register u_west.wr_valid\[1\]"
+}
+set pin [$register findITerm CLK]
+[$pin getNet] setDoNotTouch 0
+$pin disconnect
+$pin connect $clock_net
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[string match -nocase clk [[$iterm getMTerm] getName]]} {
+        [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $clock_net
       }
