@@ -17,3 +17,21 @@ punata,setup_slack_ns,0.076686
 punata,synth_cells,63368
 punata,timed_endpoints,70668
 punata,wire_length_um,785462
+punata_eco,bench_classify_latency_cycles,5
+punata_eco,bench_drain_lines_per_kcycle,500
+punata_eco,bench_walk_cycles,256
+punata_eco,bench_west_beats_per_kcycle,1437
+punata_eco,bench_writeback_latency_cycles,6
+punata_eco,cell_area_um2,13529.7
+punata_eco,core_area_um2,33886.9
+punata_eco,die_area_um2,33886.9
+punata_eco,excepted_endpoints,11426
+punata_eco,exceptions,12
+punata_eco,hold_slack_ns,0.003353
+punata_eco,max_delays_ns,11
+punata_eco,period_ns,1
+punata_eco,power_mw,125.361
+punata_eco,setup_slack_ns,0.076686
+punata_eco,synth_cells,63368
+punata_eco,timed_endpoints,70668
+punata_eco,wire_length_um,785372
