@@ -17,8 +17,14 @@ Sign-off's own figures for the run::
     cell_area_um2=13528.6 placed_cells=93000 timed_endpoints=70668 exceptions=12
     excepted_endpoints=11426
 
+``make signoff`` at bed8b19 found every stage's inputs unchanged and judged
+the same layout again (the same DEF hash) from 21:57 to 22:26 UTC, into
+``build/signoff/base``. It passed with the same timing, clock, power and
+exception figures, and only the mutation score moved (90% to 93.3%, control
+85% to 90%), since the testbench had changed.
+
 Everything else below comes from ``make base-record`` (``scripts/base_record.tcl``
-and ``scripts/base_record_signoff.py``, commit a83d22c), run on that database
+and ``scripts/base_record_signoff.py``, commit 3757b03), run on that database
 with the parasitics that the sign-off extracted (``parasitics/SS.spef`` and
 ``FF.spef`` of the run; ASAP7 has one set of RC rules for both). It times each
 mode as sign-off reads it, at SS for setup and FF for hold, and takes the three
