@@ -4,9 +4,9 @@ The signed-off base
 The base revision was signed off on the layout of commit 49fd4e8: the routed
 database after its closing ECO (``build/flow/6_1_eco.def``, SHA-256 21ac15da),
 judged by the whole sign-off (``make signoff-full RECORD=--record``) from
-20:51 to 21:29 UTC, with SIGNOFF PASS. This record gives where that layout's timing, clocks and power
-stand, so that the second stepping and any later change start from known
-figures.
+20:51 to 21:29 UTC, with SIGNOFF PASS. This record gives where that layout's
+timing, clocks and power stand, so that the second stepping and any later
+change start from known figures.
 
 Sign-off's own figures for the run::
 
