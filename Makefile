@@ -322,7 +322,7 @@ exceptions:
 # in both modes, clock trees, trunk rule and hold buffers, from the routed
 # database and the parasitics of the whole sign-off, then sign-off's own
 # figures of that run
-RECORD_SIGNOFF ?= build/signoff/full
+RECORD_SIGNOFF ?= build/signoff/base
 .PHONY: base-record
 base-record: exceptions
 	@for mode in func shift; do \
