@@ -11,16 +11,11 @@ them are specified in the interface document (Punata-RCA interface). The
 design, its floorplan and its margins are in the specification (Punata-RCA
 specification).
 
-Figures here come from three runs, and every table names its run:
-
-* ``make eco`` at commit 49fd4e8, the base layout as the flow builds it now.
-  It has not been through a whole sign-off at that commit.
-* The whole sign-off (``make signoff-full``) at commit 5dc7d4e, the last one,
-  which ended with SIGNOFF PASS.
-* Sign-off's ``ir``, ``clocks`` and ``slack`` checks alone
-  (``signoff run --only ir,clocks,slack``) on the layout of 49fd4e8.
-
-Figures marked *refresh* could not be measured yet.
+Figures here come from ``make signoff`` at commit bed8b19, which rebuilt
+both revisions from the sources and gave SIGNOFF PASS for the base and for the
+second stepping, and from the flow's own reports of that build (``make eco``
+and ``make stepping``). The base's layout is the one first signed off at
+49fd4e8. Every table names its run.
 
 Outline and pins
 ================
@@ -182,13 +177,12 @@ The budgets assume this environment, which the SoC must match or better.
 * Input transitions stay within the data limit of the revision (100 ps base,
   75 ps second stepping) and clock transitions within 60 ps.
 
-In the whole sign-off of 5dc7d4e every port path met its budget at every
-corner (slack, 36 of 36 items, worst setup +50.9 ps and hold +7.5 ps over all
-paths). Sign-off's ``slack`` check on the layout of 49fd4e8 passed as well
-(36 of 36 items, worst setup +76.7 ps at SS, worst hold +7.2 ps at FF).
-The flow's own report after ``make eco`` at 49fd4e8 gives setup WNS
-+33.9 ps at SS and +96.5 ps at FF, hold WNS +16.4 ps at SS and +7.6 ps at FF,
-and no slew, capacitance or fanout violation.
+In both revisions' sign-off every port path met its budget at every corner
+(slack, 36 of 36 items). The base's worst setup is +76.7 ps at SS and its
+worst hold +7.2 ps at FF; the second stepping keeps the setup and holds
++3.4 ps at FF with 10 ps of hold uncertainty. The flow's own report of the
+base gives setup WNS +33.9 ps at SS and +96.5 ps at FF, hold WNS +16.4 ps at
+SS and +7.6 ps at FF, and no slew, capacitance or fanout violation.
 
 Power and static drop
 =====================
@@ -210,16 +204,14 @@ own drop from its M9 straps to the cells.
 ======  ===========================  ===================================  ==========================
 Net     Block's drop                 Worst place                          Run
 ======  ===========================  ===================================  ==========================
-VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       whole sign-off, 5dc7d4e
-VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       whole sign-off, 5dc7d4e
-VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       ``--only ir``, 49fd4e8
-VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       ``--only ir``, 49fd4e8
+VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       make signoff, bed8b19
+VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       make signoff, bed8b19
 ======  ===========================  ===================================  ==========================
 
-The SoC's share is what is left of the 2%, 0.77% on VDD and 0.79% on VSS at
-both commits. It covers the package, the bumps and the current's path along our M9
+The SoC's share is what is left of the 2%, 0.77% on VDD and 0.79% on VSS,
+the same for both revisions. It covers the package, the bumps and the current's path along our M9
 straps to the nearest bump, which sign-off left out by feeding the straps
-everywhere. The block drew 125.2 mW in the same whole sign-off (``power``, at
+everywhere. The block drew 125.4 mW in the same sign-off, in both revisions (``power``, at
 the workload, typical corner).
 
 Scan
@@ -278,13 +270,13 @@ cells                        as placed and repaired     resized or added, at mos
                                                         no new flop
 setup slack at SS            at least zero              at least zero, with no new
                                                         violating endpoint
-sign-off                     SIGNOFF PASS at 5dc7d4e    *refresh*
+sign-off                     SIGNOFF PASS, bed8b19      SIGNOFF PASS, bed8b19
 ===========================  =========================  ===========================
 
 For the SoC the two revisions differ only inside the block. The LEF abstract,
 the pin order, the supply pins and the clock pins are the same, and the
-clock's insertion moves only as far as resized cells load it (*refresh* for
-the second stepping). The GDS, both netlists, the SPEF and the Liberty models
+clock's insertion moves only as far as resized cells load it (the mean at SS
+is 295.8 ps in both, by make signoff at bed8b19). The GDS, both netlists, the SPEF and the Liberty models
 differ. The SDC of the second stepping differs from the base's in the hold
 uncertainty and the data transition limit alone. The scan chains keep their
 flops and order, and their polarity must be read from each revision's netlist,
@@ -330,7 +322,7 @@ from the requirements' figures. These figures are therefore estimates:
   slack above where such a path is the worst
 * the macros' clock lead over the registers
 * the timing models at SS and FF, as far as their arcs pass a macro
-* the power (125.2 mW) and the static drop, which rest on the macros' 38 mW
+* the power (125.4 mW) and the static drop, which rest on the macros' 38 mW
 
 Rules for the partners
 ======================
