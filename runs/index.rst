@@ -22,6 +22,9 @@ trial netlist      4e9c5d0    detailed place     +21.1     0           +20.0    
 first routed       a4127a7+   whole sign-off     +44.7     0           +7.8      0 short   fail   13,615      94,055
 routed, ECO        af79da1    whole sign-off     +64.3     0           +6.9      0 short   pass   13,446      93,282
 signed off         5dc7d4e    whole sign-off     +50.9     0           +7.5      0 short   pass   13,422      92,813
+macro clock lead   49fd4e8    whole sign-off     +76.7     0           +7.2      0 short   pass   13,529      92,941
+both revisions     bed8b19    make signoff       +76.7     0           +7.2      0 short   pass   13,529      92,941
+second stepping    bed8b19    make signoff       +76.7     0           +3.4      0 short   pass   13,530      92,959
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -31,13 +34,15 @@ Routed rows give sign-off's setup and hold slack over all corners and modes,
 "0 short" for a global route with no gcell edge short of tracks (some edges
 exceed the adjusted capacity), sign-off's DRC verdict (the router itself left
 no marker in any routed run) and the cells after the last stage. The last
-row ended with SIGNOFF PASS. The trial netlist run is ``make place`` at 8
+rows from 5dc7d4e on ended with SIGNOFF PASS, and the second stepping's hold
+counts 10 ps of uncertainty. The trial netlist run is ``make place`` at 8
 threads (the RTL, constraints and flow are those of 3f8f850).
 
-The pictures in this folder are of the signed-off layout of 5dc7d4e:
-``punata_placed.png`` after detailed placement and ``punata_routed.png``
-after routing, made by ``make runs-picture`` and ``make runs-picture-routed``
-(the flow's pictures shrunk by ``scripts/shrink_png.py``).
+``punata_placed.png`` is the layout of 5dc7d4e after detailed placement
+(``make runs-picture``), ``punata_routed.png`` the routed base of 49fd4e8
+(``make runs-picture-routed``), both the flow's pictures shrunk by
+``scripts/shrink_png.py``, and ``punata_units.png`` the base of 49fd4e8 by
+unit (``make runs-picture-units``).
 
 Records
 -------
@@ -51,3 +56,9 @@ Records
 * ``rtl_freeze.rst``: the RTL freeze and the changes that the first pass called for
 * ``routed_closure.rst``: the fixes after the first whole sign-off, and the last run
 * ``signoff.csv``: the figures of the last whole sign-off, written by its ``--record``
+* ``macro_clock_lead.rst``: the cause of the macros' clock-lead miss and its three fixes
+* ``base_record.rst``: the signed-off base's worst paths, clock trees, hold buffers and power
+* ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
+* ``timing_eco.rst``: the second stepping as a timing ECO, before and after
+* ``views.rst``: the hand-off views of both revisions and their read-back
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and release 1.0
