@@ -2,15 +2,32 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 DESIGN_TOP  = punata
-json_list   = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
-RTL_FILES  ?= $(call json_list,d["files"])
-SDC_FILES  ?= $(call json_list,d["flow"]["sdc"])
 
-SYNTH_DIR  ?= build/synth
-FLOW_DIR   ?= build/flow
+# Revisions: the base, its timing ECO (the second stepping), which shares its
+# build, and the 1,066 MHz speed grade, with its own design description,
+# settings and build folders
+REVISION   ?= base
+DESIGN_JSON_base     = design.json
+DESIGN_JSON_stepping = design.json
+DESIGN_JSON_1066     = designs/punata_1066.json
+DESIGN_JSON = $(DESIGN_JSON_$(REVISION))
+ifeq ($(DESIGN_JSON),)
+$(error REVISION is base, stepping or 1066, not $(REVISION))
+endif
+json_list   = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES   = $(call json_list,d["files"])
+SDC_FILES   = $(call json_list,d["flow"]["sdc"])
+
+SDC_COMMON  = constraints/punata_common.tcl
+
+SYNTH_DIR   = build/synth
+FLOW_DIR    = build/flow
 NETLIST     = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 include flow/settings.mk
+ifeq ($(REVISION),1066)
+include flow/settings_1066.mk
+endif
 include tools/tools.mk
 
 export FLOW_HOME DESIGN_TOP RTL_FILES SDC_FILES SYNTH_DIR FLOW_DIR NETLIST THREADS
@@ -39,7 +56,7 @@ define stage
 	fi
 endef
 
-SDC_DEPS    ?= $(SDC_FILES) $(filter-out $(SDC_FILES),$(wildcard constraints/*.tcl))
+SDC_DEPS     = $(SDC_FILES) $(SDC_COMMON)
 LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
 
 .PHONY: all synth floorplan place cts route-5_1 route-5_2 route finish-6_final gds picture-routed \
@@ -55,8 +72,13 @@ synth:
 # floorplan, scan swap and power grid
 FP_SETTINGS = $(LAYOUT_SETTINGS) $(FLOORPLAN_SETTINGS)
 
-floorplan-2_1: synth
-	$(call stage,2_1_floorplan,$(FLOW_DIR),$(FLOW_DIR)/2_1_floorplan.odb,$(SYNTH_DIR)/synth.done flow/floorplan.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS),$(FP_SETTINGS),$(run_layout) flow/floorplan.tcl)
+floorplan-2_1: synth $(if $(FLOORPLAN_BASE_DEF),base-layout)
+	$(call stage,2_1_floorplan,$(FLOW_DIR),$(FLOW_DIR)/2_1_floorplan.odb,$(SYNTH_DIR)/synth.done flow/floorplan.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS) $(REVISION_FP_INPUTS),$(FP_SETTINGS) $(REVISION_FP_SETTINGS),$(run_layout) flow/floorplan.tcl)
+
+# The base's routed layout, whose outline a revision may take over
+.PHONY: base-layout
+base-layout:
+	@$(MAKE) --no-print-directory eco REVISION=base SYNTH_DIR=build/synth FLOW_DIR=$(BASE_FLOW_DIR)
 
 floorplan-2_2: floorplan-2_1
 	$(call stage,2_2_scan_swap,$(FLOW_DIR),$(FLOW_DIR)/2_2_scan_swap.odb,$(FLOW_DIR)/2_1_floorplan.done flow/scan_swap.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS),$(run_layout) flow/scan_swap.tcl)
@@ -106,8 +128,8 @@ merge_gds   = $(PYTHON_EXE) flow/merge_gds.py --tech $(KLAYOUT_TECH) --lef $(TEC
 gds: finish-6_final
 	$(call stage,6_final_gds,$(FLOW_DIR),$(FLOW_DIR)/6_final.gds,$(FLOW_DIR)/6_final.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(FLOW_DIR)/6_final.def --out $(FLOW_DIR)/6_final.gds)
 
-export ROUTED_PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
-export ROUTED_PICTURE_PNG ?= $(FLOW_DIR)/punata_routed.png
+export ROUTED_PICTURE_DEF = $(FLOW_DIR)/6_final.def
+export ROUTED_PICTURE_PNG = $(FLOW_DIR)/punata_routed.png
 picture-routed: finish-6_final
 	$(call stage,picture_routed,$(FLOW_DIR),$(ROUTED_PICTURE_PNG),$(FLOW_DIR)/6_final.done flow/picture_routed.tcl,$(PICTURE_SETTINGS),$(run_picture) flow/picture_routed.tcl)
 
@@ -128,8 +150,8 @@ report:
 	@cat $(FLOW_DIR)/reports/summary.txt
 
 PICTURE_SETTINGS = PICTURE_RESOLUTION
-export PICTURE_DEF ?= $(FLOW_DIR)/3_place.def
-export PICTURE_PNG ?= $(FLOW_DIR)/punata_placed.png
+export PICTURE_DEF = $(FLOW_DIR)/3_place.def
+export PICTURE_PNG = $(FLOW_DIR)/punata_placed.png
 export PICTURE_RESOLUTION ?= 0.15
 picture:
 	$(call stage,picture,$(FLOW_DIR),$(PICTURE_PNG),$(FLOW_DIR)/3_5_place_dp.done flow/picture.tcl,$(PICTURE_SETTINGS),$(run_picture) flow/picture.tcl)
@@ -173,8 +195,11 @@ check-floorplan-bad:
 	@CHECK_SPOIL=tests/cases/floorplan_bad.tcl $(MAKE) --no-print-directory check-floorplan \
 	  > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; \
 	grep -E '^FAIL|checks fail' $(FLOW_DIR)/check_floorplan_bad.log; \
-	if grep -q 'floorplan: .* checks fail' $(FLOW_DIR)/check_floorplan_bad.log && \
-	   grep -q 'placed: .* checks fail' $(FLOW_DIR)/check_floorplan_bad.log; then \
+	log=$(FLOW_DIR)/check_floorplan_bad.log; \
+	if grep -q 'floorplan: .* checks fail' $$log && grep -q 'placed: .* checks fail' $$log && \
+	   { [ -z "$(FLOORPLAN_BASE_DEF)" ] || { grep -q '^FAIL: die' $$log && grep -q '^FAIL: .* macros off the base' $$log && \
+	     grep -q '^FAIL: .* signal pins differ' $$log && grep -q '^FAIL: power grid' $$log && \
+	     grep -q '^FAIL: utilization .* ceiling' $$log; }; }; then \
 	  echo "check-floorplan-bad: the check fails on the spoiled databases, as it must"; \
 	else \
 	  echo "check-floorplan-bad: the check did not fail on both spoiled databases"; exit 1; \
@@ -236,15 +261,19 @@ signoff-full: eco
 # RELEASE=--release makes each whole sign-off a release run.
 SIGNOFF_LOGS       ?= build/signoff/logs
 RELEASE            ?=
-SIGNOFF_REVISIONS  ?= base stepping
+SIGNOFF_REVISIONS  ?= base stepping 1066
 revision_config_base      = punata
-revision_db_base          = $(FLOW_DIR)/6_1_eco
+revision_db_base          = build/flow/6_1_eco
 revision_check_base       = check-layout
 revision_config_stepping  = punata_eco
-revision_db_stepping      = $(FLOW_DIR)/7_stepping
+revision_db_stepping      = build/flow/7_stepping
 revision_check_stepping   = check-stepping
+revision_config_1066      = punata_1066
+revision_db_1066          = build/flow_1066/6_1_eco
+revision_check_1066       = check-layout REVISION=1066
 SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad \
-                      pin-order-check-bad
+                      pin-order-check-bad released-layouts-bad
+SIGNOFF_BAD_CASES_1066 ?= check-floorplan-bad check-layout-bad
 
 # sign-off and own checks of one revision, as shell lines of the recipe below
 define revision_steps
@@ -267,15 +296,52 @@ signoff:
 	step() { name=$$1; shift; \
 	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then verdict PASS $$name "$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; \
 	  else verdict FAIL $$name "see $(SIGNOFF_LOGS)/$$name.log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; fi; }; \
-	step build $(MAKE) --no-print-directory eco stepping; \
+	step build $(MAKE) --no-print-directory eco stepping REVISION=base; \
+	step build-1066 $(MAKE) --no-print-directory eco REVISION=1066; \
+	step released-layouts $(MAKE) --no-print-directory released-layouts; \
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(call revision_steps,$(rev))) \
-	step floorplan-targets $(MAKE) --no-print-directory check-floorplan; \
+	step floorplan-targets $(MAKE) --no-print-directory check-floorplan REVISION=base; \
+	step floorplan-targets-1066 $(MAKE) --no-print-directory check-floorplan REVISION=1066; \
 	step pin-order $(MAKE) --no-print-directory pin-order-check; \
 	verdict N/A flat-timing "the block is one flat level, so there is no hierarchy to time across"; \
-	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case);) \
+	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case) REVISION=base;) \
+	$(foreach case,$(SIGNOFF_BAD_CASES_1066),step $(case)-1066 $(MAKE) --no-print-directory $(case) REVISION=1066;) \
 	misses=$$(grep -cvE '^(PASS|N/A) ' $(SIGNOFF_LOGS)/verdicts.txt); \
 	echo "make signoff: $$(grep -c '^PASS ' $(SIGNOFF_LOGS)/verdicts.txt) passed, $$misses missed, at $$(git rev-parse --short HEAD), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$misses -eq 0
+
+# The released revisions rebuild to the layouts of release 1.0
+RELEASED_DIR     ?= build/flow
+RELEASED_LAYOUTS  = 6_1_eco:21ac15dabcb7baf3be3ebd4dc0df2afaca72d300f8e5bf45b307ae5777cf5fbd \
+                    7_stepping:b3b90f9c38ec66384d06b56520f9ca61367eb38576f2abd7ad866501a141a6b8
+.PHONY: released-layouts released-layouts-bad
+released-layouts:
+	@status=0; \
+	for entry in $(RELEASED_LAYOUTS); do \
+	  def=$(RELEASED_DIR)/$${entry%%:*}.def; want=$${entry#*:}; \
+	  have=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
+	  short=$$(echo $$want | cut -c1-8); \
+	  if [ "$$have" = "$$want" ]; then echo "pass: $$def is release 1.0's ($$short)"; \
+	  else echo "FAIL: $$def has SHA-256 $${have:-none}, release 1.0 $$short"; status=1; fi; \
+	done; \
+	echo "released layouts: $$([ $$status = 0 ] && echo 'both equal release 1.0' || echo 'differ from release 1.0')"; \
+	exit $$status
+
+# The same check on copies in which one cell of the base stands one site over;
+# it must fail on the base alone
+RELEASED_BAD_DIR = build/signoff/released_bad
+released-layouts-bad:
+	@mkdir -p $(RELEASED_BAD_DIR)
+	@cp build/flow/7_stepping.def $(RELEASED_BAD_DIR)/
+	@$(PYTHON_EXE) tests/cases/released_bad.py build/flow/6_1_eco.def $(RELEASED_BAD_DIR)/6_1_eco.def
+	@$(MAKE) --no-print-directory released-layouts RELEASED_DIR=$(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR)/check.log 2>&1; \
+	status=$$?; cat $(RELEASED_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .*6_1_eco.def' $(RELEASED_BAD_DIR)/check.log && \
+	   grep -q '^pass: .*7_stepping.def' $(RELEASED_BAD_DIR)/check.log; then \
+	  echo "released-layouts-bad: the check fails on the moved cell, as it must"; \
+	else \
+	  echo "released-layouts-bad: the check did not fail on the moved cell"; exit 1; \
+	fi
 
 # lock, design, testbench, coverage and mutants
 signoff-function:
@@ -306,12 +372,19 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # Endpoints under each timing exception in both modes, on the routed database
-RECORD_DIR ?= build/records
+# and a revision's mode constraints, as sign-off reads them
+RECORD_DIR_base = build/records
+RECORD_DIR_1066 = build/records_1066
+RECORD_DIR ?= $(RECORD_DIR_$(REVISION))
 RECORD_DB  ?= $(FLOW_DIR)/6_1_eco.odb
+MODE_SDC_base = constraints/punata_MODE.sdc
+MODE_SDC_1066 = constraints/punata_1066_MODE.sdc
 .PHONY: exceptions
 exceptions:
+	@test -n "$(RECORD_DIR)" || { echo "exceptions: no record of revision $(REVISION)"; exit 1; }
 	@mkdir -p $(RECORD_DIR)
 	@for mode in func shift; do \
+	  EXCEPTION_SDC=$(subst MODE,$$mode,$(MODE_SDC_$(REVISION))) \
 	  EXCEPTION_MODE=$$mode EXCEPTION_DB=$(RECORD_DB) EXCEPTION_OUT=$(RECORD_DIR) \
 	    $(run_layout) scripts/report_exceptions.tcl > $(RECORD_DIR)/exceptions_$$mode.log 2>&1 \
 	    || { tail -n 20 $(RECORD_DIR)/exceptions_$$mode.log; echo "exceptions: $$mode failed"; exit 1; }; \
@@ -322,10 +395,11 @@ exceptions:
 # in both modes, clock trees, trunk rule and hold buffers, from the routed
 # database and the parasitics of the whole sign-off, then sign-off's own
 # figures of that run
-RECORD_SIGNOFF ?= build/signoff/base
+RECORD_SIGNOFF ?= build/signoff/$(REVISION)
 .PHONY: base-record
 base-record: exceptions
 	@for mode in func shift; do \
+	  RECORD_SDC=$(subst MODE,$$mode,$(MODE_SDC_$(REVISION))) \
 	  RECORD_MODE=$$mode RECORD_OUT=$(RECORD_DIR) RECORD_DB=$(RECORD_DB) \
 	  RECORD_SPEF_SLOW=$(RECORD_SIGNOFF)/parasitics/SS.spef RECORD_SPEF_FAST=$(RECORD_SIGNOFF)/parasitics/FF.spef \
 	    $(run_layout) scripts/base_record.tcl > $(RECORD_DIR)/base_record_$$mode.log 2>&1 \

@@ -54,10 +54,21 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set tap_share [expr {$::env(TAP_SHARE) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 
-# The height is a whole number of row pairs and the width of sites
-set height_step $::env(HEIGHT_STEP)
-set height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
+# The height is a whole number of row pairs and the width of sites. A revision
+# that drops into the released outline takes the die, the macros' places and
+# the pins from the base's routed DEF instead of sizing them from its netlist.
+set base_def [expr {[info exists ::env(FLOORPLAN_BASE_DEF)] ? $::env(FLOORPLAN_BASE_DEF) : ""}]
+if {$base_def ne ""} {
+  source $::env(FLOW_SCRIPTS)/def_sections.tcl
+  set base [read_def_sections $base_def]
+  lassign [dict get $base die] die_x0 die_y0 die_x1 die_y1
+  set width [expr {($die_x1 - $die_x0) / double([dict get $base units])}]
+  set height [expr {($die_y1 - $die_y0) / double([dict get $base units])}]
+} else {
+  set height_step $::env(HEIGHT_STEP)
+  set height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
+  set width [expr {round($core_area / $height / $site_width) * $site_width}]
+}
 puts [format "floorplan: cells %.1f um2 (scan), macros %.1f um2, taps %.2f%%, die %.3f x %.3f um" \
   $cell_area $macro_area [expr {100 * $tap_share}] $width $height]
 
@@ -120,22 +131,39 @@ proc place_row {names zone_x0 zone_x1 edge} {
   }
 }
 
-foreach entry $::env(ZONE_MACROS) {
-  lassign [split $entry :] zone master_name
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
+if {$base_def ne ""} {
+  set units [dict get $base units]
+  dict for {def_name place} [dict get $base macros] {
+    lassign $place x y orientation
+    set name $def_name
+    if {[$block findInst $name] eq "NULL"} {
+      set name [string map {\\ {}} $def_name]
     }
+    if {[$block findInst $name] eq "NULL"} {
+      error "macro $def_name of $base_def is not in the netlist"
+    }
+    place_macro -macro_name $name -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -orientation [dict get {N R0 FN MY S R180 FS MX} $orientation] -exact
+    [$block findInst $name] setPlacementStatus FIRM
   }
-  if {[llength $names] == 0} {
-    error "no instance of $master_name for zone $zone"
+} else {
+  foreach entry $::env(ZONE_MACROS) {
+    lassign [split $entry :] zone master_name
+    set names {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name} {
+        lappend names [$inst getName]
+      }
+    }
+    if {[llength $names] == 0} {
+      error "no instance of $master_name for zone $zone"
+    }
+    set names [lsort -dictionary $names]
+    set north_count [expr {([llength $names] + 1) / 2}]
+    lassign [dict get $zones $zone] zone_x0 zone_x1
+    place_row [lrange $names 0 [expr {$north_count - 1}]] $zone_x0 $zone_x1 north
+    place_row [lrange $names $north_count end] $zone_x0 $zone_x1 south
   }
-  set names [lsort -dictionary $names]
-  set north_count [expr {([llength $names] + 1) / 2}]
-  lassign [dict get $zones $zone] zone_x0 zone_x1
-  place_row [lrange $names 0 [expr {$north_count - 1}]] $zone_x0 $zone_x1 north
-  place_row [lrange $names $north_count end] $zone_x0 $zone_x1 south
 }
 
 foreach inst [$block getInsts] {
@@ -243,57 +271,75 @@ proc south_free {from to} {
   return $free
 }
 
-# clk enters at the free point of the south edge nearest its middle
-set middle [expr {$width / 2}]
-set best {}
-foreach stretch [south_free 0 $width] {
-  lassign $stretch a b
-  set x [expr {min(max($middle, $a + 1), $b - 1)}]
-  if {$best eq "" || abs($x - $middle) < abs($best - $middle)} {
-    set best $x
+# Pins: the base's, shape for shape, or by edge
+if {$base_def ne ""} {
+  dict for {name pin} [dict get $base pins] {
+    lassign $pin layer_name x0 y0 x1 y1 x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [string map {\\ {}} $name]]
+    }
+    if {$bterm eq "NULL"} {
+      error "pin $name of $base_def is not a port of the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] \
+      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus FIRM
   }
-}
-place_pin -pin_name clk -layer M5 -location [list $best 0] -force_to_die_boundary
+} else {
+  # clk enters at the free point of the south edge nearest its middle
+  set middle [expr {$width / 2}]
+  set best {}
+  foreach stretch [south_free 0 $width] {
+    lassign $stretch a b
+    set x [expr {min(max($middle, $a + 1), $b - 1)}]
+    if {$best eq "" || abs($x - $middle) < abs($best - $middle)} {
+      set best $x
+    }
+  }
+  place_pin -pin_name clk -layer M5 -location [list $best 0] -force_to_die_boundary
 
-foreach {edge from to patterns} $pin_groups {
-  set names [ports_matching $patterns]
-  set count [llength $names]
-  if {$count == 0} {
-    error "no port matches $patterns"
-  }
-  if {$edge eq "south"} {
-    set margin $::env(PIN_CORNER_MARGIN)
-    set stretches [south_free [expr {max($from * $width, $margin)}] \
-      [expr {min($to * $width, $width - $margin)}]]
-    set length 0.0
-    foreach stretch $stretches {
-      set length [expr {$length + [lindex $stretch 1] - [lindex $stretch 0]}]
+  foreach {edge from to patterns} $pin_groups {
+    set names [ports_matching $patterns]
+    set count [llength $names]
+    if {$count == 0} {
+      error "no port matches $patterns"
     }
-    set step [expr {$length / $count}]
-    set index 0
-    foreach name $names {
-      set along [expr {($index + 0.5) * $step}]
+    if {$edge eq "south"} {
+      set margin $::env(PIN_CORNER_MARGIN)
+      set stretches [south_free [expr {max($from * $width, $margin)}] \
+        [expr {min($to * $width, $width - $margin)}]]
+      set length 0.0
       foreach stretch $stretches {
-        lassign $stretch a b
-        if {$along <= $b - $a} break
-        set along [expr {$along - ($b - $a)}]
+        set length [expr {$length + [lindex $stretch 1] - [lindex $stretch 0]}]
       }
-      set layer [expr {$index % 2 ? "M7" : "M5"}]
-      place_pin -pin_name $name -layer $layer -location [list [expr {$a + $along}] 0] \
-        -force_to_die_boundary
-      incr index
-    }
-  } else {
-    set y0 [expr {max($from * $height, $::env(PIN_CORNER_MARGIN))}]
-    set y1 [expr {min($to * $height, $height - $::env(PIN_CORNER_MARGIN))}]
-    set step [expr {($y1 - $y0) / $count}]
-    set x [expr {$edge eq "west" ? 0 : $width}]
-    set index 0
-    foreach name $names {
-      set y [expr {$y0 + ($count - $index - 0.5) * $step}]
-      set layer [expr {$index % 2 ? "M6" : "M4"}]
-      place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-      incr index
+      set step [expr {$length / $count}]
+      set index 0
+      foreach name $names {
+        set along [expr {($index + 0.5) * $step}]
+        foreach stretch $stretches {
+          lassign $stretch a b
+          if {$along <= $b - $a} break
+          set along [expr {$along - ($b - $a)}]
+        }
+        set layer [expr {$index % 2 ? "M7" : "M5"}]
+        place_pin -pin_name $name -layer $layer -location [list [expr {$a + $along}] 0] \
+          -force_to_die_boundary
+        incr index
+      }
+    } else {
+      set y0 [expr {max($from * $height, $::env(PIN_CORNER_MARGIN))}]
+      set y1 [expr {min($to * $height, $height - $::env(PIN_CORNER_MARGIN))}]
+      set step [expr {($y1 - $y0) / $count}]
+      set x [expr {$edge eq "west" ? 0 : $width}]
+      set index 0
+      foreach name $names {
+        set y [expr {$y0 + ($count - $index - 0.5) * $step}]
+        set layer [expr {$index % 2 ? "M6" : "M4"}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+      }
     }
   }
 }

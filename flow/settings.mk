@@ -70,6 +70,8 @@ export ZONES           = west:0.00:0.08 classifier:0.08:0.30 tracker:0.30:0.55 \
                          merge:0.55:0.85 east:0.85:1.00
 export ZONE_MACROS     = classifier:fakeram_256x64 tracker:fakeram7_256x32 \
                          merge:fakeregfile_64x64
+# A revision that keeps the released outline names the base's routed DEF here
+export FLOORPLAN_BASE_DEF =
 FLOORPLAN_SETTINGS     = SCAN_IN_PORT SCAN_OUT_PORT PLACE_SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT_RATIO HEIGHT_STEP \
                          MACRO_Y_GRID MACRO_CHANNEL MACRO_HALO PIN_KEEPOUT_WIDTH \
                          PIN_KEEPOUT_DENSITY PIN_CORNER_MARGIN TAP_DISTANCE TAP_SHARE ZONES \
@@ -142,6 +144,9 @@ export MACRO_CLOCK_SETTLE = 1.5
 # 12 ps over the placement estimate
 export MACRO_CLOCK_BUFFER_OFFSET = 3
 export MACRO_CLOCK_MAX_SLEW = 50
+# a limit on the slew at the pin-side buffer's input, from the long wire of the
+# tap's driver (ps); the base sets none
+export MACRO_CLOCK_WIRE_MAX_SLEW =
 export MACRO_CLOCK_TAP_TRIES = 8
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -155,6 +160,7 @@ export CTS_HOLD_MARGIN = 10
 CTS_SETTINGS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOOL_OPTIONS CTS_TRUNK_LEVELS \
                          CTS_TRUNK_SPACING \
                          MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_SETTLE MACRO_CLOCK_TAP_TRIES MACRO_CLOCK_BUFFER_OFFSET MACRO_CLOCK_MAX_SLEW \
+                         MACRO_CLOCK_WIRE_MAX_SLEW \
                          MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_SIZES MACRO_CLOCK_DRIVER \
                          MACRO_CLOCK_BUFFER_DELAY MACRO_CLOCK_WIRE_DELAY MACRO_CLOCK_REACH \
                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN

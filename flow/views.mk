@@ -10,6 +10,9 @@ VIEW_SDC_func_base      = constraints/punata_func.sdc
 VIEW_SDC_shift_base     = constraints/punata_shift.sdc
 VIEW_SDC_func_stepping  = constraints/punata_stepping_func.sdc
 VIEW_SDC_shift_stepping = constraints/punata_stepping_shift.sdc
+VIEW_STAGE_1066         = 6_1_eco
+VIEW_SDC_func_1066      = constraints/punata_1066_func.sdc
+VIEW_SDC_shift_1066     = constraints/punata_1066_shift.sdc
 
 VIEW_STAGE = $(VIEW_STAGE_$(REVISION))
 VIEW_BASE  = $(FLOW_DIR)/$(VIEW_STAGE)
@@ -43,7 +46,7 @@ views: views-gds views-layout $(foreach mode,$(VIEW_MODES),views-sdc-$(mode) \
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 
 views-revision:
-	@test -n "$(VIEW_STAGE)" || { echo "views: REVISION is base or stepping, not $(REVISION)"; exit 1; }
+	@test -n "$(VIEW_STAGE)" || { echo "views: REVISION is base, stepping or 1066, not $(REVISION)"; exit 1; }
 	@for file in $(VIEW_BASE).odb $(VIEW_BASE).gds $(VIEW_BASE).def \
 	    $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode))); do \
 	  test -f $$file || { echo "views: $(REVISION) has no $$file"; exit 1; }; \
@@ -144,17 +147,15 @@ views-check-bad: views
 	  echo "views-check-bad: the read-back did not fail on every spoiled view"; exit 1; \
 	fi
 
-# Pin order of the base revision, and the same table from both revisions.
-# Until the second stepping is built, the base is checked against itself.
-PIN_ORDER_DEFS = $(FLOW_DIR)/$(VIEW_STAGE_base).def $(wildcard $(FLOW_DIR)/$(VIEW_STAGE_stepping).def)
+# Pin order of the base revision, and the same table from every revision
+PIN_ORDER_DEFS = build/flow/$(VIEW_STAGE_base).def build/flow/$(VIEW_STAGE_stepping).def \
+                 build/flow_1066/$(VIEW_STAGE_1066).def
 pin-order:
 	$(PYTHON_EXE) scripts/pin_order.py --def $(FLOW_DIR)/$(VIEW_STAGE_base).def \
 	  --commit $$(git rev-parse --short HEAD) --out doc/pin_order.rst
 
 pin-order-check:
-	@$(if $(word 2,$(PIN_ORDER_DEFS)),,echo "pin-order-check: no second stepping yet, the base is checked against itself";)
-	$(PYTHON_EXE) scripts/pin_order.py --check --doc doc/pin_order.rst \
-	  $(foreach def,$(firstword $(PIN_ORDER_DEFS)) $(lastword $(PIN_ORDER_DEFS)),--def $(def))
+	$(PYTHON_EXE) scripts/pin_order.py --check --doc doc/pin_order.rst $(foreach def,$(PIN_ORDER_DEFS),--def $(def))
 
 # The same check against a copy of the base DEF with one pin moved; it must fail
 PIN_ORDER_BAD_DEF = build/views/pin_order_bad/$(VIEW_STAGE_base).def

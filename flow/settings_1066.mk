@@ -1,0 +1,25 @@
+# 1,066 MHz speed grade: the base's settings, and what differs
+
+# own netlist, layout and constraints
+SYNTH_DIR              = build/synth_1066
+FLOW_DIR               = build/flow_1066
+SDC_COMMON             = constraints/punata_1066_common.tcl
+
+# floorplan
+# The outline, macro places, pins and power grid are the released base's, so
+# that the speed grade drops into the same SoC floorplan. They are read from
+# the base's routed DEF, and the power grid follows from the same settings.
+BASE_FLOW_DIR          = build/flow
+export FLOORPLAN_BASE_DEF = $(BASE_FLOW_DIR)/6_1_eco.def
+REVISION_FP_INPUTS     = $(FLOORPLAN_BASE_DEF)
+REVISION_FP_SETTINGS   = FLOORPLAN_BASE_DEF
+
+# clock tree
+# The lead of the macros' clock pins at FF, from the specification's section
+# on the speed grade: hold into the macros with 10 ps of uncertainty against
+# setup into them at SS, where the lead grows by about 1.6.
+export MACRO_CLOCK_LEAD = 40
+# A branch may reach 200 um for its tap, and at this lead one ran 166 um on a
+# BUFx8 and left 106 ps at its pin-side buffer. The wire's slew is held to
+# the pins' aim, 10 ps inside the 60 ps limit on clock nets.
+export MACRO_CLOCK_WIRE_MAX_SLEW = 50
