@@ -248,6 +248,18 @@ proc tune_macro {name pins aim} {
       set slew [macro_pin_slew $name $pins]
       puts [format "macro clock try: %s tap %s at %.1f ps, %.0f um, %s: %+.1f ps, slew %.1f ps" \
         $name [$tap getName] $tap_arrival $distance $cell $error $slew]
+
+      # Where a limit is set, the long wire from the tap's driver counts too:
+      # at the pin-side buffer's input its slew is taken as the branch's.
+      if {$::env(MACRO_CLOCK_WIRE_MAX_SLEW) ne ""} {
+        set pin_side [lindex [dict get $macro_buffers $name] 0]
+        set wire_slew [get_property [get_pins "[$pin_side getName]/A"] slew_max]
+        if {$wire_slew > $::env(MACRO_CLOCK_WIRE_MAX_SLEW)} {
+          puts [format "macro clock try: %s wire slew %.1f ps, over %s ps" \
+            $name $wire_slew $::env(MACRO_CLOCK_WIRE_MAX_SLEW)]
+          set slew [expr {max($slew, $::env(MACRO_CLOCK_MAX_SLEW) + $wire_slew - $::env(MACRO_CLOCK_WIRE_MAX_SLEW))}]
+        }
+      }
       if {$slowest eq "" || $slew < [lindex $slowest 0]} {
         set slowest [list $slew $error $tap $location $cell]
       }
