@@ -24,7 +24,7 @@ read_spef -corner fast $::env(RECORD_SPEF_FAST)
 
 # Constraints of one mode as sign-off reads them, with scan enable held
 set clock_tree_built 1
-read_sdc constraints/punata_$mode.sdc
+read_sdc $::env(RECORD_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -27,8 +27,13 @@ proc check {ok text} {
 }
 
 # targets
+# A revision in the base's outline holds utilization under a ceiling instead.
+# The base grew from 52.0% at the floorplan to 59.9% routed, and routed with
+# no overflow, so 54% keeps a revision that grows alike within 2 points of it.
 set utilization_target 52.0
 set utilization_tolerance 0.5
+set utilization_ceiling 54.0
+set base_def $::env(FLOORPLAN_BASE_DEF)
 set aspect_target 2.0
 set aspect_tolerance 0.02
 set least_channel 10.0
@@ -190,6 +195,74 @@ foreach net [$block getNets] {
 }
 check [expr {$signal_top == 0}] "$signal_top signal nets with special wires, which belong to the supplies"
 
+# Outline, macro places, pins and power grid of the base, where the revision
+# takes them over
+if {$base_def ne ""} {
+  source $::env(FLOW_SCRIPTS)/def_sections.tcl
+  set base [read_def_sections $base_def]
+  set units [dict get $base units]
+  if {$units != $dbu} {
+    error "$base_def has $units units a micron, the database $dbu"
+  }
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  check [expr {$outline eq [dict get $base die]}] \
+    "die ($outline) against the base's ([dict get $base die])"
+
+  set moved_macros {}
+  dict for {def_name place} [dict get $base macros] {
+    set inst [$block findInst $def_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $def_name]]
+    }
+    if {$inst eq "NULL"} {
+      lappend moved_macros "$def_name missing"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set orientation [dict get {R0 N MY FN R180 S MX FS} [$inst getOrient]]
+    if {[list $x $y $orientation] ne $place} {
+      lappend moved_macros "$def_name at $x $y $orientation, base $place"
+    }
+  }
+  check [expr {[dict size [dict get $base macros]] == 17 && ![llength $moved_macros]}] \
+    "[llength $moved_macros] of [dict size [dict get $base macros]] macros off the base's places[expr {[llength $moved_macros] ? ": [lindex $moved_macros 0]" : ""}]"
+
+  set moved_pins {}
+  dict for {name pin} [dict get $base pins] {
+    lassign $pin layer_name x0 y0 x1 y1 x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [$block findBTerm [string map {\\ {}} $name]]
+    }
+    set shapes {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set wanted [list [list $layer_name [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]]
+    if {$shapes ne $wanted} {
+      lappend moved_pins $name
+    }
+  }
+  check [expr {[dict size [dict get $base pins]] > 0 && ![llength $moved_pins]}] \
+    "[llength $moved_pins] of [dict size [dict get $base pins]] signal pins differ from the base's shapes[expr {[llength $moved_pins] ? ": [join [lrange $moved_pins 0 4] {, }]" : ""}]"
+
+  set grid_def [file join $::env(FLOW_DIR) check_floorplan_grid.def]
+  write_def $grid_def
+  set handle [open $grid_def r]
+  set grid [def_section [read $handle] SPECIALNETS]
+  close $handle
+  file delete $grid_def
+  set handle [open $base_def r]
+  set base_grid [def_section [read $handle] SPECIALNETS]
+  close $handle
+  check [expr {[string length $base_grid] > 0 && $grid eq $base_grid}] \
+    "power grid: special wiring [expr {$grid eq $base_grid ? "equals" : "differs from"}] the base's ([llength [split $base_grid \n]] lines)"
+}
+
 # The floorplan stage is the power-grid database, with scan flops and taps
 # but before placement adds buffers.
 if {$stage eq "floorplan"} {
@@ -205,9 +278,15 @@ if {$stage eq "floorplan"} {
     }
   }
   set utilization [expr {100 * $cell_area / ($width * $height)}]
-  check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "utilization at the floorplan %.2f%%, target %.0f%% within %.1f" \
-      $utilization $utilization_target $utilization_tolerance]
+  if {$base_def eq ""} {
+    check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+      [format "utilization at the floorplan %.2f%%, target %.0f%% within %.1f" \
+        $utilization $utilization_target $utilization_tolerance]
+  } else {
+    check [expr {$utilization <= $utilization_ceiling}] \
+      [format "utilization at the floorplan %.2f%% in the base's outline, ceiling %.0f%%" \
+        $utilization $utilization_ceiling]
+  }
   check [expr {$plain_flops == 0}] "$plain_flops flops without scan at the floorplan"
 }
 

@@ -27,9 +27,10 @@ proc check {ok text} {
 set slvt_limit 25.0
 set hold_area_limit 10.0
 set port_skew_limit 30.0
-# The plan asks for a lead of about 50 ps, and each macro hangs on its own
-# buffers, so leads within 10 ps of it count
-set macro_lead 50.0
+# The specification derives the lead for each revision (50 ps for the base,
+# 40 ps for the speed grade), which the clock-tree stage sets. Each macro
+# hangs on its own buffers, so leads within 10 ps of it count.
+set macro_lead [expr {double($::env(MACRO_CLOCK_LEAD))}]
 set macro_tolerance 10.0
 
 # parasitics of the routed wires, read by each corner on its own

@@ -1,7 +1,7 @@
 # Endpoints under each timing exception of one mode, on a placed or routed database
 
 set mode $::env(EXCEPTION_MODE)
-set sdc [file normalize constraints/punata_$mode.sdc]
+set sdc [file normalize $::env(EXCEPTION_SDC)]
 set out_dir $::env(EXCEPTION_OUT)
 file mkdir $out_dir
 

@@ -1,6 +1,7 @@
 # A spoiled floorplan for the floorplan check, which must fail on it: the die
 # is cut to a square, a macro is turned upside down, a data pin moves to the
-# north edge, signal routing may use M8, and one chain is broken.
+# north edge, signal routing may use M8, one chain is broken and one piece of
+# the power grid is taken out.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -28,3 +29,6 @@ foreach iterm [[$scan_in getNet] getITerms] {
     $iterm disconnect
   }
 }
+
+set grid_wire [lindex [[$block findNet VDD] getSWires] 0]
+odb::dbSBox_destroy [lindex [$grid_wire getWires] 0]
