@@ -733,6 +733,50 @@ instances, adds no flop, and keeps setup at zero or better at SS with no new
 violating endpoint. The base floorplan's 52% start and the room beside the macro
 pins are kept for it.
 
+The 1,066 MHz speed grade
+=========================
+
+An SoC whose LPDDR5X runs at 8,533 MT/s clocks its memory fabric at one
+eighth of that rate, 1,066.7 MHz, and the speed grade is this block for it.
+The RTL, the outline (260.39 um by 130.14 um), the pins and their order, the
+macros' places and the power grid are those of the base. The netlist,
+placement, scan chains, clock trees and routing are its own. The floorplan
+reads the outline, pins and macro places from the base's routed DEF, and the
+power grid follows from the same settings.
+
+==================  ==========================================================
+Item                Speed grade
+==================  ==========================================================
+clk, functional     0.9375 ns
+ring_clk, shift     10 ns, as in the base
+uncertainty         30 ps setup, 10 ps hold (the second stepping's)
+transition          75 ps on data nets, 60 ps on clock nets
+port budgets        400 ps west, 450 ps classify response, 500 ps east, 40%
+                    of the ring period, all outside the block as in the base
+crossings, resets   bounded to one core period, 937.5 ps, with no hold check
+macros' power       3.2 mW per 256x64 and 2.2 mW per other macro for the drop
+utilization         at most 54% at the floorplan in the base's outline
+==================  ==========================================================
+
+Inside the block this leaves 907.5 ps from register to register, 507.5 ps on
+west inputs and outputs, 457.5 ps to the classify response, 407.5 ps on east
+inputs and outputs and 107.5 ps from a west input to a west output, each
+62.5 ps less than at 1 GHz. The rates and latencies in cycles are those of
+the base.
+
+The macros' clock lead is derived again for the speed grade. Hold into the
+macros at FF needs their 50 ps hold time and 10 ps of uncertainty. On the
+base, with a 50 ps lead and 5 ps of uncertainty, the shortest paths into the
+macros kept +37.7 ps of hold (estimate, typical-only macro model), so those
+paths take about 43 ps from the clock edge, and a lead of about 17 ps would
+just meet hold at 10 ps. Setup into the macros at SS loses about 1.6 times the
+lead. The worst such path of the base kept +124.4 ps at 1 GHz, or about
++62 ps at 0.9375 ns with the same lead. The speed grade takes a lead of 40 ps
+at FF, which keeps about 23 ps of hold on the shortest path and gives about
+16 ps back to setup into the macros at SS. Leads within 10 ps of it count as
+met: at 30 ps hold keeps about 13 ps, and at 50 ps setup keeps the base's
+margin.
+
 Protocol models
 ===============
 
