@@ -110,11 +110,17 @@ at such a cell on chain 2 of the base's netlist as well.
 Rebuilt at 757741f, the stage gave a DEF and a netlist equal byte for byte to
 those judged above.
 
-What was not run
-----------------
+The whole sign-off
+------------------
 
-The testbench on the netlist, power and drop, goals and record were not run
-on the stepping, and the whole sign-off of ``punata_eco.toml``
-(``make signoff-stepping``) has not been run yet. Its record check needs rows
-of ``punata_eco`` in ``runs/signoff.csv``, which its first whole run with
-``RECORD=--record`` writes.
+The whole sign-off of ``punata_eco.toml`` ran first at bed8b19, with
+``make signoff RECORD=--record``, which wrote its rows of
+``runs/signoff.csv``. It ran again as a release run in ``make signoff
+RELEASE=--release`` on a fresh clone of 883d27e (run record "make signoff
+from a fresh clone, and release 1.0"). Both gave SIGNOFF PASS, with the
+testbench on the netlist, power and drop, goals and the record check among
+the checks that passed::
+
+  PASS  signoff-stepping             SIGNOFF PASS punata_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run reported ``release: true`` with no check left out.
