@@ -94,13 +94,13 @@ place-3_2: place-3_1
 	$(call stage,3_2_scan_stitch,$(FLOW_DIR),$(FLOW_DIR)/3_2_scan_stitch.odb,$(FLOW_DIR)/3_1_place_gp_initial.done flow/scan_stitch.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS),$(run_layout) flow/scan_stitch.tcl)
 
 place-3_3: place-3_2
-	$(call stage,3_3_place_gp,$(FLOW_DIR),$(FLOW_DIR)/3_3_place_gp.odb,$(FLOW_DIR)/3_2_scan_stitch.done flow/global_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/global_place.tcl)
+	$(call stage,3_3_place_gp,$(FLOW_DIR),$(FLOW_DIR)/3_3_place_gp.odb,$(FLOW_DIR)/3_2_scan_stitch.done flow/global_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS) PLACE_TIMING_DRIVEN,$(run_layout) flow/global_place.tcl)
 
 place-3_4: place-3_3
 	$(call stage,3_4_place_resized,$(FLOW_DIR),$(FLOW_DIR)/3_4_place_resized.odb,$(FLOW_DIR)/3_3_place_gp.done flow/resize.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/resize.tcl)
 
 place: place-3_4
-	$(call stage,3_5_place_dp,$(FLOW_DIR),$(FLOW_DIR)/3_5_place_dp.odb,$(FLOW_DIR)/3_4_place_resized.done flow/detail_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) PLACE_REPAIR_TIMING,$(run_layout) flow/detail_place.tcl)
+	$(call stage,3_5_place_dp,$(FLOW_DIR),$(FLOW_DIR)/3_5_place_dp.odb,$(FLOW_DIR)/3_4_place_resized.done flow/detail_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) PLACE_REPAIR_TIMING PLACE_TIMING_DRIVEN,$(run_layout) flow/detail_place.tcl)
 	@$(MAKE) --no-print-directory report picture
 
 # clock tree, routing and finishing

@@ -7,8 +7,9 @@ detailed_placement
 
 # Setup repair belongs behind the clock tree. PLACE_REPAIR_TIMING=1 runs it
 # here as well, on legal places, which tells the paths that sizing mends from
-# those that need a change of the RTL.
-if {$::env(PLACE_REPAIR_TIMING)} {
+# those that need a change of the RTL. A placement without timing always
+# gets it, since nothing before it has sized for setup.
+if {$::env(PLACE_REPAIR_TIMING) || !$::env(PLACE_TIMING_DRIVEN)} {
   estimate_parasitics -placement
   repair_timing -setup
   detailed_placement

@@ -107,6 +107,13 @@ PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_MACRO_M5_PI
 export PLACE_DENSITY   = 0.60
 export CASE_INPUTS     = scan_en test_mode
 export PLACE_REPAIR_TIMING ?= 0
+# With PLACE_TIMING_DRIVEN=0 the second global placement follows wire length,
+# zones and density alone, and setup is repaired on the legal placement. A
+# change of constraints then leaves the placement as it is and moves only the
+# repair. The timing-driven placer turned the two reset endpoints of a
+# narrower exception into a new placement and a swing of 240 ps. The released
+# revisions keep 1, and the speed grade sets 0.
+export PLACE_TIMING_DRIVEN ?= 1
 PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 
 # both corners, behind placement
