@@ -113,7 +113,7 @@ export PLACE_REPAIR_TIMING ?= 0
 # repair. The timing-driven placer turned the two reset endpoints of a
 # narrower exception into a new placement and a swing of 240 ps. The released
 # revisions keep 1, and the speed grade sets 0.
-export PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN = 1
 PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 
 # both corners, behind placement
