@@ -14,6 +14,13 @@ export FLOORPLAN_BASE_DEF = $(BASE_FLOW_DIR)/6_1_eco.def
 REVISION_FP_INPUTS     = $(FLOORPLAN_BASE_DEF)
 REVISION_FP_SETTINGS   = FLOORPLAN_BASE_DEF
 
+# placement
+# The second global placement goes by wire length, zones and density, and
+# setup is repaired on the legal placement. The timing-driven placer made a
+# new draw of any change in the slack picture (240 ps from two reset
+# endpoints), and this grade's constraints differ from the base's throughout.
+export PLACE_TIMING_DRIVEN = 0
+
 # clock tree
 # The lead of the macros' clock pins at FF, from the specification's section
 # on the speed grade: hold into the macros with 10 ps of uncertainty against
