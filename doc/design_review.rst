@@ -8,7 +8,8 @@ plan was fixed before the specification was written. Rows DR-01 to DR-13 come
 from the first review and rows R2-1 to R2-6 from the second. Findings of the
 protocol models (the message model and the pipeline model) are added at the end
 of the table as rows M-1 onward, each with the testbench case that repeats its
-counterexample.
+counterexample. Rows SG-1 to SG-5 come from the review of the plan for the
+1,066 MHz speed grade.
 
 Sections named in the table are those of the specification (Punata-RCA
 specification) unless the interface (Punata-RCA interface) is named.
@@ -333,6 +334,60 @@ specification) unless the interface (Punata-RCA interface) is named.
      - The sequencer reads the next row while at most one candidate will be
        left, counting the row in flight (specification, Walk).
      - test=workload (walk_cycles)
+
+   * - SG-1
+     - high
+     - The floorplan sizes the die from the synthesized netlist at 52%. One
+       site column is 7.0 um2, so a speed-grade netlist 5 um2 larger moves
+       the east edge, its pins and the macro zones, and die_area_um2 <=
+       33,900 fails. Fixing the die instead fails the 52% +- 0.5 floorplan
+       check once the cells grow by 1.6%.
+     - The speed grade takes its outline, macro places and pins from the
+       base's routed DEF, and its power grid from the same settings. Its
+       floorplan check holds utilization in that outline under 54%
+       (specification, The 1,066 MHz speed grade).
+     - ``make check-floorplan REVISION=1066`` (die, macros, pin shapes and
+       grid equal to the base's, utilization ceiling) and its bad case;
+       ``make pin-order-check`` over all three DEFs; sign-off's frozen
+       outline, pins and pin order, and the die_area_um2 goal
+   * - SG-2
+     - medium
+     - Correcting the flow's 43 ps error on output paths in the shared
+       constraints or load script changes the base's timing-driven
+       placement, so the base no longer rebuilds to its released DEF, and
+       the second stepping, frozen against it, moves with it.
+     - Every change for the speed grade is selected by its own settings
+       (flow/settings_1066.mk) or files (constraints/punata_1066_*), and the
+       released revisions are rebuilt and compared with release 1.0.
+     - ``make signoff``, verdict ``released-layouts`` (SHA-256 21ac15da and
+       b3b90f9c) and its bad case ``released-layouts-bad``
+   * - SG-3
+     - medium
+     - Port budgets of 40, 45 and 50% of 0.9375 ns would give the partners
+       375, 421.9 and 468.75 ps, 25 to 31 ps under the requirements' times.
+       ``l2_rel_valid`` to ``l2_acq_ready`` would pass sign-off with 157.5 ps
+       inside and miss by up to 50 ps in the SoC.
+     - The speed grade keeps 400, 450 and 500 ps outside the block, which
+       leaves 507.5, 457.5 and 407.5 ps inside, and 107.5 ps from a west
+       input to a west output.
+     - sign-off's timing of ``punata_1066.toml`` with the locked port budgets
+   * - SG-4
+     - medium
+     - Sign-off passes the design description's period to the testbench and
+       the power check. With design.json at 1.0 ns, the speed grade's power
+       run would be 6.7% off its SDC period, and power and drop 7% low.
+     - designs/punata_1066.json gives clk at 0.9375 ns and is named by
+       ``punata_1066.toml``.
+     - sign-off's bench and power checks of ``punata_1066.toml``
+   * - SG-5
+     - medium
+     - The block's drop rises with about 7% more power, so the SoC's share
+       of the 2% shrinks on each rail against the base.
+     - The limit stays at the requirements' 2% for the block. The
+       integration notes give the speed grade's own drop and the share left
+       to the SoC.
+     - sign-off's ir check of ``punata_1066.toml``; integration notes,
+       section on the speed grade
 
 Noted without a change to the plan:
 
