@@ -28,6 +28,71 @@ proc read_constraints {} {
     read_sdc $sdc
   }
 }
+
+# Output budgets from the reference arrival
+# The layout tool times the reference pin of an output delay like a capture
+# clock, early and derated at setup and late at hold, and credits no common
+# path against an input delay on the same pin. Sign-off takes the launch's own
+# arrival there, late at setup and early at hold. With OUTPUT_DELAY_FROM_ARRIVAL
+# set, such a delay counts from the clock edge instead, less the pin's latest
+# arrival over the corners at setup and its earliest at hold. These are the
+# slow corner's setup and the fast corner's hold, where sign-off's checks on
+# the ports bind, and the fast setup and slow hold of these ports read too much
+# slack. The values are numbers, so they are counted again whenever parasitics
+# are read or estimated, and set only where they moved.
+if {[info exists ::env(OUTPUT_DELAY_FROM_ARRIVAL)] && $::env(OUTPUT_DELAY_FROM_ARRIVAL)} {
+  set ::output_budgets {}
+  rename set_output_delay set_output_delay_at_pin
+
+  proc set_output_delay {args} {
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+      return [set_output_delay_at_pin {*}$args]
+    }
+    set words [lreplace $args $at $at+1]
+    set options [lrange $words 0 end-2]
+    set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
+    if {![llength $sides]} {
+      set sides {-max -min}
+    }
+    foreach side $sides {
+      set key [list [lsearch -all -inline -not -regexp $options {^-(max|min)$}] $side [lindex $words end]]
+      dict set ::output_budgets $key [list [lindex $words end-1] [lindex $args $at+1] ""]
+    }
+    update_output_budgets
+  }
+
+  proc update_output_budgets {} {
+    set arrivals {}
+    dict for {key budget} $::output_budgets {
+      set side [lindex $key 1]
+      set pin [lindex $budget 1]
+      if {![dict exists $arrivals $pin $side]} {
+        dict set arrivals $pin $side [get_property $pin arrival[string map {- _} $side]_rise]
+      }
+    }
+    dict for {key budget} $::output_budgets {
+      lassign $key options side ports
+      lassign $budget delay pin value
+      set new [expr {$delay - [dict get $arrivals $pin $side]}]
+      if {$new != $value} {
+        set_output_delay_at_pin {*}$options $side $new $ports
+        dict set ::output_budgets $key [list $delay $pin $new]
+      }
+    }
+  }
+
+  rename estimate_parasitics estimate_parasitics_alone
+  proc estimate_parasitics {args} {
+    estimate_parasitics_alone {*}$args
+    update_output_budgets
+  }
+  rename read_spef read_spef_alone
+  proc read_spef {args} {
+    read_spef_alone {*}$args
+    update_output_budgets
+  }
+}
 read_constraints
 
 # parasitics and layers

@@ -121,7 +121,10 @@ PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 # serves at both corners.
 export FAST_LIBS       = $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(LIBS))) \
                          $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-CORNER_SETTINGS        = $(LAYOUT_SETTINGS) FAST_LIBS CTS_WIRE_LAYER
+# 1 times output delays that have a reference pin from that pin's arrival as
+# sign-off reads it (flow/load_corners.tcl). The released revisions keep 0.
+export OUTPUT_DELAY_FROM_ARRIVAL ?= 0
+CORNER_SETTINGS        = $(LAYOUT_SETTINGS) FAST_LIBS CTS_WIRE_LAYER OUTPUT_DELAY_FROM_ARRIVAL
 
 # clock tree
 export CTS_WIRE_LAYER  = M5
