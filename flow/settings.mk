@@ -122,7 +122,8 @@ PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 export FAST_LIBS       = $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(LIBS))) \
                          $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 # 1 times output delays that have a reference pin from that pin's arrival as
-# sign-off reads it (flow/load_corners.tcl). The released revisions keep 0.
+# sign-off reads it, and chooses the pin again on extracted wires
+# (flow/load_corners.tcl). The released revisions keep 0.
 export OUTPUT_DELAY_FROM_ARRIVAL ?= 0
 CORNER_SETTINGS        = $(LAYOUT_SETTINGS) FAST_LIBS CTS_WIRE_LAYER OUTPUT_DELAY_FROM_ARRIVAL
 
