@@ -124,7 +124,7 @@ export FAST_LIBS       = $(subst _SS_,_FF_,$(filter-out $(foreach macro,$(MACROS
 # 1 times output delays that have a reference pin from that pin's arrival as
 # sign-off reads it, and chooses the pin again on extracted wires
 # (flow/load_corners.tcl). The released revisions keep 0.
-export OUTPUT_DELAY_FROM_ARRIVAL ?= 0
+export OUTPUT_DELAY_FROM_ARRIVAL = 0
 CORNER_SETTINGS        = $(LAYOUT_SETTINGS) FAST_LIBS CTS_WIRE_LAYER OUTPUT_DELAY_FROM_ARRIVAL
 
 # clock tree
