@@ -34,11 +34,16 @@ Our timing run agrees with sign-off where both name the same path: the worst
 setup into a register is +84.1 ps against sign-off's +83.9 ps
 (``rcl_msg_valid`` to ``u_reclass.message_class[1]``), and the worst hold is
 +7.2 ps on the same scan input as sign-off's +7.179 ps. Paths that end at an
-output port do not agree. Our session derates the reference register's clock
-early on the capture edge and sign-off does not, so our output paths are
-43 ps short at SS (``l2_rel_valid`` to ``l2_acq_ready``: +33.7 ps here,
-+76.7 ps in sign-off) and 24 ps short in hold at FF. Sign-off's figure rules
-for those paths, and ours are only used to rank them.
+output port do not agree. The layout tool times an output delay's reference
+pin like a capture clock, at its early, derated arrival for setup and its late
+one for hold, and credits no common path against the input delay on the same
+pin. Sign-off takes that pin's own arrival, late for setup and early for hold.
+Our output paths are therefore 43 ps short at SS (``l2_rel_valid`` to
+``l2_acq_ready``: +33.7 ps here, +76.7 ps in sign-off) and 24 ps short in hold
+at FF. Sign-off's figure rules for those paths, and ours are only used to rank
+them. The speed grade's flow counts those delays from the pin's arrival as
+sign-off does (``OUTPUT_DELAY_FROM_ARRIVAL``, run record "The 1,066 MHz speed
+grade"), and the base keeps its released flow.
 
 Functional setup at SS
 ----------------------
@@ -214,5 +219,5 @@ Not covered
 The typical corner is timed by sign-off only and is not tabulated here. Our
 tables use the flow's Liberty files, while sign-off reads its own copies of
 the sequential libraries, with the clock gates' conditions removed. The
-output-port differences above come from the reference pin's derate, and we
-did not chase them further, since sign-off's figures are the ones that bind.
+output-port differences above come from the way the layout tool times the
+reference pin, which the base's released flow keeps.
