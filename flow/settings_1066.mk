@@ -21,6 +21,13 @@ REVISION_FP_SETTINGS   = FLOORPLAN_BASE_DEF
 # endpoints), and this grade's constraints differ from the base's throughout.
 export PLACE_TIMING_DRIVEN = 0
 
+# timing behind placement
+# Output budgets count from their reference register's own arrival, late at
+# setup and early at hold, as sign-off counts them, and that register is chosen
+# again on extracted wires. Without it the flow read the outputs up to 43 ps
+# worse than sign-off at SS and repaired hold that sign-off does not see.
+export OUTPUT_DELAY_FROM_ARRIVAL = 1
+
 # clock tree
 # The lead of the macros' clock pins at FF, from the specification's section
 # on the speed grade: hold into the macros with 10 ps of uncertainty against
