@@ -169,7 +169,9 @@ runs-picture-routed: picture-routed
 # The units by colour, with the macros and the supply straps, from the layout
 # that sign-off reads
 .PHONY: runs-picture-units
-RUNS_UNITS_PICTURE ?= runs/punata_units.png
+RUNS_UNITS_PICTURE_base = runs/punata_units.png
+RUNS_UNITS_PICTURE_1066 = runs/punata_1066_units.png
+RUNS_UNITS_PICTURE ?= $(RUNS_UNITS_PICTURE_$(REVISION))
 runs-picture-units: eco
 	$(PYTHON_EXE) flow/picture_units.py --def $(FLOW_DIR)/6_1_eco.def --lef $(SC_LEFS) $(MACRO_LEFS) \
 	  --out $(RUNS_UNITS_PICTURE)
