@@ -1,5 +1,5 @@
-Hand-off views of the two revisions
-===================================
+Hand-off views of the revisions
+===============================
 
 The views of a revision are written from its final database by
 ``make views REVISION=base`` (or ``stepping``) into ``build/views/REVISION``,
@@ -136,6 +136,26 @@ written SDC, func gives +34.1 ps setup and +11.4 ps hold at SS, and shift
 +698.7 ps and +11.4 ps. The models lie within 3.8 ps of the flat block at SS,
 3.4 ps at TT and 2.7 ps at FF, in both modes. ``make pin-order-check`` finds the
 stepping's DEF in the base's pin order.
+
+The 1,066 MHz speed grade
+-------------------------
+
+``make views-check REVISION=1066`` at fccc51f, on four threads, wrote the
+speed grade's views from its own ``6_1_eco`` and read each back in 52 s, and
+all 49 checks passed. The LEF matches the base's die (260.388 um by
+130.140 um) and its 1,380 pins, and the LVS netlist links with 481,744
+instances, the DEF's components. The views' SPEF gives the stage's report
+exactly: setup +38.5 ps and hold +14.4 ps at SS, setup +187.6 ps and hold
++5.5 ps at FF, with 10 ps of hold uncertainty. The speed grade's flow counts
+output budgets from the reference register's arrival as sign-off does, which
+a plain session of the layout tool does not: from the netlist and the written
+SDC, func gives +1.2 ps setup and +6.2 ps hold at SS, the input-to-output
+path read as the layout tool reads it (run record "The 1,066 MHz speed
+grade"), and shift +660.2 ps and +6.2 ps. The models lie within 2.0 ps of the
+flat block at SS and 1.5 ps at TT and FF, in both modes. The functional
+reset bound of the speed grade has a ``-to``, so the models leave it out, as
+they do the crossings; the two reset ports are not compared.
+``make pin-order-check`` finds the speed grade's DEF in the base's pin order.
 
 Not checked
 -----------
