@@ -17,6 +17,24 @@ punata,setup_slack_ns,0.076686
 punata,synth_cells,63368
 punata,timed_endpoints,70668
 punata,wire_length_um,785462
+punata_1066,bench_classify_latency_cycles,5
+punata_1066,bench_drain_lines_per_kcycle,500
+punata_1066,bench_walk_cycles,256
+punata_1066,bench_west_beats_per_kcycle,1437
+punata_1066,bench_writeback_latency_cycles,6
+punata_1066,cell_area_um2,14794.5
+punata_1066,core_area_um2,33886.9
+punata_1066,die_area_um2,33886.9
+punata_1066,excepted_endpoints,11422
+punata_1066,exceptions,12
+punata_1066,hold_slack_ns,0.006586
+punata_1066,max_delays_ns,10.9375
+punata_1066,period_ns,0.9375
+punata_1066,power_mw,136.842
+punata_1066,setup_slack_ns,0.041103
+punata_1066,synth_cells,62736
+punata_1066,timed_endpoints,70666
+punata_1066,wire_length_um,770641
 punata_eco,bench_classify_latency_cycles,5
 punata_eco,bench_drain_lines_per_kcycle,500
 punata_eco,bench_walk_cycles,256
