@@ -282,12 +282,78 @@ uncertainty and the data transition limit alone. The scan chains keep their
 flops and order, and their polarity must be read from each revision's netlist,
 because added buffers may be inverting.
 
+The 1,066 MHz speed grade
+=========================
+
+The speed grade is the same block for an SoC whose LPDDR5X runs at
+8,533 MT/s, where ``clk``, one eighth of that rate, runs at 1,066.7 MHz
+(0.9375 ns). It is built from the RTL of release 1.0 in the base's outline,
+with the same pins, pin order, supply pins and macro places, so its LEF
+abstract drops into the base's place in the SoC floorplan. Inside, its
+netlist, placement, scan chains, clock trees and routing are its own, and
+every view differs from the base's. It takes the second stepping's 10 ps of
+hold uncertainty and 75 ps limit on data transitions, since it tapes out
+after them.
+
+==========  ===============================  ============================
+Pin         Frequency                        Clocks
+==========  ===============================  ============================
+clk         1,066.7 MHz, 100 MHz in shift    as in the base
+ring_clk    100 MHz, asynchronous to clk     the ring node (99 flops)
+==========  ===============================  ============================
+
+The partners keep the port budgets of the base in ps (400 ps on the west
+ports, 450 ps after the classify response, 500 ps on the fabric and
+reclassification ports and the scan ports of chains 0 to 14, 40% of the ring
+period), so the block's share of the cycle shrinks instead: 507.5 ps on the
+west ports, 457.5 ps to the classify response, 407.5 ps on the east ports and
+107.5 ps from a west input to a west output, each 62.5 ps less than at
+1.0 GHz. The environment of the previous section holds, with the 75 ps limit
+on input transitions.
+
+=========  ======  ===============  ==========================
+Clock      Corner  Mean insertion   Port registers about the
+                                    mean (sign-off)
+=========  ======  ===============  ==========================
+clk        SS      272.3 ps         14.4 ps at most
+clk        TT      202.6 ps         11.0 ps at most
+clk        FF      162.9 ps         10.0 ps at most
+ring_clk   SS      78.3 ps          0.4 ps at most
+ring_clk   FF      47.7 ps          0.4 ps at most
+=========  ======  ===============  ==========================
+
+Sign-off of the speed grade gave setup +41.1 ps at SS (``l2_rel_valid`` to
+``l2_acq_ready``) and hold +6.6 ps at FF with 10 ps of uncertainty, and every
+port met its budget at every corner. The block drew 136.8 mW at the workload
+at 0.9375 ns, with the macros counted at 3.2 mW per 256x64 and 2.2 mW per
+other macro.
+
+======  ===========================  ===================================  ===============
+Net     Block's drop                 Worst place                          Left to the SoC
+======  ===========================  ===================================  ===============
+VDD     1.31% (9.19 mV)              u_merge_buffer.g_data[3] macro       0.69%
+VSS     1.30% (9.07 mV)              u_merge_buffer.g_data[1] macro       0.70%
+======  ===========================  ===================================  ===============
+
+The SoC's share of the 2% is therefore about 0.08% to 0.09% smaller on each
+rail than with the base (0.77% and 0.79%).
+
+The scan chains have the base's lengths (1,108 flops in chains 0 and 1, 1,107
+in chains 2 to 14, 99 in chain 15), but the order of the flops and the
+buffers on the chains are the speed grade's own. Chains 0 and 1 do not invert
+and the others do, as traced from the speed grade's netlist. ``make views
+REVISION=1066`` writes its views under ``build/views/1066`` with the file
+names of the next section, and its SDC gives ``clk`` at 937.5 ps.
+
+The figures are those of the speed grade's sign-off on the layout built at
+4b3aa5b, recorded at f1f3632 (run record "The 1,066 MHz speed grade").
+
 Hand-off views
 ==============
 
 ``make views`` builds a revision's views under ``build/views/REVISION/``,
-with REVISION ``base`` or ``stepping``, and ``make views-check`` reads each of
-them back.
+with REVISION ``base``, ``stepping`` or ``1066``, and ``make views-check``
+reads each of them back.
 
 ========================  ==============================  ==========================
 View                      File                            Corner or contents
