@@ -25,6 +25,8 @@ signed off         5dc7d4e    whole sign-off     +50.9     0           +7.5     
 macro clock lead   49fd4e8    whole sign-off     +76.7     0           +7.2      0 short   pass   13,529      92,941
 both revisions     bed8b19    make signoff       +76.7     0           +7.2      0 short   pass   13,529      92,941
 second stepping    bed8b19    make signoff       +76.7     0           +3.4      0 short   pass   13,530      92,959
+1066, first        bdb5059    whole sign-off     +51.0     0           +7.0      0 short   pass   15,083      112,609
+1066               4b3aa5b    whole sign-off     +41.1     0           +6.6      0 short   pass   14,795      103,240
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -35,14 +37,18 @@ Routed rows give sign-off's setup and hold slack over all corners and modes,
 exceed the adjusted capacity), sign-off's DRC verdict (the router itself left
 no marker in any routed run) and the cells after the last stage. The last
 rows from 5dc7d4e on ended with SIGNOFF PASS, and the second stepping's hold
-counts 10 ps of uncertainty. The trial netlist run is ``make place`` at 8
+counts 10 ps of uncertainty, as do the speed grade's rows (1066, at 937.5 ps).
+The first layout of the speed grade failed only its record check, which had
+no row of it yet; its slack is that of ``signoff run --only
+slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
 threads (the RTL, constraints and flow are those of 3f8f850).
 
 ``punata_placed.png`` is the layout of 5dc7d4e after detailed placement
 (``make runs-picture``), ``punata_routed.png`` the routed base of 49fd4e8
 (``make runs-picture-routed``), both the flow's pictures shrunk by
 ``scripts/shrink_png.py``, and ``punata_units.png`` the base of 49fd4e8 by
-unit (``make runs-picture-units``).
+unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
+grade of 4b3aa5b by unit (``make runs-picture-units REVISION=1066``).
 
 Records
 -------
@@ -60,5 +66,6 @@ Records
 * ``base_record.rst``: the signed-off base's worst paths, clock trees, hold buffers and power
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
-* ``views.rst``: the hand-off views of both revisions and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and release 1.0
+* ``views.rst``: the hand-off views of every revision and their read-back
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and releases 1.0 and 1.1
+* ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
