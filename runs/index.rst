@@ -25,7 +25,7 @@ signed off         5dc7d4e    whole sign-off     +50.9     0           +7.5     
 macro clock lead   49fd4e8    whole sign-off     +76.7     0           +7.2      0 short   pass   13,529      92,941
 both revisions     bed8b19    make signoff       +76.7     0           +7.2      0 short   pass   13,529      92,941
 second stepping    bed8b19    make signoff       +76.7     0           +3.4      0 short   pass   13,530      92,959
-1066, first        bdb5059    whole sign-off     +51.0     0           +7.0      0 short   pass   15,083      112,609
+1066, first        bdb5059    whole sign-off     +51.0     0           +7.0      0 short   pass   15,085      112,609
 1066               4b3aa5b    whole sign-off     +41.1     0           +6.6      0 short   pass   14,795      103,240
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
