@@ -1,5 +1,81 @@
-make signoff from a fresh clone, and release 1.0
-================================================
+make signoff from a fresh clone, releases 1.0 and 1.1
+=====================================================
+
+Release 1.1
+-----------
+
+``make signoff`` was run on a fresh clone of commit f1f3632, with ``build/``
+absent and an empty home folder, as
+``make signoff RELEASE=--release SIGNOFF_JOBS=5``. Every level was rebuilt
+from the sources to GDS: the base, the second stepping on it, and the
+1,066 MHz speed grade in the base's outline. Each configuration's whole
+sign-off ran as a release run. It took 114 minutes (04:43 to 06:37 UTC) and
+exited 0::
+
+  PASS  build                        limit violations: slew 0, capacitance 0, fanout 0
+  PASS  build-1066                   limit violations: slew 0, capacitance 0, fanout 0
+  PASS  released-layouts             released layouts: both equal release 1.0
+  PASS  signoff-base                 SIGNOFF PASS punata: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  scan-sim-base                scan-sim: build/flow/6_1_eco.v, 2 s, pass
+  PASS  reset-x-base                 reset-x-netlist: build/flow/6_1_eco.v, 1 s, pass
+  PASS  layout-targets-base          layout targets: all checks pass
+  PASS  signoff-stepping             SIGNOFF PASS punata_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-stepping            scan-sim: build/flow/7_stepping.v, 2 s, pass
+  PASS  reset-x-stepping             reset-x-netlist: build/flow/7_stepping.v, 1 s, pass
+  PASS  layout-targets-stepping      stepping targets: all checks pass
+  PASS  signoff-1066                 SIGNOFF PASS punata_1066: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-1066                scan-sim: build/flow_1066/6_1_eco.v, 4 s, pass
+  PASS  reset-x-1066                 reset-x-netlist: build/flow_1066/6_1_eco.v, 2 s, pass
+  PASS  layout-targets-1066          layout targets: all checks pass
+  PASS  floorplan-targets            placed: all 98 checks pass
+  PASS  floorplan-targets-1066       placed: all 102 checks pass
+  PASS  pin-order                    pin order: all checks pass
+  N/A   flat-timing                  the block is one flat level, so there is no hierarchy to time across
+  PASS  check-floorplan-bad          check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad             check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  scan-sim-bad                 scan-sim-bad: the trace and the shift both fail on the crossed chains, as they must
+  PASS  reset-x-bad                  reset-x-bad: the check fails on the spoiled RTL, as it must
+  PASS  check-stepping-bad           check-stepping-bad: every target fails on the spoiled stepping, as it must
+  PASS  pin-order-check-bad          pin-order-check-bad: the check fails on the moved pin, as it must
+  PASS  released-layouts-bad         released-layouts-bad: the check fails on the moved cell, as it must
+  PASS  check-floorplan-bad-1066     check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad-1066        check-layout-bad: every target fails on the spoiled layout, as it must
+  make signoff: 27 passed, 0 missed, at f1f3632, 114 min
+
+All three release runs report ``release: true`` with no check left out, so
+this run is release 1.1 of the three revisions. Their record checks compared
+the run's figures with ``runs/signoff.csv`` and passed, 20 items each. The
+base's and the second stepping's rows are those of release 1.0, and the
+speed grade's were written by its first whole sign-off with ``--record`` on
+the same layout. The rebuilt DEFs are the base's 21ac15da and the second
+stepping's b3b90f9c, which ``released-layouts`` holds to release 1.0, and the
+speed grade's 1fadaf62, the same as in the working build it was recorded
+from.
+
+======================  =================  =================  =================
+Figure                  Base               Second stepping    Speed grade
+======================  =================  =================  =================
+clk period              1.0 ns             1.0 ns             0.9375 ns
+setup slack             +76.7 ps           +76.7 ps           +41.1 ps
+hold slack              +7.2 ps            +3.4 ps (10 ps)    +6.6 ps (10 ps)
+power                   125.4 mW           125.4 mW           136.8 mW
+static drop             1.23%              1.23%              1.31%
+cell area               13,529 um2         13,530 um2         14,795 um2
+wire length             785,460 um         785,370 um         770,640 um
+die area                33,887 um2         33,887 um2         33,887 um2
+excepted endpoints      11,426 of 70,668   11,426 of 70,668   11,422 of 70,666
+mutants, all, control   93.3%, 90%         90%, 95%           93.3%, 90%
+======================  =================  =================  =================
+
+The speed grade's floorplan targets (``floorplan-targets-1066``) held its
+outline, macro places, pin shapes and grid to the base's routed DEF and its
+utilization under the 54% ceiling, and ``pin-order`` found all three DEFs in
+the committed pin order. Not run here: the hand-off views and their
+read-back, which ``runs/views.rst`` records, and CI's equivalence and early
+checks, which CI runs on the base.
+
+Release 1.0
+-----------
 
 ``make signoff`` was run once on a fresh clone of commit 883d27e, with
 ``build/`` absent and an empty home folder, as

@@ -116,11 +116,12 @@ The whole sign-off
 The whole sign-off of ``punata_eco.toml`` ran first at bed8b19, with
 ``make signoff RECORD=--record``, which wrote its rows of
 ``runs/signoff.csv``. It ran again as a release run in ``make signoff
-RELEASE=--release`` on a fresh clone of 883d27e (run record "make signoff
-from a fresh clone, and release 1.0"). Both gave SIGNOFF PASS, with the
-testbench on the netlist, power and drop, goals and the record check among
-the checks that passed::
+RELEASE=--release`` on fresh clones of 883d27e (release 1.0) and of f1f3632
+(release 1.1), on the same DEF (run record "make signoff from a fresh clone,
+releases 1.0 and 1.1"). Each gave SIGNOFF PASS, with the testbench on the
+netlist, power and drop, goals and the record check among the checks that
+passed::
 
   PASS  signoff-stepping             SIGNOFF PASS punata_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release run reported ``release: true`` with no check left out.
+Both release runs reported ``release: true`` with no check left out.
