@@ -348,6 +348,95 @@ names of the next section, and its SDC gives ``clk`` at 937.5 ps.
 The figures are those of the speed grade's sign-off on the layout built at
 4b3aa5b, recorded at f1f3632 (run record "The 1,066 MHz speed grade").
 
+The input-to-output path
+------------------------
+
+``l2_acq_ready`` follows ``l2_rel_valid`` through the input buffer, one NOR
+gate and the output buffer, so the L2 both launches and captures this path.
+Between its two 400 ps budgets it leaves us 107.5 ps (937.5 ps less 30 ps of
+setup uncertainty and 800 ps), and it is the speed grade's worst setup path.
+Sign-off reads it at +41.1 ps at SS. A plain session of the layout tool on the
+views' netlist, SPEF and functional SDC reads +1.2 ps, the figure that ``make
+views-check REVISION=1066`` reports for its functional SDC. Both delays of the
+path count from one reference register's clock pin, which is
+``u_east.g_writeback_queue[2].entry_value[303]`` in the views' SDC and
+``u_merge_buffer.landing_data[210]`` in sign-off at SS. The two readings part
+only at the capture side.
+
+==============================  ====================  ====================
+Setup at SS, ps                 Layout tool, views    Sign-off
+==============================  ====================  ====================
+reference arrival at launch     285.8 (late)          291.3 (late)
+input delay                     400.0                 400.0
+data path, three cells          67.3                  66.4
+data arrival                    753.1                 757.7
+capture edge                    937.5                 937.5
+reference arrival at capture    246.8 (early)         291.3 (late)
+setup uncertainty               -30.0                 -30.0
+common-path credit              0                     0
+output delay                    -400.0                -400.0
+required time                   754.3                 798.8
+slack                           +1.2                  +41.1
+==============================  ====================  ====================
+
+Both readings derate cells and nets by 5% each way and take the launch and the
+data path late. The layout tool times the output delay's reference pin like a
+capture clock, at its early arrival, and credits no common path, although the
+input delay launched from the same pin on the same edge. That puts the
+reference 39.0 ps earlier at capture than at launch, which is the whole gap.
+Of it, 26.6 ps is the derate on the 266 ps of clock path to the register (the
+same session reads +27.8 ps with the clock network underated) and 12.4 ps is
+the early delay calculation itself, which loads the clock nets with the lower
+pin capacitances (8.1 against 8.7 fF at the clk pin). Sign-off's timer,
+OpenROAD, takes the output delay's reference at the same late arrival as the
+input delay's, so the reference cancels and the path is its data delay in the
+107.5 ps. OpenROAD on the views' own files reads +40.2 ps, and the remaining
+0.9 ps is sign-off's own extraction, on which the three cells take 66.4 ps
+instead of 67.3 ps. Which register is the reference does not matter to
+sign-off's reading for the same reason. Hold goes the other way, with the
+reference early at launch and late at capture. The layout tool then reads
++6.2 ps at SS and -2.1 ps at FF, where sign-off reads +44.3 and +20.6 ps.
+
+The SoC should take sign-off's figure, +41.1 ps at SS, with 66.4 ps of the
+107.5 ps used by the block. The SoC's own timing never has our reference
+register on this path. From the Liberty views the path is one combinational
+arc between the L2's own launch and capture registers. Timed flat, it runs
+from those registers through our three cells, and our clock tree is off the
+path. The clock arrival that the SoC puts at our clk pin, and through our tree
+at the reference register, therefore drops out, and what the SoC adds is the
+variation between the L2's launch and capture clocks, which is its own tree.
+The +1.2 ps of setup and the -2.1 ps of hold at FF are readings of the layout
+tool's session on our SDC alone. They are not a margin of the block and must
+not be repaired.
+
+In the timing models, ``l2_acq_ready`` has a combinational arc from
+``l2_rel_valid`` (negative unate, with an early and a late table at each
+corner) besides its clock-to-output arcs from ``clk``, and ``l2_rel_valid``
+has setup and hold checks against ``clk`` for the registers that it also
+reaches. The table gives the arc with the L2's BUFx4_ASAP7_75t_L driver
+and 5 fF, and the path as a top-level session on the views reads it. That
+session reads the LEF, the corner's model and the kit's cells with a
+wrapper of the block's ports, and takes the committed constraints, which with no
+registers to take a mean from count the budgets from the clock at the block's
+clk pin. Both delays count from that clock, so its arrival cancels, and the
+slack was the same with the clock reaching the pin at 0 and at 300 ps.
+
+======  =========  =========  =========  =========  =========  =========
+Corner  Arc,       Arc,       Setup,     Setup,     Hold,      Hold,
+        early      late       models     sign-off   models     sign-off
+======  =========  =========  =========  =========  =========  =========
+SS      54.3 ps    66.2 ps    +40.1 ps   +41.1 ps   +45.2 ps   +44.3 ps
+TT      39.2 ps    47.5 ps    +59.0 ps   +59.8 ps   +29.9 ps   +29.2 ps
+FF      30.3 ps    37.0 ps    +69.7 ps   +70.3 ps   +20.8 ps   +20.6 ps
+======  =========  =========  =========  =========  =========  =========
+
+The models read the path within 1 ps of sign-off at every corner. No macro
+lies on it, so none of these figures is an estimate. They come from the views
+of release 1.1 (commit f1f3632) and the speed grade's whole sign-off of the
+same release, whose timing reports give the sign-off columns. The layout
+tool's and OpenROAD's readings beyond ``make views-check`` are sessions on
+those views outside the flow.
+
 Hand-off views
 ==============
 
