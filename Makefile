@@ -62,7 +62,7 @@ LOAD_SCRIPTS = flow/load.tcl $(SDC_DEPS)
 .PHONY: all synth floorplan place cts route-5_1 route-5_2 route finish-6_final gds picture-routed \
         finish eco check-layout check-layout-bad report picture runs-picture runs-picture-routed ci-flow check-place check-floorplan \
         check-floorplan-bad equivalence clean-flow floorplan-2_1 floorplan-2_2 place-3_1 \
-        place-3_2 place-3_3 place-3_4
+        place-3_2 place-3_3 place-3_3s place-3_4
 all: place
 
 # synthesis
@@ -96,8 +96,15 @@ place-3_2: place-3_1
 place-3_3: place-3_2
 	$(call stage,3_3_place_gp,$(FLOW_DIR),$(FLOW_DIR)/3_3_place_gp.odb,$(FLOW_DIR)/3_2_scan_stitch.done flow/global_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS) PLACE_TIMING_DRIVEN,$(run_layout) flow/global_place.tcl)
 
-place-3_4: place-3_3
-	$(call stage,3_4_place_resized,$(FLOW_DIR),$(FLOW_DIR)/3_4_place_resized.odb,$(FLOW_DIR)/3_3_place_gp.done flow/resize.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/resize.tcl)
+# spare cells, where the revision has them
+place-3_3s: place-3_3
+ifeq ($(SPARE_CELLS),1)
+	$(call stage,3_3_spares,$(FLOW_DIR),$(FLOW_DIR)/3_3_spares.odb,$(FLOW_DIR)/3_3_place_gp.done flow/spares.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SPARE_SETTINGS),$(run_layout) flow/spares.tcl)
+endif
+
+PLACED_GP = $(FLOW_DIR)/$(if $(filter 1,$(SPARE_CELLS)),3_3_spares,3_3_place_gp)
+place-3_4: place-3_3s
+	$(call stage,3_4_place_resized,$(FLOW_DIR),$(FLOW_DIR)/3_4_place_resized.odb,$(PLACED_GP).done flow/resize.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS) SPARE_CELLS,$(run_layout) flow/resize.tcl)
 
 place: place-3_4
 	$(call stage,3_5_place_dp,$(FLOW_DIR),$(FLOW_DIR)/3_5_place_dp.odb,$(FLOW_DIR)/3_4_place_resized.done flow/detail_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) PLACE_REPAIR_TIMING PLACE_TIMING_DRIVEN,$(run_layout) flow/detail_place.tcl)
@@ -227,6 +234,29 @@ check-layout-bad: eco
 	  echo "check-layout-bad: every target fails on the spoiled layout, as it must"; \
 	else \
 	  echo "check-layout-bad: the check did not fail on every spoiled target"; exit 1; \
+	fi
+
+# Reach of the spare cells on the placed and the final layout, and on a copy
+# of the final one without its central cluster, where it must fail
+spare_reach = $(PYTHON_EXE) scripts/spare_reach.py --lef $(SC_LEFS) $(MACRO_LEFS) --reach $(SPARE_REACH) \
+              --kinds $(SPARE_KINDS)
+.PHONY: spare-reach spare-reach-bad
+spare-reach: eco
+	@status=0; \
+	$(spare_reach) --def $(FLOW_DIR)/3_place.def --label placed || status=1; \
+	$(spare_reach) --def $(FLOW_DIR)/6_1_eco.def --label final || status=1; \
+	exit $$status
+
+SPARE_BAD_DIR = $(FLOW_DIR)/spare_reach_bad
+spare-reach-bad: eco
+	@mkdir -p $(SPARE_BAD_DIR)
+	@$(PYTHON_EXE) tests/cases/spare_reach_bad.py $(FLOW_DIR)/6_1_eco.def $(SPARE_BAD_DIR)/6_1_eco.def
+	@$(spare_reach) --def $(SPARE_BAD_DIR)/6_1_eco.def --label bad > $(SPARE_BAD_DIR)/check.log 2>&1; \
+	status=$$?; cat $(SPARE_BAD_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: bad: nearest' $(SPARE_BAD_DIR)/check.log; then \
+	  echo "spare-reach-bad: the check fails without the central cluster, as it must"; \
+	else \
+	  echo "spare-reach-bad: the check did not fail without the central cluster"; exit 1; \
 	fi
 
 # equivalence of the netlist of the last CI stage with the RTL

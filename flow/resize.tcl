@@ -1,6 +1,6 @@
 # Port buffers and electrical repair after global placement
 
-set input_db $::env(FLOW_DIR)/3_3_place_gp.odb
+set input_db $::env(FLOW_DIR)/[expr {$::env(SPARE_CELLS) ? "3_3_spares" : "3_3_place_gp"}].odb
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 estimate_parasitics -placement

@@ -116,6 +116,32 @@ export PLACE_REPAIR_TIMING ?= 0
 export PLACE_TIMING_DRIVEN = 1
 PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 
+# spare cells after global placement
+# A cluster holds the gates that late logic fixes take, at the smallest
+# allowed drive, a strong buffer and inverter for long nets, a scan flop and
+# a tie cell of each value. Each entry is KIND:MASTER:TIE, TIE naming the tie
+# net of its inputs. The reach (um, Manhattan) is from any placed cell to the
+# nearest cluster, and anchors keep the margin inside it for the cluster's
+# spread and legalization. The released revisions have no spares.
+export SPARE_CELLS     = 0
+export SPARE_KINDS     = flop:SDFHx1_ASAP7_75t_L:flop xor2:XOR2x1_ASAP7_75t_L:low \
+                         aoi22:AOI22x1_ASAP7_75t_L:high oai22:OAI22x1_ASAP7_75t_L:low \
+                         nand2:NAND2x1_ASAP7_75t_L:high nor2:NOR2x1_ASAP7_75t_L:low \
+                         buf_strong:BUFx4f_ASAP7_75t_L:low inv_strong:INVx3_ASAP7_75t_L:low \
+                         buf:BUFx2_ASAP7_75t_L:low inv_0:INVx1_ASAP7_75t_L:low inv_1:INVx1_ASAP7_75t_L:low \
+                         tiehi:TIEHIx1_ASAP7_75t_L:drive-high tielo:TIELOx1_ASAP7_75t_L:drive-low
+export SPARE_REACH     = 15
+export SPARE_MARGIN    = 3
+export SPARE_BIN       = 2
+export SPARE_ROW_WIDTH = 2.8
+export SPARE_CHANNEL_ROW_WIDTH = 1.5
+export SPARE_MACRO_CLEARANCE = 3
+export SPARE_CLOCK     = clk
+export SPARE_RING_CLOCK = ring_clk
+export SPARE_RING_CELLS = u_ring_node.*
+SPARE_SETTINGS         = SPARE_CELLS SPARE_KINDS SPARE_REACH SPARE_MARGIN SPARE_BIN SPARE_ROW_WIDTH \
+                         SPARE_CHANNEL_ROW_WIDTH SPARE_MACRO_CLEARANCE SPARE_CLOCK SPARE_RING_CLOCK SPARE_RING_CELLS MACRO_HALO MACRO_CHANNEL
+
 # both corners, behind placement
 # The fast corner (FF) takes the same groups. The macros' typical view
 # serves at both corners.
@@ -205,8 +231,16 @@ export ECO_SLEW_MARGIN = 0
 # Clock buffers whose loads see more than this (ps) at SS are sized up, 5 ps
 # inside the 60 ps limit on clock nets
 export ECO_CLOCK_SLEW = 55
+export ECO_CLOCK_SIZES = $(CTS_BUFFERS) $(CTS_ROOT_BUFFER)
 export ECO_PASSES = 3
-ECO_SETTINGS           = ECO_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
+# 1 routes again every data net that still breaks the slew limit after a
+# pass, whether repair changed its cells or not. The released revisions keep 0.
+export ECO_REROUTE_SLEW = 0
+# 1 splits a clock leaf whose largest buffer still leaves its far sinks over
+# ECO_CLOCK_SLEW. The released revisions keep 0.
+export ECO_SPLIT_CLOCK_LEAVES = 0
+ECO_SETTINGS           = ECO_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SIZES \
+                         ECO_REROUTE_SLEW ECO_SPLIT_CLOCK_LEAVES CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
 
 # GDS of the final layout
 export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt

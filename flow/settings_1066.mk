@@ -21,6 +21,11 @@ REVISION_FP_SETTINGS   = FLOORPLAN_BASE_DEF
 # endpoints), and this grade's constraints differ from the base's throughout.
 export PLACE_TIMING_DRIVEN = 0
 
+# spare cells
+# The speed grade tapes out after the released revisions, with spare-cell
+# clusters, so that a fix after its tapeout needs metal and via layers alone.
+export SPARE_CELLS = 1
+
 # timing behind placement
 # Output budgets count from their reference register's own arrival, late at
 # setup and early at hold, as sign-off counts them, and that register is chosen
@@ -37,3 +42,16 @@ export MACRO_CLOCK_LEAD = 40
 # BUFx8 and left 106 ps at its pin-side buffer. The wire's slew is held to
 # the pins' aim, 10 ps inside the 60 ps limit on clock nets.
 export MACRO_CLOCK_WIRE_MAX_SLEW = 50
+
+# timing ECO on the routed database
+# Spare clusters fill the gaps between macros, and a few routes there kept a
+# detour of the first routes (one net read 98 ps of slew from a BUFx12f over
+# 21 um), and one clock leaf of 90 sinks in a gap left 71 ps at its far sinks
+# with the tree's largest buffer. Such nets are routed again and such a leaf
+# is split, over up to five passes.
+export ECO_PASSES = 5
+# The flow and sign-off read hold at FF 1.1 ps apart on the speed grade of
+# release 1.1, so its ECO keeps 2 ps of hold on extracted wires.
+export ECO_HOLD_MARGIN = 2
+export ECO_REROUTE_SLEW = 1
+export ECO_SPLIT_CLOCK_LEAVES = 1
