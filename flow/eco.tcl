@@ -23,6 +23,60 @@ proc read_extraction {spef} {
 read_extraction $spef
 report_stage 6_1_eco_before
 
+# A leaf already at the largest size whose far sinks still see too slow an
+# edge is split along its longer side. The new half gets a copy of the leaf
+# buffer on the same parent net, at its sinks' centre, so that those sinks
+# keep the leaf's level of the tree.
+set split_nets {}
+proc split_clock_leaf {leaf worst} {
+  global block split_nets
+  set net [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf* [[$iterm getInst] getName]]} return
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 4} return
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  lassign [[$leaf findITerm Y] getAvgXY] found driver_x driver_y
+  set driver [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set median [lindex [lsort -integer [lmap sink $sinks {lindex $sink $axis}]] [expr {[llength $sinks] / 2}]]
+  set far [expr {$driver <= $median}]
+  set moved {}
+  foreach sink $sinks {
+    if {([lindex $sink $axis] >= $median) == $far} {
+      lappend moved $sink
+    }
+  }
+  set parent [[$leaf findITerm A] getNet]
+  $parent setDoNotTouch 0
+  $net setDoNotTouch 0
+  set name [$leaf getName]_split
+  set clone [odb::dbInst_create $block [$leaf getMaster] $name]
+  set split [odb::dbNet_create $block [$net getName]_split]
+  $split setSigType CLOCK
+  set cx 0
+  set cy 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $split
+    incr cx $x
+    incr cy $y
+  }
+  $clone setLocation [expr {$cx / [llength $moved]}] [expr {$cy / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect $parent
+  [$clone findITerm Y] connect $split
+  lappend split_nets [$parent getName] [$net getName] [$split getName]
+  puts [format "eco: %s split, %d of %d sinks to %s for %.1f ps at its loads" [$leaf getName] \
+    [llength $moved] [llength $sinks] $name $worst]
+}
+
 # Slews on the new routes can differ from the estimate of the global routes,
 # so the repair runs again on the extracted wires while limits are still
 # broken, up to ECO_PASSES times.
@@ -46,7 +100,7 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   # Clock buffers whose loads see more than the clock slew aim are sized up a
   # step among the tree's own sizes. A larger buffer keeps its place or moves a
   # little, and its nets are routed again with the rest.
-  set tree_sizes [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+  set tree_sizes $::env(ECO_CLOCK_SIZES)
   set clock_resized 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
@@ -62,6 +116,8 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
       puts [format "eco: %s sized up to %s for %.1f ps at its loads" [$inst getName] \
         [lindex $tree_sizes [expr {$size + 1}]] $worst]
       incr clock_resized
+    } elseif {$worst > $::env(ECO_CLOCK_SLEW) && $size == [llength $tree_sizes] - 1 && $::env(ECO_SPLIT_CLOCK_LEAVES)} {
+      split_clock_leaf $inst $worst
     }
   }
   puts "eco: $clock_resized clock buffers sized up"
@@ -131,6 +187,33 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
       dict set touched $net_name 1
     }
   }
+  foreach net_name $split_nets {
+    dict set touched $net_name 1
+  }
+  set split_nets {}
+
+  # A net that still breaks the slew limit with its cells unchanged keeps a
+  # detour of the first routes, around a crowded macro edge or channel, and
+  # is routed again with the rest.
+  set detoured 0
+  set violators ""
+  if {$::env(ECO_REROUTE_SLEW)} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+  }
+  foreach line [split $violators "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [lindex $line 0]
+    set split [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    dict set touched [$net getName] 1
+    incr detoured
+  }
+  puts "eco: $detoured nets with slew violations routed again"
   foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
