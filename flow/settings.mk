@@ -121,8 +121,8 @@ PLACE_SETTINGS         = PLACE_DENSITY PORT_BUFFER CASE_INPUTS SCAN_ASYNC_INPUTS
 # allowed drive, a strong buffer and inverter for long nets, a scan flop and
 # a tie cell of each value. Each entry is KIND:MASTER:TIE, TIE naming the tie
 # net of its inputs. The reach (um, Manhattan) is from any placed cell to the
-# nearest cluster, and anchors keep the margin inside it for the cluster's
-# spread and legalization. The released revisions have no spares.
+# nearest spare of each kind. Anchors keep a bin, the cluster's spread and
+# the margin inside it. The released revisions have no spares.
 export SPARE_CELLS     = 0
 export SPARE_KINDS     = flop:SDFHx1_ASAP7_75t_L:flop xor2:XOR2x1_ASAP7_75t_L:low \
                          aoi22:AOI22x1_ASAP7_75t_L:high oai22:OAI22x1_ASAP7_75t_L:low \
@@ -131,9 +131,9 @@ export SPARE_KINDS     = flop:SDFHx1_ASAP7_75t_L:flop xor2:XOR2x1_ASAP7_75t_L:lo
                          buf:BUFx2_ASAP7_75t_L:low inv_0:INVx1_ASAP7_75t_L:low inv_1:INVx1_ASAP7_75t_L:low \
                          tiehi:TIEHIx1_ASAP7_75t_L:drive-high tielo:TIELOx1_ASAP7_75t_L:drive-low
 export SPARE_REACH     = 15
-export SPARE_MARGIN    = 3
-export SPARE_BIN       = 2
-export SPARE_ROW_WIDTH = 2.8
+export SPARE_MARGIN    = 0.5
+export SPARE_BIN       = 1
+export SPARE_ROW_WIDTH = 2.9
 export SPARE_CHANNEL_ROW_WIDTH = 1.5
 export SPARE_MACRO_CLEARANCE = 3
 export SPARE_CLOCK     = clk

@@ -50,8 +50,5 @@ export MACRO_CLOCK_WIRE_MAX_SLEW = 50
 # with the tree's largest buffer. Such nets are routed again and such a leaf
 # is split, over up to five passes.
 export ECO_PASSES = 5
-# The flow and sign-off read hold at FF 1.1 ps apart on the speed grade of
-# release 1.1, so its ECO keeps 2 ps of hold on extracted wires.
-export ECO_HOLD_MARGIN = 2
 export ECO_REROUTE_SLEW = 1
 export ECO_SPLIT_CLOCK_LEAVES = 1

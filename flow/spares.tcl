@@ -12,11 +12,44 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Anchors are placed so that every placed cell lies within the reach less the
-# margin, which covers a cluster's own spread and its moves in legalization.
 set reach $::env(SPARE_REACH)
-set target [expr {$reach - $::env(SPARE_MARGIN)}]
 set bin $::env(SPARE_BIN)
+
+# A cluster packed in rows no wider than the given width, as rows of
+# {kind master tie}
+proc pack_cluster {width} {
+  set rows {{}}
+  set used 0
+  foreach entry $::env(SPARE_KINDS) {
+    lassign [split $entry :] kind name tie
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "no master $name for spare kind $kind"
+    }
+    set cell_width [expr {[$master getWidth] / double($::dbu)}]
+    if {$used > 0 && $used + $cell_width > $width} {
+      lappend rows {}
+      set used 0
+    }
+    lset rows end [concat [lindex $rows end] [list [list $kind $master $tie]]]
+    set used [expr {$used + $cell_width}]
+  }
+  return $rows
+}
+
+# Anchors are placed so that every point of the standard-cell area lies
+# within the reach less the margin: a bin's size (a cell is anywhere in its
+# bin), the widest cluster's half width and half height (its cells lie around
+# the anchor) and SPARE_MARGIN for a cell that takes a site further out.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set spread 0
+foreach width [list $::env(SPARE_ROW_WIDTH) $::env(SPARE_CHANNEL_ROW_WIDTH)] {
+  set rows [pack_cluster $width]
+  set spread [expr {max($spread, $width / 2.0 + [llength $rows] * $row_height / 2.0)}]
+}
+set target [expr {$reach - $bin - $spread - $::env(SPARE_MARGIN)}]
+puts [format "spares: anchors within %.2f um of every bin (reach %g, bin %g, cluster %.2f, margin %g)" \
+  $target $reach $bin $spread $::env(SPARE_MARGIN)]
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -271,7 +304,6 @@ proc box_distance {x y box} {
 # free column.
 
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # Sites taken, by row: the rows' own extents less macros, halos and keep-out
 # strips, then the fixed cells (taps and end caps) and the spares as they are
@@ -376,22 +408,7 @@ foreach anchor $anchors {
   set width [expr {$source eq "channel" ? $::env(SPARE_CHANNEL_ROW_WIDTH) : $::env(SPARE_ROW_WIDTH)}]
   set ring [expr {[box_distance $ax $ay $ring_box] <= $reach}]
 
-  set rows {{}}
-  set used 0
-  foreach entry $::env(SPARE_KINDS) {
-    lassign [split $entry :] kind name tie
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      error "no master $name for spare kind $kind"
-    }
-    set cell_width [um [$master getWidth]]
-    if {$used > 0 && $used + $cell_width > $width} {
-      lappend rows {}
-      set used 0
-    }
-    lset rows end [concat [lindex $rows end] [list [list $kind $master $tie]]]
-    set used [expr {$used + $cell_width}]
-  }
+  set rows [pack_cluster $width]
 
   set y [expr {$ay - [llength $rows] * $row_height / 2.0}]
   foreach cells $rows {
