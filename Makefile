@@ -10,6 +10,7 @@ REVISION   ?= base
 DESIGN_JSON_base     = design.json
 DESIGN_JSON_stepping = design.json
 DESIGN_JSON_1066     = designs/punata_1066.json
+DESIGN_JSON_1066_metal = designs/punata_1066.json
 DESIGN_JSON = $(DESIGN_JSON_$(REVISION))
 ifeq ($(DESIGN_JSON),)
 $(error REVISION is base, stepping or 1066, not $(REVISION))
@@ -27,6 +28,10 @@ NETLIST     = $(SYNTH_DIR)/$(DESIGN_TOP).v
 include flow/settings.mk
 ifeq ($(REVISION),1066)
 include flow/settings_1066.mk
+endif
+ifeq ($(REVISION),1066_metal)
+include flow/settings_1066.mk
+include flow/metal.mk
 endif
 include tools/tools.mk
 

@@ -1,0 +1,347 @@
+# Metal-only ECO on the speed grade's routed layout
+
+# One session for each METAL_STEP. The patch nets are routed between edit
+# and save in a scratch session of their own (flow/metal_route.tcl).
+set step $::env(METAL_STEP)
+set stage $::env(FLOW_DIR)/6_2_metal
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+if {$step eq "edit"} {
+  set input_db $::env(METAL_SOURCE)/6_1_eco.odb
+  set clock_tree_built 1
+  source $::env(FLOW_SCRIPTS)/load.tcl
+  set block [ord::get_db_block]
+
+  # patch
+  set gates {}
+  set moves {}
+  set patch [open $::env(METAL_PATCH)]
+  set line_number 0
+  while {[gets $patch line] >= 0} {
+    incr line_number
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    if {![llength $words]} continue
+    set where "$::env(METAL_PATCH):$line_number"
+    switch -- [lindex $words 0] {
+      gate {
+        if {[llength $words] < 4} {
+          error "$where: a gate takes a label, a kind and PIN=NET pairs"
+        }
+        set connections {}
+        foreach pair [lrange $words 3 end] {
+          if {![regexp {^([^=]+)=(.+)$} $pair -> pin net_name]} {
+            error "$where: '$pair' is no PIN=NET pair"
+          }
+          lappend connections $pin $net_name
+        }
+        lappend gates [list [lindex $words 1] [lindex $words 2] $connections $where]
+      }
+      move {
+        if {[llength $words] != 4} {
+          error "$where: a move takes an instance, a pin and a net"
+        }
+        lappend moves [concat [lrange $words 1 3] [list $where]]
+      }
+      default {
+        error "$where: unknown edit '[lindex $words 0]'"
+      }
+    }
+  }
+  close $patch
+  puts "metal: patch with [llength $gates] gates and [llength $moves] moves"
+
+  # spares by kind
+  # inv_0 and inv_1 are one kind, and every other kind has one cell per cluster
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_c([0-9]+)_(.+)$} [$inst getName] -> cluster kind]} continue
+    regsub {^inv_[0-9]+$} $kind inv kind
+    if {$kind ni {tiehi tielo}} {
+      dict lappend spares $kind [list $inst $cluster]
+    }
+  }
+  dict for {kind cells} $spares {
+    puts "metal: [llength $cells] spares of kind $kind"
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set touched {}
+
+  proc pin_centre {pin} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  proc find_or_make_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSigType SIGNAL
+      puts "metal: new net $name"
+    }
+    return $net
+  }
+
+  proc connect_pin {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set ::touched [$old getName] 1
+      $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] 1
+  }
+
+  # A spare is free while every input but its clock sits on its cluster's
+  # tie nets and its output is open
+  proc spare_is_free {inst cluster} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND CLOCK}} continue
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$net ne "NULL"} {
+          return 0
+        }
+      } elseif {$net eq "NULL" || [$net getName] ni [list spare_c${cluster}_high spare_c${cluster}_low]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # moves
+  foreach move $moves {
+    lassign $move inst_name pin_name net_name where
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$where: no instance $inst_name"
+    }
+    if {[string match spare_* [$inst getName]]} {
+      error "$where: $inst_name is a spare, which only a gate line takes"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "$where: $inst_name ([[$inst getMaster] getName]) has no pin $pin_name"
+    }
+    set old [$iterm getNet]
+    connect_pin $iterm [find_or_make_net $block $net_name]
+    puts "metal: $inst_name/$pin_name moves from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
+  }
+
+  # gates, each on the nearest free spare of its kind to the pins it joins
+  set picks [open $reports/6_2_metal_spares.txt w]
+  foreach gate $gates {
+    lassign $gate label kind connections where
+    if {![dict exists $spares $kind]} {
+      error "$where: the layout has no spares of kind $kind"
+    }
+    set points {}
+    foreach {pin_name net_name} $connections {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        lappend points [pin_centre $iterm]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend points [pin_centre $bterm]
+      }
+    }
+    if {![llength $points]} {
+      error "$where: gate $label joins no existing pin, so it has no place to be near"
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {$x / [llength $points]}]
+    set y [expr {$y / [llength $points]}]
+
+    set best ""
+    foreach entry [dict get $spares $kind] {
+      lassign $entry inst cluster
+      if {![spare_is_free $inst $cluster]} continue
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "$where: no free spare of kind $kind is left"
+    }
+    lassign $best inst distance
+
+    # farthest pin of the gate's nets, for the record
+    set box [$inst getBBox]
+    set farthest 0
+    set nearest ""
+    foreach point $points {
+      set span [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
+      set farthest [expr {max($farthest, $span)}]
+      set nearest [expr {$nearest eq "" ? $span : min($nearest, $span)}]
+    }
+
+    foreach {pin_name net_name} $connections {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+        error "$where: [[$inst getMaster] getName] has no signal pin $pin_name"
+      }
+      connect_pin $iterm [find_or_make_net $block $net_name]
+    }
+    set line [format "gate %s: %s (%s), %.2f um from the centre of its %d pins, nearest pin %.2f um, farthest %.2f um (Manhattan)" \
+      $label [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $dbu}] [llength $points] \
+      [expr {double($nearest) / $dbu}] [expr {double($farthest) / $dbu}]]
+    puts "metal: $line"
+    puts $picks $line
+  }
+
+  # Nets left without any pin are removed, so that nothing routes them
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      puts "metal: $net_name has no pins left and is removed"
+      dict unset touched $net_name
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # load of every new or changed net at SS, from the placement
+  # A driver that can't hold its net within the transition limit refuses the
+  # whole patch, so that the patch splits the net over a strong spare.
+  estimate_parasitics -placement
+  set refusals {}
+  foreach net_name [lsort [dict keys $touched]] {
+    set net [$block findNet $net_name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers "port [$bterm getName]"
+      }
+    }
+    set sta_net [get_nets [$net getName]]
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set line [format "net %s, driven by %s: %d pins, %.2f fF, transition %.1f ps" $net_name \
+      [expr {[llength $drivers] ? [join $drivers ", "] : "nothing"}] \
+      [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] [get_property $sta_net capacitance] $slew]
+    puts "metal: $line"
+    puts $picks $line
+    if {[llength $drivers] != 1} {
+      lappend refusals "$line: a net needs exactly one driver"
+    } elseif {$slew > $::env(METAL_MAX_SLEW)} {
+      lappend refusals "$line, over the $::env(METAL_MAX_SLEW) ps limit"
+    }
+  }
+  close $picks
+  if {[llength $refusals]} {
+    foreach line $refusals {
+      puts "metal: refused: $line"
+    }
+    error "metal: the patch is refused, [llength $refusals] nets fail; split a net over a strong spare buffer or inverter"
+  }
+
+  # Every net whose pins changed loses its wires, and is routed again alone
+  set list [open $stage.nets w]
+  foreach net_name [lsort [dict keys $touched]] {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $list $net_name
+  }
+  close $list
+  puts "metal: [dict size $touched] nets to route"
+  write_def $stage.patched.def
+
+} elseif {$step eq "save"} {
+  # database and constraints of the spliced DEF
+  set_thread_count $::env(THREADS)
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_def $stage.spliced.def
+  write_db $stage.odb
+
+  set ::scan_controls_free 1
+  set ::clock_tree_built 1
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  write_sdc -no_timestamp $stage.sdc
+
+} elseif {$step eq "report"} {
+  set input_db $stage.odb
+  set clock_tree_built 1
+  source $::env(FLOW_SCRIPTS)/load_corners.tcl
+  set block [ord::get_db_block]
+
+  # The DEF is written ahead of extraction, which drops the router's patches
+  write_def $stage.def
+  write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $stage.v
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage.spef
+  }
+  report_stage 6_2_metal
+
+  # patch nets: wire and the worst slack through their pins over both corners
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  set list [open $stage.nets]
+  foreach net_name [split [string trim [read $list]] \n] {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
+    set setup ""
+    set hold ""
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      foreach {kind property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && ([set $kind] eq "" || $slack < [set $kind])} {
+          set $kind $slack
+        }
+      }
+    }
+    lappend lines [format "patch net %s: %d pins, wire %.2f um, setup slack %s ps, hold slack %s ps" $net_name \
+      [llength [$net getITerms]] $length \
+      [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+  }
+  close $list
+
+  set markers 0
+  set drc [open $::env(FLOW_DIR)/reports/6_2_metal_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $drc
+  lappend lines "router markers left: $markers"
+  lappend lines "antenna violations: [check_antennas -report_file $reports/6_2_metal_antenna.rpt]"
+
+  set summary [open $reports/6_2_metal.txt a]
+  foreach line $lines {
+    puts $summary $line
+    puts "6_2_metal: $line"
+  }
+  close $summary
+} else {
+  error "METAL_STEP is edit, save or report, not $step"
+}
