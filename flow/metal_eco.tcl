@@ -142,10 +142,10 @@ if {$step eq "edit"} {
       set net [$block findNet $net_name]
       if {$net eq "NULL"} continue
       foreach iterm [$net getITerms] {
-        lappend points [pin_centre $iterm]
+        lappend points [concat [pin_centre $iterm] [string match spare_* [[$iterm getInst] getName]]]
       }
       foreach bterm [$net getBTerms] {
-        lappend points [pin_centre $bterm]
+        lappend points [concat [pin_centre $bterm] 0]
       }
     }
     if {![llength $points]} {
@@ -175,15 +175,16 @@ if {$step eq "edit"} {
     }
     lassign $best inst distance
 
-    # farthest pin of the gate's nets, for the record
+    # reach to the pins of other cells than spares, for the record
     set box [$inst getBBox]
-    set farthest 0
-    set nearest ""
+    set spans {}
     foreach point $points {
-      set span [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $point 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $point 1])}]
-      set farthest [expr {max($farthest, $span)}]
-      set nearest [expr {$nearest eq "" ? $span : min($nearest, $span)}]
+      lassign $point pin_x pin_y on_spare
+      if {!$on_spare} {
+        lappend spans [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      }
     }
+    set spans [lsort -integer $spans]
 
     foreach {pin_name net_name} $connections {
       set iterm [$inst findITerm $pin_name]
@@ -192,9 +193,12 @@ if {$step eq "edit"} {
       }
       connect_pin $iterm [find_or_make_net $block $net_name]
     }
-    set line [format "gate %s: %s (%s), %.2f um from the centre of its %d pins, nearest pin %.2f um, farthest %.2f um (Manhattan)" \
-      $label [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $dbu}] [llength $points] \
-      [expr {double($nearest) / $dbu}] [expr {double($farthest) / $dbu}]]
+    set line [format "gate %s: %s (%s), %.2f um from the centre of the %d pins that it joins" \
+      $label [$inst getName] [[$inst getMaster] getName] [expr {double($distance) / $dbu}] [llength $points]]
+    if {[llength $spans]} {
+      append line [format ", %.2f to %.2f um from those of other cells than spares (Manhattan)" \
+        [expr {double([lindex $spans 0]) / $dbu}] [expr {double([lindex $spans end]) / $dbu}]]
+    }
     puts "metal: $line"
     puts $picks $line
   }
@@ -319,9 +323,9 @@ if {$step eq "edit"} {
         }
       }
     }
-    lappend lines [format "patch net %s: %d pins, wire %.2f um, setup slack %s ps, hold slack %s ps" $net_name \
+    lappend lines [format "patch net %s: %d pins, wire %.2f um, setup slack %s, hold slack %s" $net_name \
       [llength [$net getITerms]] $length \
-      [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+      [expr {$setup eq "" ? "none" : [format "%.1f ps" $setup]}] [expr {$hold eq "" ? "none" : [format "%.1f ps" $hold]}]]
   }
   close $list
 

@@ -68,7 +68,8 @@ for first, (name, last) in replaced.items():
         continue
     if connections(routed[name]) != connections(patched_lines[first:last + 1]):
         faults.append(f"{name} has other pins in the scratch DEF")
-    if not any("+ ROUTED" in line for line in routed[name]):
+    pins = connections(routed[name]).count("(")
+    if pins > 1 and not any("+ ROUTED" in line for line in routed[name]):
         faults.append(f"{name} was not routed in the scratch session")
 if len(replaced) != len(patch_nets):
     faults.append(f"the patched DEF holds {len(replaced)} of the {len(patch_nets)} patch nets")

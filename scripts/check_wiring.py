@@ -378,7 +378,10 @@ for name in patch_nets:
                 collections.Counter(item for item in items if item[0] == layer):
             finding(f"net {name}, layer {layer}: the patch net's wiring changed on a layer that the patch may not use")
     if not items:
-        finding(f"patch net {name} has no wiring")
+        if len(pins) > 1:
+            finding(f"patch net {name} has no wiring")
+        else:
+            print(f"patch net {name}: {len(pins)} pin left, no wiring")
         continue
     if old_items and old_count == new_count and sorted(parse_net(old)[0]) != sorted(pins):
         finding(f"patch net {name}: its pins changed but its wiring did not")
