@@ -329,16 +329,20 @@ if {$step eq "edit"} {
   }
   close $list
 
+  # The router's own check of the whole spliced layout: spacing, shorts,
+  # opens and dead ends
+  detailed_route -check_only -output_drc $reports/6_2_metal_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   set markers 0
-  set drc [open $::env(FLOW_DIR)/reports/6_2_metal_drc.rpt]
+  set drc [open $reports/6_2_metal_drc.rpt]
   foreach line [split [read $drc] \n] {
     if {[string match "violation type*" $line]} {
       incr markers
     }
   }
   close $drc
-  lappend lines "router markers left: $markers"
-  lappend lines "antenna violations: [check_antennas -report_file $reports/6_2_metal_antenna.rpt]"
+  set antennas [check_antennas -report_file $reports/6_2_metal_antenna.rpt]
+  lappend lines "router check: $markers violations" "antenna violations: $antennas"
 
   set summary [open $reports/6_2_metal.txt a]
   foreach line $lines {
@@ -346,6 +350,9 @@ if {$step eq "edit"} {
     puts "6_2_metal: $line"
   }
   close $summary
+  if {$markers || $antennas} {
+    error "metal: the spliced layout has $markers router violations and $antennas antenna violations"
+  }
 } else {
   error "METAL_STEP is edit, save or report, not $step"
 }

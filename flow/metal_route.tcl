@@ -58,7 +58,7 @@ puts [format "metal: %d nets held with %d shapes in %.1f s" $held $boxes [expr {
 suppress_message GRT 41
 set_routing_layers -signal $::env(METAL_MIN_LAYER)-$::env(METAL_MAX_LAYER)
 global_route -allow_congestion -verbose
-detailed_route -output_drc $::env(FLOW_DIR)/reports/6_2_metal_drc.rpt \
+detailed_route -output_drc $::env(FLOW_DIR)/reports/6_2_metal_route_drc.rpt \
   -bottom_routing_layer $::env(METAL_MIN_LAYER) -top_routing_layer $::env(METAL_MAX_LAYER) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -skip_antennas -verbose 1
 
