@@ -31,7 +31,7 @@ metal:
 	@test -f $(METAL_SOURCE)/6_1_eco.odb || { echo "metal: no $(METAL_SOURCE)/6_1_eco.odb; make eco REVISION=1066 first"; exit 1; }
 	$(call stage,6_2_metal,$(FLOW_DIR),$(METAL_STAGE).odb,$(METAL_SOURCE)/6_1_eco.odb $(METAL_PATCH) $(METAL_SCRIPTS),$(METAL_SETTINGS),$(metal_steps))
 	$(call stage,6_2_metal_gds,$(FLOW_DIR),$(METAL_STAGE).gds,$(FLOW_DIR)/6_2_metal.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(METAL_STAGE).def --out $(METAL_STAGE).gds)
-	@cat $(FLOW_DIR)/reports/6_2_metal_spares.txt $(FLOW_DIR)/reports/6_2_metal.txt
+	@cat $(FLOW_DIR)/reports/6_2_metal_patch.txt $(FLOW_DIR)/reports/6_2_metal.txt
 	@grep '^6_2_metal' $(FLOW_DIR)/times.txt | tail -n 2
 
 # The stage on a patch that overloads an x1 spare inverter, in a folder of its

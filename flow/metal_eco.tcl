@@ -131,7 +131,7 @@ if {$step eq "edit"} {
   }
 
   # gates, each on the nearest free spare of its kind to the pins it joins
-  set picks [open $reports/6_2_metal_spares.txt w]
+  set picks [open $reports/6_2_metal_patch.txt w]
   foreach gate $gates {
     lassign $gate label kind connections where
     if {![dict exists $spares $kind]} {
@@ -294,9 +294,33 @@ if {$step eq "edit"} {
   source $::env(FLOW_SCRIPTS)/load_corners.tcl
   set block [ord::get_db_block]
 
-  # The DEF is written ahead of extraction, which drops the router's patches
+  # Views, wire lengths and checks come ahead of extraction, which drops the
+  # router's patches
   write_def $stage.def
   write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $stage.v
+
+  set dbu [$block getDbUnitsPerMicron]
+  set lengths {}
+  set list [open $stage.nets]
+  foreach net_name [split [string trim [read $list]] \n] {
+    set wire [[$block findNet $net_name] getWire]
+    dict set lengths $net_name [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
+  }
+  close $list
+
+  # The router's own check of the whole spliced layout finds spacing faults,
+  # shorts, opens and dead ends
+  detailed_route -check_only -output_drc $reports/6_2_metal_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set markers 0
+  set drc [open $reports/6_2_metal_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $drc
+  set antennas [check_antennas -report_file $reports/6_2_metal_antenna.rpt]
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $stage.spef
@@ -305,14 +329,10 @@ if {$step eq "edit"} {
   }
   report_stage 6_2_metal
 
-  # patch nets: wire and the worst slack through their pins over both corners
-  set dbu [$block getDbUnitsPerMicron]
+  # patch nets, with the worst slack through their pins over both corners
   set lines {}
-  set list [open $stage.nets]
-  foreach net_name [split [string trim [read $list]] \n] {
+  dict for {net_name length} $lengths {
     set net [$block findNet $net_name]
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
     set setup ""
     set hold ""
     foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
@@ -327,21 +347,6 @@ if {$step eq "edit"} {
       [llength [$net getITerms]] $length \
       [expr {$setup eq "" ? "none" : [format "%.1f ps" $setup]}] [expr {$hold eq "" ? "none" : [format "%.1f ps" $hold]}]]
   }
-  close $list
-
-  # The router's own check of the whole spliced layout: spacing, shorts,
-  # opens and dead ends
-  detailed_route -check_only -output_drc $reports/6_2_metal_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-  set markers 0
-  set drc [open $reports/6_2_metal_drc.rpt]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $drc
-  set antennas [check_antennas -report_file $reports/6_2_metal_antenna.rpt]
   lappend lines "router check: $markers violations" "antenna violations: $antennas"
 
   set summary [open $reports/6_2_metal.txt a]
