@@ -168,7 +168,7 @@ def parse_net(statement):
         index += 2
         if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             while True:
-                index = parse_path(name, words, index, keyword, items)
+                index = parse_path(words, index, keyword, items)
                 if index < len(words) and words[index] == "NEW":
                     index += 1
                     continue
@@ -182,7 +182,7 @@ def parse_net(statement):
     return pins, options, items
 
 
-def parse_path(name, words, index, status, items):
+def parse_path(words, index, status, items):
     layer = words[index]
     index += 1
     qualifiers = [status]
