@@ -83,14 +83,26 @@ if {$step eq "edit"} {
     return $net
   }
 
+  # Spares and their tie nets are dont_touch, so that repair leaves them.
+  # The mark is lifted for the move of the pin and set again.
   proc connect_pin {iterm net} {
+    set inst [$iterm getInst]
     set old [$iterm getNet]
+    set held [concat [list $inst $net] [expr {$old eq "NULL" ? {} : [list $old]}]]
+    set marks {}
+    foreach object $held {
+      lappend marks [$object isDoNotTouch]
+      $object setDoNotTouch 0
+    }
     if {$old ne "NULL"} {
       dict set ::touched [$old getName] 1
       $iterm disconnect
     }
     $iterm connect $net
     dict set ::touched [$net getName] 1
+    foreach object $held mark $marks {
+      $object setDoNotTouch $mark
+    }
   }
 
   # A spare is free while every input but its clock sits on its cluster's
