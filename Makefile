@@ -13,7 +13,7 @@ DESIGN_JSON_1066     = designs/punata_1066.json
 DESIGN_JSON_1066_metal = designs/punata_1066.json
 DESIGN_JSON = $(DESIGN_JSON_$(REVISION))
 ifeq ($(DESIGN_JSON),)
-$(error REVISION is base, stepping or 1066, not $(REVISION))
+$(error REVISION is base, stepping, 1066 or 1066_metal, not $(REVISION))
 endif
 json_list   = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL_FILES   = $(call json_list,d["files"])
@@ -289,16 +289,17 @@ signoff-full: eco
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out build/signoff/full -j $(SIGNOFF_JOBS) $(RECORD)
 
 # The whole sign-off from the sources. Every level is rebuilt to GDS, the
-# second stepping included; then each revision gets its configuration's whole
-# sign-off and the project's own checks on its final netlist and database.
-# Both revisions share the floorplan and placement, whose targets are checked
-# once, and the pin order, which is checked to be the same. Each own check is
-# also run on its bad case.
+# second stepping, the speed grade and its metal-only dry run included; then
+# each revision gets its configuration's whole sign-off and the project's own
+# checks on its final netlist and database. The base and the second stepping
+# share the floorplan and placement, whose targets are checked once, and every
+# revision keeps the base's pin order. Each own check is also run on its bad
+# case.
 # One verdict line each; anything but PASS or N/A exits non-zero.
 # RELEASE=--release makes each whole sign-off a release run.
 SIGNOFF_LOGS       ?= build/signoff/logs
 RELEASE            ?=
-SIGNOFF_REVISIONS  ?= base stepping 1066
+SIGNOFF_REVISIONS  ?= base stepping 1066 1066_metal
 revision_config_base      = punata
 revision_db_base          = build/flow/6_1_eco
 revision_check_base       = check-layout
@@ -308,9 +309,13 @@ revision_check_stepping   = check-stepping
 revision_config_1066      = punata_1066
 revision_db_1066          = build/flow_1066/6_1_eco
 revision_check_1066       = check-layout REVISION=1066
+revision_config_1066_metal = punata_1066_metal
+revision_db_1066_metal     = build/flow_1066_metal/6_2_metal
+revision_check_1066_metal  = check-wiring REVISION=1066_metal
 SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad \
                       pin-order-check-bad released-layouts-bad
-SIGNOFF_BAD_CASES_1066 ?= check-floorplan-bad check-layout-bad
+SIGNOFF_BAD_CASES_1066 ?= check-floorplan-bad check-layout-bad spare-reach-bad
+SIGNOFF_BAD_CASES_1066_metal ?= check-wiring-bad metal-refusal
 
 # sign-off and own checks of one revision, as shell lines of the recipe below
 define revision_steps
@@ -335,14 +340,17 @@ signoff:
 	  else verdict FAIL $$name "see $(SIGNOFF_LOGS)/$$name.log: $$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)"; fi; }; \
 	step build $(MAKE) --no-print-directory eco stepping REVISION=base; \
 	step build-1066 $(MAKE) --no-print-directory eco REVISION=1066; \
+	step build-1066-metal $(MAKE) --no-print-directory metal REVISION=1066_metal; \
 	step released-layouts $(MAKE) --no-print-directory released-layouts; \
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(call revision_steps,$(rev))) \
 	step floorplan-targets $(MAKE) --no-print-directory check-floorplan REVISION=base; \
 	step floorplan-targets-1066 $(MAKE) --no-print-directory check-floorplan REVISION=1066; \
+	step spare-reach-1066 $(MAKE) --no-print-directory spare-reach REVISION=1066; \
 	step pin-order $(MAKE) --no-print-directory pin-order-check; \
 	verdict N/A flat-timing "the block is one flat level, so there is no hierarchy to time across"; \
 	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case) REVISION=base;) \
 	$(foreach case,$(SIGNOFF_BAD_CASES_1066),step $(case)-1066 $(MAKE) --no-print-directory $(case) REVISION=1066;) \
+	$(foreach case,$(SIGNOFF_BAD_CASES_1066_metal),step $(case)-1066-metal $(MAKE) --no-print-directory $(case) REVISION=1066_metal;) \
 	misses=$$(grep -cvE '^(PASS|N/A) ' $(SIGNOFF_LOGS)/verdicts.txt); \
 	echo "make signoff: $$(grep -c '^PASS ' $(SIGNOFF_LOGS)/verdicts.txt) passed, $$misses missed, at $$(git rev-parse --short HEAD), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$misses -eq 0

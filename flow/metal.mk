@@ -27,9 +27,13 @@ metal_steps   = { test -f $(METAL_SOURCE)/6_1_eco.odb && \
 
 .PHONY: metal metal-refusal check-wiring check-wiring-bad
 
-metal:
-	@test -f $(METAL_SOURCE)/6_1_eco.odb || { echo "metal: no $(METAL_SOURCE)/6_1_eco.odb; make eco REVISION=1066 first"; exit 1; }
-	$(call stage,6_2_metal,$(FLOW_DIR),$(METAL_STAGE).odb,$(METAL_SOURCE)/6_1_eco.odb $(METAL_PATCH) $(METAL_SCRIPTS),$(METAL_SETTINGS),$(metal_steps))
+# The speed grade's routed layout, built first where it is missing or stale
+.PHONY: speed-grade-layout
+speed-grade-layout:
+	@$(MAKE) --no-print-directory eco REVISION=1066 SYNTH_DIR=build/synth_1066 FLOW_DIR=$(METAL_SOURCE)
+
+metal: speed-grade-layout
+	$(call stage,6_2_metal,$(FLOW_DIR),$(METAL_STAGE).odb,$(METAL_SOURCE)/6_1_eco.done $(METAL_PATCH) $(METAL_SCRIPTS),$(METAL_SETTINGS),$(metal_steps))
 	$(call stage,6_2_metal_gds,$(FLOW_DIR),$(METAL_STAGE).gds,$(FLOW_DIR)/6_2_metal.done flow/merge_gds.py,$(GDS_SETTINGS),$(merge_gds) --def $(METAL_STAGE).def --out $(METAL_STAGE).gds)
 	@cat $(FLOW_DIR)/reports/6_2_metal_patch.txt $(FLOW_DIR)/reports/6_2_metal.txt
 	@grep '^6_2_metal' $(FLOW_DIR)/times.txt | tail -n 2

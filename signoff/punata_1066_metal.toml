@@ -9,8 +9,9 @@ def = "build/flow_1066_metal/6_2_metal.def"
 gds = "build/flow_1066_metal/6_2_metal.gds"
 
 # A patch rewires spare cells in the metal and via layers that it may use
-# (M1 to M5 and V1 to V4); every cell, fill cell and the clock tree stay as
-# they were, and so do the layers above.
+# (M2 to M5 and V1 to V4); every cell, fill cell and the clock tree stay as
+# they were, and so do the layers above. M1 is left out, because sign-off
+# counts a new VIA12 on a pin as a change of M1.
 [frozen]
 start = "build/flow_1066/6_1_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
