@@ -9,7 +9,8 @@ from the first review and rows R2-1 to R2-6 from the second. Findings of the
 protocol models (the message model and the pipeline model) are added at the end
 of the table as rows M-1 onward, each with the testbench case that repeats its
 counterexample. Rows SG-1 to SG-5 come from the review of the plan for the
-1,066 MHz speed grade.
+1,066 MHz speed grade, and rows MO-1 to MO-4 from the review of the plan for
+its spare cells and metal-only ECO stage.
 
 Sections named in the table are those of the specification (Punata-RCA
 specification) unless the interface (Punata-RCA interface) is named.
@@ -388,6 +389,57 @@ specification) unless the interface (Punata-RCA interface) is named.
        to the SoC.
      - sign-off's ir check of ``punata_1066.toml``; integration notes,
        section on the speed grade
+   * - MO-1
+     - high
+     - A fix takes a NAND2x1 from a cluster 15 um away on a diagonal. Its
+       21.2 um of route (3.7 fF) and two NAND2 pins give 6.1 fF and an 80 ps
+       rise at SS, over the 75 ps limit, and about 44 ps of delay, more than
+       the worst path's +41.1 ps. A spare BUFx2 on the same net gives 79 ps,
+       and the stage may not resize.
+     - Every cluster also holds a BUFx4f and an INVx3. The metal-only stage
+       estimates the load of each new or changed net before routing and
+       refuses a patch whose driver cannot hold it within 75 ps, so that the
+       patch splits the net (specification, Metal-only ECO stage).
+     - the dry run's electrical and slack checks in its whole sign-off
+       (``punata_1066_metal.toml``); ``make metal-refusal`` on a patch that
+       overloads an x1 spare
+   * - MO-2
+     - high
+     - A patch net in the tracker zone is routed again beside the clk trunk,
+       and the router moves the trunk and neighbouring wires on M4 to M7.
+       Sign-off's clock_tree compares cells, places and sinks, and
+       base_layers compares cells and fill, so the dry run passes while wires
+       and masks changed. A leaf wire 10 um longer adds about 1.5 to 1.9 ps,
+       against 1.4 ps of port-register skew margin.
+     - The stage routes only the patch's nets, with every other net held as
+       special wiring in a scratch session from the DEF, and splices their
+       wiring into the patched DEF. The project's wiring check compares every
+       untouched net and each layer that a patch may not use with the input
+       DEF, and sign-off's frozen layers hold those layers.
+     - ``make check-wiring`` on the dry run and ``make check-wiring-bad``;
+       sign-off's frozen check of ``punata_1066_metal.toml``
+   * - MO-3
+     - medium
+     - A cell at the north end of a macro-pair channel (x about 127 um, y
+       about 129.5 um) has no legal cluster site within 15 um but the
+       channel's 1.7 um free column, which a 15 to 21 um grid hits one time
+       in 9 to 13. The inner 27 um of each of the eight channels, the macro
+       interface logic, is then out of reach.
+     - Grid points on macros, halos or strips move to the nearest legal free
+       site, every gap between macros side by side gets its own column of
+       clusters, and clusters are added until every point is within reach
+       (specification, Clusters).
+     - ``make spare-reach REVISION=1066`` on the placed and the final layout,
+       and ``make spare-reach-bad``
+   * - MO-4
+     - low
+     - A fix to the ring node needs one more ring_clk register. A clk spare
+       flop makes an unsynchronized crossing (crossings fails), and moving its
+       clock pin changes both trees' sinks (frozen clock_tree fails).
+     - The clusters within 15 um of the ring node hold a flop on ring_clk,
+       built into its tree, off the chains like the other spares.
+     - spare count by kind and clock in the speed grade's run record;
+       sign-off's crossings check of ``punata_1066.toml``
 
 Noted without a change to the plan:
 

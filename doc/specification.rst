@@ -777,6 +777,108 @@ at FF, which keeps about 23 ps of hold on the shortest path and gives about
 met: at 30 ps hold keeps about 13 ps, and at 50 ps setup keeps the base's
 margin.
 
+Spare cells and metal-only changes
+==================================
+
+The speed grade tapes out after the base and the second stepping, and a
+functional fix found after its tapeout must be made in the metal and via
+layers alone. Its layout therefore holds clusters of unused cells, and its
+flow has a metal-only ECO stage that wires them into a patch. The base and
+the second stepping have no spares, so a fix to either needs new base layers.
+
+Clusters
+--------
+
+Every cluster holds the same cells, all LVT so that spares add no SLVT. The
+kit has no mux cell, so a mux is built from an AOI22 and inverters.
+
+==============  =====  ====================================================
+Cell            Count  Why
+==============  =====  ====================================================
+INVx1           2      inversions, and a mux's select and output
+BUFx2           1      a buffer or a delay on a short net
+INVx3           1      a strong inverter for a long or heavily loaded net
+BUFx4f          1      a strong buffer, where an x1 gate would pass 75 ps
+NAND2x1         1      two-input logic; with inverters AND and OR
+NOR2x1          1      two-input logic
+AOI22x1         1      a mux (with the inverters) or an and-or term
+OAI22x1         1      an or-and term
+XOR2x1          1      parity and compare bits; XNOR with an inverter
+SDFHx1          1      one more register, on clk or on ring_clk
+TIEHIx1         1      the inputs tied high, and a constant 1 for a patch
+TIELOx1         1      the inputs tied low, and a constant 0 for a patch
+==============  =====  ====================================================
+
+Logic gates take the smallest drive that the flow allows. An x1 gate at SS
+reaches the 75 ps transition limit at about 5.3 to 6.2 fF, which is one
+15 um route and two pins, so every cluster also holds the strong buffer and
+inverter. The inputs of NAND2 and AOI22 go to the tie-high cell and all other
+inputs to the tie-low cell, and every output is left open. The flop's data,
+scan input and scan enable are tied low, and it is on no scan chain. A cluster
+is 1.44 um2 (99 sites).
+
+Every standard cell must lie within 15 um of a spare of each kind, measured
+as Manhattan distance between cell centres. Cells are placed after the
+spares, so the whole standard-cell area is covered, in bins of 1 um. The
+anchors of the clusters keep inside the reach the bin itself, a cluster's
+half width and half height around its anchor (1.72 um, for two rows of at
+most 2.9 um) and 0.5 um for a cell that takes a site further out, so every
+bin must lie within 11.78 um of an anchor. A diamond lattice covers the area
+with half the points of a square grid: its rows stand 11.78 um apart, its
+points 23.56 um apart along a row, and every other row is shifted by half
+that, so each point covers a diamond of 11.78 um radius (about 278 um2). A
+lattice point on a macro or its halo is dropped, and one near a halo moves
+out to 3 um from it, because clusters at a channel's mouth crowded the routes
+that leave there. Every gap between two macros side by side (the eight pin
+channels, the gaps between macro backs and those between units) gets its own
+column of clusters in its free middle, spaced so that the gap's width fits in
+the 11.78 um. The macro interface logic sits in the pin channels, whose free
+column between the two keep-out strips is only 1.7 um wide, so a column's
+clusters are packed in rows of 1.5 um. Anchors are then added at the farthest
+bin until every bin is covered, and lattice points that no bin needs are
+dropped again.
+
+Clusters are inserted after global placement and before repair, at the free
+sites nearest their anchors (by query of rows, macros, halos, keep-out strips
+and fixed cells), and fixed there, since the legalizer otherwise spread a
+cluster in a crowded channel over up to 88 um. Spare gates and tie cells are
+dont_touch, so that repair neither removes nor sizes them. The flop is left
+free, so that the tree builder reaches its clock pin; it is clocked by clk,
+or by ring_clk in the clusters within 15 um of the ring node, so that a fix
+in the ring domain needs no crossing and no change of the tree. The spare
+flops count as clock sinks in the skew figures. Every spare instance, tie
+cell and tie net is named under ``spare_cNNN_``, with NNN the cluster.
+
+Metal-only ECO stage
+--------------------
+
+A patch is a committed file of edits in the netlist's terms. It names the new
+gates by the kind of spare they take, with the net of each pin, and the pins
+of existing cells that move to another net. The stage takes for each new gate
+the nearest free spare of its kind, nearest to the centre of the pins that it
+joins, and moves its pins from the tie nets to the patch's nets. It adds,
+removes, moves or resizes no cell, and fill stays.
+
+Before routing, the stage estimates the load of every new or changed net at
+SS and refuses the patch if a driver cannot hold it within the 75 ps
+transition limit, naming the net. The patch then splits the net over a strong
+spare buffer, since the stage may not resize. The stage routes only the
+patch's nets, on M2 to M5. The router moves neighbouring wires and clock
+trunks on its own, so every other net, clock nets included, is held as
+special wiring in a scratch session read from the routed DEF, and the patch
+nets' new wiring is spliced into the patched DEF. A check compares every
+untouched net's wiring with the input DEF, and every shape on the layers
+that a patch may not use (M1 and M6 to M9, and the cuts other than V1 to V4),
+and fails on any difference. Sign-off's frozen check holds M6 to M9 and V5
+to V8, since it counts a new VIA12 on a pin as a change of M1.
+
+The stage cannot add a gate of a kind that the clusters lack, and a net
+longer than the reach needs a strong spare or a split. A fix in logic that
+only the scan shift uses cannot be checked by the functional equivalence that
+sign-off runs, and is left to the scan simulation. Every spare flop clocked
+by clk joins the patch as is; one more ring_clk register must come from a
+cluster near the ring node.
+
 Protocol models
 ===============
 
