@@ -23,6 +23,7 @@ UNITS = [
     ("u_reclass", "reclassification", (227, 119, 194)),
     ("u_csr", "CSRs", (240, 190, 0)),
     ("u_ring_node", "ring node", (40, 40, 40)),
+    ("spare_", "spare cells", (255, 0, 255)),
 ]
 OTHER = ("other", "clock tree, other", (170, 170, 170))
 MACRO_FILL = (225, 225, 225)
@@ -129,7 +130,7 @@ def read_def(path):
 
 
 def unit_of(name):
-    top = re.split(r"[./]", name, maxsplit=1)[0]
+    top = "spare_" if name.startswith("spare_") else re.split(r"[./]", name, maxsplit=1)[0]
     for index, (instance, _, _) in enumerate(UNITS):
         if top == instance:
             return index
