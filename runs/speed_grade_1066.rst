@@ -214,6 +214,89 @@ Hold into the macros kept +23.6 ps, as the specification's derivation of the
 40 ps lead expected (about 23 ps on the shortest path). The shift mode's
 worst setup is +667.6 ps and its worst hold the functional figure.
 
+Spare cells (release 1.2)
+-------------------------
+
+The layout above is release 1.1's (DEF 1fadaf62). The speed grade now tapes
+out with 170 spare clusters (specification, Spare cells and metal-only
+changes), inserted after the second global placement by ``flow/spares.tcl``
+and fixed at free sites, and it is built with ``make eco REVISION=1066`` at
+2b7bdbc to DEF 966e6a31. Global placement is the same as release 1.1's, so
+the change starts at repair.
+
+The first layout with clusters left the clusters to the legalizer, which
+spread a cluster in a crowded channel over up to 88 um. With clusters fixed,
+repair took another course and wire length after placement rose from 677 to
+719 um per 1,000 (HPWL 676,717 to 719,025 um). Clusters at the channels'
+mouths and the macros' corners sat in the corridor along the north macros'
+south edge, and global routing left 1,395 tracks of overflow (637 before), a
+60 ps clock detour on the merge buffer's landing registers and 605 slew
+violations. A run without the spare flops was worse (-70.3 ps at global
+route), so the tree's 164 extra sinks were not the cause. Anchors off the
+gaps now keep 3 um from the halos, and every gap between macros (back to
+back and between units too, not only the pin channels) gets its own column,
+so the greedy step no longer drops clusters at the mouths. The last anchors
+also keep a 1 um bin and the cluster's own 1.72 um inside the reach, after
+a run at 2 um bins read 15.01 um on an output buffer at the die's edge.
+
+Two last faults were left to the ECO stage. One net kept a detour of the
+first routes around the classifier's south macro (98 ps of slew from a
+BUFx12f over 21 um), and one clock leaf of 17 sinks in the gap beside it kept
+71 ps at its far sinks with the tree's largest buffer. The speed grade's ECO
+now routes such a net again and splits such a leaf (``ECO_REROUTE_SLEW``,
+``ECO_SPLIT_CLOCK_LEAVES``, off for the released revisions, whose DEFs stayed
+21ac15da and b3b90f9c). A trial with 2 ps of hold margin in the ECO cost
+27 ps of setup and was dropped. The final layout needed neither fix and ended
+with no slew violation in the flow, setup +28.8 ps at SS and hold +6.5 ps at
+FF.
+
+``signoff run signoff/punata_1066.toml`` on it gave SIGNOFF PASS (30 passed,
+record 20 of 20 within 2% of release 1.1's rows). The table compares it with
+release 1.1's sign-off, with ``make base-record REVISION=1066`` for the
+groups.
+
+=================================  ==========================  ==========================
+Figure                             Release 1.1 (1fadaf62)      With spares (966e6a31)
+=================================  ==========================  ==========================
+setup WNS at SS, all groups        +41.1 ps                    +39.7 ps
+clk register to register           +47.1 ps                    +39.3 ps
+input to register                  +56.8 ps                    +49.4 ps
+input to output (sign-off)         +41.1 ps                    +46.4 ps
+into macros                        +120.4 ps                   +105.3 ps
+out of macros                      +432.9 ps                   +443.2 ps
+hold WNS at FF (10 ps)             +6.6 ps                     +5.7 ps
+worst data transition at SS        69.5 ps (limit 75)          70.0 ps
+cells after the closing ECO        103,240                     105,011 (2,210 spares)
+hold buffers                       9,943, 5.40%                9,199, 4.79%
+SLVT share of cells                7.5%                        7.1%
+utilization at the floorplan       51.90%                      51.90%
+utilization, routed (sign-off)     64.3%                       64.8%
+clk insertion, mean, SS / FF       272.3 / 162.9 ps            255.9 / 151.8 ps
+clk port-register skew, SS         14.4 ps (sign-off)          12.2 ps (sign-off)
+port registers' spread, SS         28.6 ps (target 30)         19.9 ps
+clk skew over all registers        32.3 ps                     34.0 ps
+macros' clock lead at FF           37.1 to 46.2 ps (aim 40)    38.4 to 45.0 ps
+power at the workload (TT)         136.8 mW                    137.0 mW
+static drop, VDD / VSS             1.31% / 1.30%               1.31% / 1.30%
+spare clusters                     none                        170
+spare area                         none                        245.4 um2, 1.64% of cells
+reach, placed / final (limit 15)   none                        12.64 / 12.74 um
+spare flops on clk / ring_clk      none                        164 / 6
+spares' power, internal            none                        0.220 mW (0.27%)
+spares' leakage                    none                        0.0024 mW (0.10%)
+=================================  ==========================  ==========================
+
+The spares' power comes from sign-off's table of instances
+(``scripts/spare_power.py build/signoff/1066/power/instances.tsv``), and is
+almost all the spare flops' clock pins. Their area is 1.64% of the cell area
+where the plan expected about 1%, because the reach holds every kind within
+15 um (a cluster per 278 um2 of standard-cell area plus 42 in the gaps and
+52 where the lattice left a bin out of reach), and the distance wins over the
+area. The ring_clk clusters are the six within 15 um of the ring node, and
+``crossings`` passed with 111 crossings. Sign-off's
+structure check passed with no allowance for the spares: their open outputs
+and tied inputs are not ports, so the configuration lists none.
+
 Not covered
 -----------
 
