@@ -315,18 +315,18 @@ on input transitions.
 Clock      Corner  Mean insertion   Port registers about the
                                     mean (sign-off)
 =========  ======  ===============  ==========================
-clk        SS      272.3 ps         14.4 ps at most
-clk        TT      202.6 ps         11.0 ps at most
-clk        FF      162.9 ps         10.0 ps at most
-ring_clk   SS      78.3 ps          0.4 ps at most
-ring_clk   FF      47.7 ps          0.4 ps at most
+clk        SS      255.9 ps         12.2 ps at most
+clk        TT      189.3 ps         10.5 ps at most
+clk        FF      151.8 ps         10.8 ps at most
+ring_clk   SS      80.0 ps          1.1 ps at most
+ring_clk   FF      48.4 ps          0.7 ps at most
 =========  ======  ===============  ==========================
 
-Sign-off of the speed grade gave setup +41.1 ps at SS (``l2_rel_valid`` to
-``l2_acq_ready``) and hold +6.6 ps at FF with 10 ps of uncertainty, and every
-port met its budget at every corner. The block drew 136.8 mW at the workload
-at 0.9375 ns, with the macros counted at 3.2 mW per 256x64 and 2.2 mW per
-other macro.
+Sign-off of the speed grade gave setup +39.7 ps at SS (a register-to-register
+path in ``u_east``; ``l2_rel_valid`` to ``l2_acq_ready`` has +46.4 ps) and hold
++5.7 ps at FF with 10 ps of uncertainty, and every port met its budget at
+every corner. The block drew 137.0 mW at the workload at 0.9375 ns, with the
+macros counted at 3.2 mW per 256x64 and 2.2 mW per other macro.
 
 ======  ===========================  ===================================  ===============
 Net     Block's drop                 Worst place                          Left to the SoC
@@ -345,8 +345,10 @@ and the others do, as traced from the speed grade's netlist. ``make views
 REVISION=1066`` writes its views under ``build/views/1066`` with the file
 names of the next section, and its SDC gives ``clk`` at 937.5 ps.
 
-The figures are those of the speed grade's sign-off on the layout built at
-4b3aa5b, recorded at f1f3632 (run record "The 1,066 MHz speed grade").
+The figures are those of the speed grade's sign-off on its layout with spare
+cells (DEF 966e6a31), built at 2b7bdbc (run record "The 1,066 MHz speed
+grade", section Spare cells). The speed grade of release 1.1 (DEF 1fadaf62)
+is superseded by it and stays buildable from commit f1f3632.
 
 The input-to-output path
 ------------------------
@@ -354,8 +356,11 @@ The input-to-output path
 ``l2_acq_ready`` follows ``l2_rel_valid`` through the input buffer, one NOR
 gate and the output buffer, so the L2 both launches and captures this path.
 Between its two 400 ps budgets it leaves us 107.5 ps (937.5 ps less 30 ps of
-setup uncertainty and 800 ps), and it is the speed grade's worst setup path.
-Sign-off reads it at +41.1 ps at SS. A plain session of the layout tool on the
+setup uncertainty and 800 ps). In release 1.1 it was the speed grade's worst
+setup path, and the figures of this section are that release's. On the
+layout with spares sign-off reads it at +46.4 ps and the same plain session
+at +9.2 ps, apart for the same cause. In release 1.1 sign-off read it at
++41.1 ps at SS. A plain session of the layout tool on the
 views' netlist, SPEF and functional SDC reads +1.2 ps, the figure that ``make
 views-check REVISION=1066`` reports for its functional SDC. Both delays of the
 path count from one reference register's clock pin, which is
@@ -436,6 +441,36 @@ of release 1.1 (commit f1f3632) and the speed grade's whole sign-off of the
 same release, whose timing reports give the sign-off columns. The layout
 tool's and OpenROAD's readings beyond ``make views-check`` are sessions on
 those views outside the flow.
+
+Spare cells and fixes after tapeout
+-----------------------------------
+
+The speed grade holds 170 clusters of spare cells, 2,210 instances named
+``spare_cNNN_KIND`` (NNN the cluster), so that a functional fix found after
+its tapeout changes only metal and via masks. The base and the second
+stepping have none, and a fix to them needs new base layers. Each cluster has
+two INVx1, a BUFx2, an INVx3, a BUFx4f, a NAND2x1, a NOR2x1, an AOI22x1, an
+OAI22x1, an XOR2x1, an SDFHx1 and a tie-high and a tie-low cell, all LVT. The
+clusters lie on a lattice over the standard-cell area, with a column in every
+gap between macros, and every standard cell is within 12.74 um (Manhattan)
+of a spare of each kind. The spare flops are clocked by ``clk`` through its
+tree, except the six clusters within 15 um of the ring node, whose flops are
+on ``ring_clk``; none is on a scan chain. Inputs are tied (NAND2 and AOI22
+high, the rest low) and outputs are open, so the spares draw only leakage and
+their flops' clock power, 0.22 mW in all.
+
+A fix is written as a patch in the netlist's names (``tests/cases/
+metal_dry_run.patch`` shows the format) and applied by ``make metal
+REVISION=1066_metal METAL_PATCH=FILE``. The stage takes the nearest free
+spare of each kind that the patch names, rewires it and routes the patch's
+nets on M2 to M5 with every other wire held, and refuses a net that its spare
+cannot drive within 75 ps at SS. The new database, GDS, netlist and SDC are in
+``build/flow_1066_metal/6_2_metal.*``, and ``signoff/punata_1066_metal.toml``
+signs them off with the base layers, ports, pins, clock tree and M6 to M9
+frozen against the speed grade. A dry run that keeps the function shows the
+stage working (run record "Metal-only ECO dry run"). The views of such a
+revision are written as for the speed grade, and only its GDS, SPEF, netlist
+and Liberty change.
 
 Hand-off views
 ==============
