@@ -157,6 +157,22 @@ reset bound of the speed grade has a ``-to``, so the models leave it out, as
 they do the crossings; the two reset ports are not compared.
 ``make pin-order-check`` finds the speed grade's DEF in the base's pin order.
 
+The speed grade with spares
+---------------------------
+
+``make views-check REVISION=1066`` at 7ad5fb4, on four threads, wrote the
+views of the speed grade with 170 spare clusters (DEF 966e6a31) and read each
+back in 55 s, and every check passed. The LEF matches the base's die and its
+1,380 pins, and the LVS netlist links with 478,082 instances, the DEF's
+components. The views' SPEF gives the stage's report exactly: setup +28.8 ps
+and hold +22.5 ps at SS, setup +184.0 ps and hold +6.5 ps at FF. From the
+netlist and the written SDC, func gives +9.2 ps setup and +0.4 ps hold at SS,
+the input-to-output path read as the layout tool reads it (integration notes,
+The input-to-output path), and shift +644.4 ps and +0.4 ps. The models lie
+within 2.7 ps of the flat block at SS and TT and 2.1 ps at FF. These views
+supersede those of release 1.1 above, whose figures stay as that release's
+record.
+
 Not checked
 -----------
 
