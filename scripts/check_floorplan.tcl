@@ -378,13 +378,18 @@ if {$stage eq "placed"} {
     }
   }
 
+  # Spare flops stay off the chains by design
   set all_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
       incr all_flops
     }
   }
-  check [expr {[dict size $stitched] == $all_flops}] "[dict size $stitched] of $all_flops scan flops on a chain"
+  check [expr {[dict size $stitched] == $all_flops}] "[dict size $stitched] of $all_flops scan flops on a chain, $spare_flops spare flops off them"
   set clk_lengths {}
   for {set chain 0} {$chain <= 14} {incr chain} {
     lappend clk_lengths [dict get $lengths $chain]
