@@ -22,19 +22,37 @@ punata_1066,bench_drain_lines_per_kcycle,500
 punata_1066,bench_walk_cycles,256
 punata_1066,bench_west_beats_per_kcycle,1437
 punata_1066,bench_writeback_latency_cycles,6
-punata_1066,cell_area_um2,14794.5
+punata_1066,cell_area_um2,14975.3
 punata_1066,core_area_um2,33886.9
 punata_1066,die_area_um2,33886.9
 punata_1066,excepted_endpoints,11422
 punata_1066,exceptions,12
-punata_1066,hold_slack_ns,0.006586
+punata_1066,hold_slack_ns,0.005683
 punata_1066,max_delays_ns,10.9375
 punata_1066,period_ns,0.9375
-punata_1066,power_mw,136.842
-punata_1066,setup_slack_ns,0.041103
+punata_1066,power_mw,136.998
+punata_1066,setup_slack_ns,0.039727
 punata_1066,synth_cells,62736
 punata_1066,timed_endpoints,70666
-punata_1066,wire_length_um,770641
+punata_1066,wire_length_um,773512
+punata_1066_metal,bench_classify_latency_cycles,5
+punata_1066_metal,bench_drain_lines_per_kcycle,500
+punata_1066_metal,bench_walk_cycles,256
+punata_1066_metal,bench_west_beats_per_kcycle,1437
+punata_1066_metal,bench_writeback_latency_cycles,6
+punata_1066_metal,cell_area_um2,14975.3
+punata_1066_metal,core_area_um2,33886.9
+punata_1066_metal,die_area_um2,33886.9
+punata_1066_metal,excepted_endpoints,11422
+punata_1066_metal,exceptions,12
+punata_1066_metal,hold_slack_ns,0.005683
+punata_1066_metal,max_delays_ns,10.9375
+punata_1066_metal,period_ns,0.9375
+punata_1066_metal,power_mw,136.998
+punata_1066_metal,setup_slack_ns,0.039727
+punata_1066_metal,synth_cells,62736
+punata_1066_metal,timed_endpoints,70666
+punata_1066_metal,wire_length_um,773543
 punata_eco,bench_classify_latency_cycles,5
 punata_eco,bench_drain_lines_per_kcycle,500
 punata_eco,bench_walk_cycles,256
