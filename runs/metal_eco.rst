@@ -102,13 +102,26 @@ stage refused it before routing::
 
     metal: refused: net metal_overload, driven by spare_c049_inv_1/Y (INVx1_ASAP7_75t_L): 10 pins, 6.30 fF, transition 80.3 ps, over the 75 ps limit
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_REVISIONS="1066 1066_metal" RECORD=--record`` on a
+fresh clone of b001c79 rebuilt the speed grade to the same DEF (966e6a31)
+and the dry run to DEF dd42b92e, equal to the run above, and gave SIGNOFF
+PASS for ``signoff/punata_1066_metal.toml``: equivalence with the
+synthesized netlist, DRC, LVS, slack and the frozen table (base layers,
+ports, pins, pin order, outline, clock tree, M6 to M9 and V5 to V8 against
+the speed grade's DEF). The wiring check, its bad case and the refusal passed
+in the same run, and so did the scan shift and the four-state reset check on
+the dry run's netlist. M1 is not in sign-off's frozen layers, because it
+counts the new VIA12 cuts on the spares' pins as M1 changes.
+
 What was not run
 ----------------
 
-Sign-off was not run on the dry run, and its configuration
-(``signoff/punata_1066_metal.toml`` with its frozen table) is not written
-yet, so equivalence with the synthesized netlist, DRC, LVS and the frozen
-layers are unchecked. The stage's database is read from the spliced DEF, so
-it loses the dont_touch marks of the spares. The global router of the
-scratch session does not count the held wiring against its capacity, which
-for a few short nets only moves work to the detailed router.
+The dry run has not been in a release run. The stage's database is read from
+the spliced DEF, so it loses the dont_touch marks of the spares; sign-off
+reads the DEF and does not need them, but a repair run on that database
+could size them. The global router of the scratch session does not count the
+held wiring against its capacity, which for a few short nets only moves work
+to the detailed router.
