@@ -136,3 +136,28 @@ here, and fails every target.
 Not run here: the hand-off views and their read-back (``make views`` and
 ``make views-check``), which ``runs/views.rst`` records, and CI's equivalence
 and early checks, which CI runs.
+
+The speed grade with spares
+---------------------------
+
+``make signoff SIGNOFF_REVISIONS="1066 1066_metal" RECORD=--record`` on a
+fresh clone of b001c79, with ``build/`` empty and an empty home folder, took
+67 minutes and wrote the rows of ``runs/signoff.csv`` for ``punata_1066``
+and ``punata_1066_metal``. It was not a release run::
+
+  PASS  released-layouts             released layouts: both equal release 1.0
+  PASS  signoff-1066                 SIGNOFF PASS punata_1066: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  signoff-1066_metal           SIGNOFF PASS punata_1066_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS  layout-targets-1066_metal    wiring check: pass, 105021 nets compared, 7 patch nets routed again, every other net's wiring and SPECIALNETS unchanged
+  FAIL  floorplan-targets-1066       see build/signoff/logs/floorplan-targets-1066.log: make[1]: *** [Makefile:202: check-floorplan] Error 1
+  PASS  spare-reach-1066             final: reach 12.74 um (oai22 from _065072_), limit 15 um: pass
+  PASS  metal-refusal-1066-metal     metal-refusal: the stage refused the patch on metal_overload, as it must
+  make signoff: 27 passed, 1 missed, at b001c79, 67 min
+
+The miss read ``FAIL: 16706 of 16876 scan flops on a chain``: the check
+counted the 170 spare flops, which stay off the chains by design. At 7132b20
+it counts them apart, and ``make check-floorplan REVISION=1066`` passes on
+the same database (``16706 of 16706 scan flops on a chain, 170 spare flops
+off them``), with its bad case still failing. The base and the second
+stepping were rebuilt to their released DEFs but not signed off again, and
+no release run of release 1.2 has been made.
