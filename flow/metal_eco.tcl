@@ -280,6 +280,17 @@ if {$step eq "edit"} {
   puts "metal: [dict size $touched] nets to route"
   write_def $stage.patched.def
 
+  # A DEF carries no dont_touch marks: list them, as they stand after the
+  # patch, for the save step
+  set marks [open $stage.dont_touch w]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { puts $marks "inst [$inst getName]" }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { puts $marks "net [$net getName]" }
+  }
+  close $marks
+
 } elseif {$step eq "save"} {
   # database and constraints of the spliced DEF
   set_thread_count $::env(THREADS)
@@ -291,6 +302,20 @@ if {$step eq "edit"} {
     read_liberty $lib
   }
   read_def $stage.spliced.def
+  set block [ord::get_db_block]
+  set count 0
+  set marks [open $stage.dont_touch]
+  foreach line [split [string trim [read $marks]] \n] {
+    lassign $line kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+      error "metal: the spliced layout has no $kind $name, which was dont_touch"
+    }
+    $object setDoNotTouch 1
+    incr count
+  }
+  close $marks
+  puts "metal: $count dont_touch marks restored"
   write_db $stage.odb
 
   set ::scan_controls_free 1

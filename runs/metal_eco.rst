@@ -120,8 +120,9 @@ What was not run
 ----------------
 
 The dry run has not been in a release run. The stage's database is read from
-the spliced DEF, so it loses the dont_touch marks of the spares; sign-off
-reads the DEF and does not need them, but a repair run on that database
-could size them. The global router of the scratch session does not count the
+the spliced DEF, which carries no dont_touch marks: the edit step lists them
+and the save step sets them again (6,824 marks, 2,040 of them on spare
+instances and 340 on their tie nets, at the commit that added the step; the
+DEF stayed dd42b92e). The global router of the scratch session does not count the
 held wiring against its capacity, which for a few short nets only moves work
 to the detailed router.
