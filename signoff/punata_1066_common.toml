@@ -110,6 +110,18 @@ what = "constant_output"
 names = ["ace_awlen[1]", "ace_awlen[2]", "ace_awlen[3]", "ace_awlen[4]", "ace_awlen[5]", "ace_awlen[6]", "ace_awlen[7]"]
 reason = "a write carries one or two 256-bit beats, so AWLEN is 0 or 1 and its upper seven bits are always low"
 
+# extra bench
+# Open merge entries closed under a gapless stream of one-beat writebacks, a
+# case that the locked testbench has no run for
+[[extra_bench]]
+top = "punata_closes_tb"
+files = ["sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv",
+         "sim/INVx1_ASAP7_75t_L.sv", "sim/OR2x2_ASAP7_75t_L.sv", "sim/OA21x2_ASAP7_75t_L.sv",
+         "tests/punata_closes_tb.sv"]
+inc = ["tb"]
+plusargs = ["+phase=classify", "+phase=reclass", "+phase=release"]
+timescale = "1ns/1ps"
+
 # mutants
 [[mutants.keep]]
 module = "punata_clock_gate"
