@@ -1,26 +1,45 @@
-# Testbench runs in Poppy, the same runs that design.json gives sign-off's
-# Verilator bench. A run passes only with exit 0 and its BENCH PASS line.
+# Testbench runs in Poppy: the runs that design.json gives sign-off's Verilator
+# bench, then those of each extra bench in the base's sign-off configuration.
+# A run passes only with exit 0 and its BENCH PASS line.
 
 POPPY     ?= poppy
 SIM_DIR   ?= build/sim
 SIM_SEED  ?= 1
 SIM_THREADS ?= 2
+SIM_CONFIG ?= signoff/punata.toml
+
+# A file list for each bench, cell models first, and runs.txt with one line a
+# run: top, file list, timescale and plusargs
+define SIM_LISTS
+import json, tomllib
+design = json.load(open("design.json"))
+extra = tomllib.load(open("$(SIM_CONFIG)", "rb")).get("extra_bench", [])
+with open("$(SIM_DIR)/runs.txt", "w") as runs:
+    for index, bench in enumerate([design["bench"]] + extra):
+        models = [f for f in bench["files"] if f.startswith("sim/")]
+        files = ["-DFUNCTIONAL"] + ["+incdir+" + folder for folder in bench.get("inc", [])] + models + design["files"]
+        files += [f for f in bench["files"] if f not in models]
+        name = "files.f" if index == 0 else "files_" + bench["top"] + ".f"
+        with open("$(SIM_DIR)/" + name, "w") as listed:
+            print("\n".join(files), file=listed)
+        for run in bench["plusargs"]:
+            print(bench["top"], name, bench.get("timescale", "1ns/1ps"), run, file=runs)
+endef
+export SIM_LISTS
 
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
-	@python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
-	  models = [f for f in b["files"] if f.startswith("sim/")]; \
-	  print("\n".join(["-DFUNCTIONAL"] + models + d["files"] + [f for f in b["files"] if f not in models]))' > $(SIM_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
+	@python3 -c "$$SIM_LISTS"
 	@status=0; index=0; \
-	while read -r run; do \
+	while read -r top files timescale run; do \
 	  index=$$((index + 1)); log=$(SIM_DIR)/run$$index.log; \
-	  if timeout 300 $(POPPY) sim -f $(SIM_DIR)/files.f --top punata_tb --timescale 1ns/1ps \
+	  if timeout 300 $(POPPY) sim -f $(SIM_DIR)/$$files --top $$top --timescale $$timescale \
 	       --seed $(SIM_SEED) --threads $(SIM_THREADS) $$run > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
-	    echo "sim pass: $$run"; \
+	    echo "sim pass: $$top $$run"; \
 	  else \
-	    echo "sim FAIL: $$run (see $$log)"; tail -n 5 $$log; status=1; \
+	    echo "sim FAIL: $$top $$run (see $$log)"; tail -n 5 $$log; status=1; \
 	  fi; \
 	done < $(SIM_DIR)/runs.txt; \
+	test $$index -gt 0 || { echo "sim FAIL: no runs listed"; status=1; }; \
 	exit $$status
