@@ -312,7 +312,7 @@ revision_check_1066       = check-layout REVISION=1066
 revision_config_1066_metal = punata_1066_metal
 revision_db_1066_metal     = build/flow_1066_metal/6_2_metal
 revision_check_1066_metal  = check-wiring REVISION=1066_metal
-SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad check-stepping-bad \
+SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad sim-closes-bad check-stepping-bad \
                       pin-order-check-bad released-layouts-bad
 SIGNOFF_BAD_CASES_1066 ?= check-floorplan-bad check-layout-bad spare-reach-bad
 SIGNOFF_BAD_CASES_1066_metal ?= check-wiring-bad metal-refusal
@@ -395,7 +395,7 @@ signoff-function:
 
 # What CI runs on every landing. Every step runs, and the last line counts
 # the steps that passed and failed.
-CI_STEPS = signoff-function sim reset-x reset-x-bad ci-flow check-floorplan-bad scan-sim scan-sim-bad equivalence early
+CI_STEPS = signoff-function sim sim-closes-bad reset-x reset-x-bad ci-flow check-floorplan-bad scan-sim scan-sim-bad equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
