@@ -15,6 +15,19 @@ its spare cells and metal-only ECO stage.
 Sections named in the table are those of the specification (Punata-RCA
 specification) unless the interface (Punata-RCA interface) is named.
 
+Runs named ``test=...`` are those of the testbench. One more case has a bench
+of its own, ``tests/punata_closes_tb.sv``, because the testbench's files are
+locked for sign-off. Eight store-throughs wait in open merge entries while
+one-beat writebacks to new lines arrive on every cycle. A classify request of
+one of those lines, a reclassification of their page or a release (runs
+``phase=classify``, ``phase=reclass`` and ``phase=release``) must then send the
+entries east, each once and as stored, and finish within 1,000 cycles, while
+the stream still takes at least 900 writebacks. This checks the close turn. A
+close that waits behind a writeback in the merge buffer's first slot register
+gets the next slot, because the write path holds its next lookup back for one
+cycle. Sign-off counts the bench for coverage and mutants but not at a
+release, and ``make sim`` runs it as well.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 8 33 30 22
