@@ -1,0 +1,111 @@
+Mutation survivors
+==================
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic, and the testbench must catch 85% and 70% of them. With the
+testbench alone, two drawn mutants of ours survived that change what the agent
+does: the write path's close turn and the fence's settle count. We answered
+the first with a new bench and kept the second, for the reasons below. Two
+more survivors in the merge buffer (numbers 30 and 92 of the draw) are the two
+that the README counts as equivalent, and they are not taken up here.
+
+Close turn
+----------
+
+When the sequencer of the merge buffer has a close to make while a writeback
+holds its first slot register, ``close_turn`` rises and the write path holds
+back its next table lookup for one cycle, so that the close gets the slot.
+The mutant ``rtl/punata_write_path.sv:57: '!close_turn' stuck at 1`` drops
+that yield. The testbench's pressure case did not see it, because every store
+that lands there leaves a gap in the writeback stream, and the close takes the
+gap.
+
+The testbench under ``tb/`` is locked, so the case is an extra bench,
+``tests/punata_closes_tb.sv``, in the sign-off configurations of the base,
+the second stepping and the speed grade. Eight store-throughs wait in open
+entries while one-beat writebacks to new lines arrive on every cycle, and 100
+cycles into that stream a classify request of one of the lines, a
+reclassification of their page or a release arrives (``+phase=classify``,
+``reclass``, ``release``). The entries must leave east and the request must
+finish within 1,000 cycles, while the stream still takes at least 900
+writebacks. On the RTL of 350d724 in the simulator (``make sim``)::
+
+  classify under one-beat writebacks: done 41 cycles after the request, 997 writebacks taken in 1000 cycles
+  reclass under one-beat writebacks: done 70 cycles after the request, 984 writebacks taken in 1000 cycles
+  release under one-beat writebacks: done 294 cycles after the request, 990 writebacks taken in 1000 cycles
+
+With the mutant (``tests/cases/closes_bad.patch``, ``make sim-closes-bad`` at
+175f32a) no entry leaves east while the stream runs::
+
+  BENCH FAIL cycle 1437: classify under one-beat writebacks: merge entries of page 00000d54 not sent east in 1000 cycles: 1
+  BENCH FAIL cycle 1437: reclass under one-beat writebacks: merge entries of page 00000d54 not sent east in 1000 cycles: 8
+  BENCH FAIL cycle 1437: release under one-beat writebacks: merge entries of page 00000d54 not sent east in 1000 cycles: 8
+
+Sign-off at 22d590b (``--only coverage,mutants``) ran the three runs in
+Verilator with the same figures, and caught the mutant, number 90 of the
+draw, with ``punata_closes_tb.phase=classify``. The bench check runs the
+testbench alone and does not build the extra bench, and an extra bench does
+not count at a release.
+
+==================================  ===================  ===================
+Sign-off at 22d590b                 testbench alone      with the extra bench
+==================================  ===================  ===================
+mutants caught, all modules         28 of 30 (93.3%)     28 of 30 (93.3%)
+mutants caught, control             18 of 20 (90%)       19 of 20 (95%)
+lines covered                       99.3%                99.3%
+branches covered                    98.5%                98.5%
+==================================  ===================  ===================
+
+The survivors left are number 3 (the fence's settle count, below), 30
+(``open_any`` stuck at 1 in the merge buffer's close sequencer) and 92
+(``out_valid`` stuck at 1 in the enable of the merge buffer's held-data
+gate).
+
+Fence settle count
+------------------
+
+After the walk has ended and every line command is answered, the fence
+counts three cycles in SETTLE and then waits in DRAIN until no tagged write is
+left, when it pulses the done signal. The mutant
+``rtl/punata_fence.sv:75: u_fence.settle_count[1] stuck at 0`` loads 1 in
+place of 3, so SETTLE lasts one cycle and the pulse can come two cycles
+earlier.
+
+No rule of the interface sees the difference. Every counted write is tagged
+from its acceptance until its B response, and ``fence_tags_any`` covers every
+place that a tagged write passes. Tags are given only while the window
+(QUIESCE, START and WALK) is open, and the window closes only once the last
+answer has been counted and compared, three cycles after it. After that no
+write is newly tagged, so ``fence_tags_any`` can only fall, and DRAIN sees the
+same writes whether it starts one cycle or three after the window. The
+interface's done conditions (the walk has ended, every command is answered,
+each counted write has its B response) are then met two cycles before the
+pulse of the RTL, and the interface states no minimum time to the pulse. The
+settle cycles are redundant logic that no test can tell apart, which the
+mutation bars allow for.
+
+We backed this with a scratch copy of the testbench that also reads
+``u_fence.state`` and ``fence_tags_any``, on the RTL and testbench of
+3a2d7d0 (the RTL is unchanged since 0f4145b). It was not committed, since a
+bench must not reach into the design.
+
+==========================================  ===========  =====  ========
+Runs                                        Completions  Rises  Mutant
+==========================================  ===========  =====  ========
+ten testbench runs, random seeds 3 to 40    994          0      all pass
+216 timed releases, then a flush            217          0      all pass
+==========================================  ===========  =====  ========
+
+A completion is an acquire or release that reached SETTLE, a rise is
+``fence_tags_any`` going high in a cycle after SETTLE or DRAIN, and the last
+column is the same runs with the mutant. In the 216 releases the
+L2 holds one dirty shared-written way, answers after 0 to 5 cycles, the fabric
+returns B after 0 to 5 cycles, and two writebacks of other lines are offered in
+steps of two cycles from about four cycles before the last answer to six
+after it. Every done pulse of these releases
+came in the same cycle on the RTL and on the mutant, since the tagged
+writebacks' B responses bound it, and only the final release that empties the
+buffer pulsed two cycles earlier on the mutant (cycle 70,957 against 70,959).
+
+Not checked: the two merge-buffer survivors, and the extra bench on the
+netlists, which sign-off's gate-level check does not run.
