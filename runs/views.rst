@@ -33,6 +33,12 @@ leaves out exceptions given with ``-through`` or ``-to``. Ours that have a
 ``-to`` are the bounds between clk and ring_clk, which lie inside the block and
 touch no port.
 
+A session with several corners loaded would give the fast model the slow
+corner's clock-to-output and hide hold misses at the top. The speed grade's
+models with spares (built at 7ad5fb4) show each corner's own delay: the
+clock-to-output of ``ace_awvalid``, rising, at the smallest load is 350.3 ps
+in ``punata_func_ss.lib``, 252.4 ps at TT and 196.1 ps at FF.
+
 Building the views took about six minutes: 32 to 40 s for the layout session
 (LEF, netlists, extraction), 10 to 12 s for each SDC, 38 to 52 s for each of
 the six models.
