@@ -6,8 +6,10 @@ control logic, and the testbench must catch 85% and 70% of them. With the
 testbench alone, two drawn mutants of ours survived that change what the agent
 does: the write path's close turn and the fence's settle count. We answered
 the first with a new bench and kept the second, for the reasons below. Two
-more survivors in the merge buffer (numbers 30 and 92 of the draw) are the two
-that the README counts as equivalent, and they are not taken up here.
+more survivors in the merge buffer (numbers 30 and 92 of the draw) change
+nothing at the ports. One is a redundant term of the close sequencer and the
+other the power-saving part of a clock gate's enable, as the last two sections
+show.
 
 Close turn
 ----------
@@ -107,5 +109,105 @@ came in the same cycle on the RTL and on the mutant, since the tagged
 writebacks' B responses bound it, and only the final release that empties the
 buffer pulsed two cycles earlier on the mutant (cycle 70,957 against 70,959).
 
-Not checked: the two merge-buffer survivors, and the extra bench on the
-netlists, which sign-off's gate-level check does not run.
+Open entry under pressure
+-------------------------
+
+The close sequencer picks its next candidate one cycle ahead from
+``available``, the open entries other than the current candidate. A tagged or
+probed entry comes first. Under pressure it takes the next available entry
+after the rotating pointer, or else the lowest one, and ``open_any`` says that
+there is one. The candidate is valid when ``wanted_any | (pressure &
+open_any)``, and ``open_any`` feeds nothing else. The mutant
+``rtl/punata_merge_buffer.sv:359: the value after 'if (available[e]) begin'
+stuck at 1 ... open_any`` holds ``open_any`` high, so under pressure with no
+entry available it would make a candidate of entry 0.
+
+Pressure never comes without an available entry. ``pressure`` is
+``open_count > ENTRIES - 8``, and ``open_count`` rises at the edge where an
+allocated entry opens and falls one cycle after a close, through
+``closed_last``. It therefore equals the number of open entries plus
+``closed_last``, for three reasons.
+
+* An allocation opens exactly one entry, the lowest free one, and a free entry
+  is never open. Entries are freed only from the close-order queue, which the
+  east side fills two cycles after each close.
+* A close, by a writeback or by the sequencer, clears exactly one entry, and
+  both kinds check that the entry is open in that cycle.
+* An allocation and a close never meet one entry in one cycle, since one needs
+  it free and the other open.
+
+Under pressure at least ENTRIES - 8 entries are open (16 at
+MERGE_ENTRIES = 24), and at least 15 are available once the candidate is left
+out. So ``pressure`` implies ``open_any``, the mutant changes no register, and
+no test can catch it. The term is redundant logic, which the mutation bars
+allow for.
+
+We checked the count and the bound with a scratch copy of the RTL of ea6a9d2
+(the merge buffer is unchanged since 07b3e7b) that counts, in every cycle after
+reset, the cycles of pressure, those without an available entry, the fewest
+available entries under pressure, and every cycle where ``open_count`` differs
+from the open entries plus ``closed_last``. It ran the 13 runs of ``make sim``
+(the testbench and the extra bench) and 40 more random runs of the testbench.
+The same runs were repeated on copies with each mutant put in by hand. None of
+these copies was committed, since the RTL carries no system task and a bench
+must not reach into the design.
+
+====================================  =======  ========  ============  =========  ==========
+Runs                                  Cycles   Pressure  No entry      Fewest     Count
+                                                         available     available  mismatches
+====================================  =======  ========  ============  =========  ==========
+``make sim``, 13 runs                 154,439  17,554    0             15         0
+testbench random, seeds 3 to 42       427,207  21,271    0             15         0
+====================================  =======  ========  ============  =========  ==========
+
+The sequencer made 14,781 and 20,310 closes under pressure in these runs. The
+fewest available entries met the bound of 15 exactly. With the mutant every
+run passes and prints the same lines as on the RTL.
+
+Held byte-valid row
+-------------------
+
+A two-beat drain reads the entry's byte-valid row with its first beat and keeps
+it in ``held_valid``, which gives the second beat its strobes
+(``beat_valid_row``). The register's clock gate opens on
+``out_valid & out_first``. The mutant
+``rtl/punata_merge_buffer.sv:709: u_merge_buffer.out_valid stuck at 1 in
+'out_valid & out_first' ... held_clk`` opens it whenever ``out_first`` is high,
+which it stays after a one-beat drain until the next drain read. In those idle
+cycles the register loads whatever the byte-valid macro's read port shows.
+
+``held_valid`` is used only while ``out_first`` is low. That starts with a
+second beat and lasts through the idle cycles after it, in which
+``drain_strb`` still follows ``held_valid`` while ``drain_valid`` is low.
+``out_first`` falls only at an edge where ``second_pending`` is high, and in
+that cycle the first beat is out, with ``out_valid`` and ``out_first`` both
+high, because all three follow the drain start of the cycle before. The gates
+of the RTL and of the mutant both open at that edge and load the same row.
+Until the next drain read ``out_first`` stays low, and the mutant's extra loads
+need it high. The register therefore holds the same value in every cycle where
+it is read, and ``drain_strb`` is the same in every cycle, valid or not. The
+mutant costs only clock power, 64 flops loading in idle cycles, and no stated
+rule sees that. ``out_valid`` is the power-saving term of the enable that
+sign-off's proof allows for, but the proof did not decide this mutant within
+its time.
+
+The same scratch copy kept a second register that loads on ``out_first``
+alone, as the mutant's does. It compared that register with ``held_valid`` in
+every cycle with ``out_first`` low, and the strobes that it gives with
+``drain_strb`` in every cycle after reset. An extra load is a cycle with
+``out_first`` high and ``out_valid`` low, where only the mutant's gate opens.
+
+====================================  ===========  ======  ===========  ========  ======
+Runs                                  Extra loads  Second  Cycles       Register  Strobes
+                                                   beats   reading it   differs   differ
+====================================  ===========  ======  ===========  ========  ======
+``make sim``, 13 runs                 75,961       4,870   46,507       0         0
+testbench random, seeds 3 to 42       114,456      22,759  266,540      0         0
+====================================  ===========  ======  ===========  ========  ======
+
+With the mutant every run passes and prints the same lines as on the RTL.
+
+Not checked: the extra bench on the netlists, which sign-off's gate-level check
+does not run. Neither merge-buffer argument rests on a formal proof, and
+sign-off was not run again for them, since no RTL or bench changed, so the draw
+at 22d590b stands with both as survivors.
