@@ -69,4 +69,4 @@ Records
 * ``views.rst``: the hand-off views of every revision and their read-back
 * ``make_signoff.rst``: ``make signoff`` from a fresh clone, and releases 1.0 and 1.1
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
-* ``mutants.rst``: the close-turn survivor caught by an extra bench, and why the fence's settle-count survivor stays
+* ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports
