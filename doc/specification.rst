@@ -202,9 +202,10 @@ Merge close and drain
 
 An open entry is closed when
 
-* fewer than eight entries are free and it is the next open entry after the
-  last one closed this way (a rotating pointer, which reaches every open
-  entry in turn),
+* more than MERGE_ENTRIES - 8 entries are open and it is the next open entry
+  after the last one closed this way (a rotating pointer, which reaches every
+  open entry in turn). Closed entries that wait for the drain are not counted,
+  so fewer than eight entries can be free while no entry is closed for room,
 * a writeback or a classify request of its line arrives,
 * a release is accepted (every open entry of the closing epoch), or
 * a reclassification snapshot covers its page.
@@ -638,8 +639,8 @@ Merge entries
 -------------
 
 The data macros have 64 rows, two beats for each of 32 entries, and 32 is the
-largest size. With entries closed when fewer than eight are free, and store
-lines allocated at 0.5 per cycle, an entry stays open for about (32 - 8) / 0.5 =
+largest size. With entries closed for room when more than all but eight are
+open, and store lines allocated at 0.5 per cycle, an entry stays open for about (32 - 8) / 0.5 =
 48 cycles to gather stores to its line, or 32 cycles at 24 entries. The drain
 holds an entry for about three cycles after its close.
 
