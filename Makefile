@@ -11,9 +11,10 @@ DESIGN_JSON_base     = design.json
 DESIGN_JSON_stepping = design.json
 DESIGN_JSON_1066     = designs/punata_1066.json
 DESIGN_JSON_1066_metal = designs/punata_1066.json
+DESIGN_JSON_compact  = designs/punata_compact.json
 DESIGN_JSON = $(DESIGN_JSON_$(REVISION))
 ifeq ($(DESIGN_JSON),)
-$(error REVISION is base, stepping, 1066 or 1066_metal, not $(REVISION))
+$(error REVISION is base, stepping, 1066, 1066_metal or compact, not $(REVISION))
 endif
 json_list   = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL_FILES   = $(call json_list,d["files"])
@@ -32,6 +33,9 @@ endif
 ifeq ($(REVISION),1066_metal)
 include flow/settings_1066.mk
 include flow/metal.mk
+endif
+ifeq ($(REVISION),compact)
+include flow/settings_compact.mk
 endif
 include tools/tools.mk
 
@@ -77,8 +81,13 @@ synth:
 # floorplan, scan swap and power grid
 FP_SETTINGS = $(LAYOUT_SETTINGS) $(FLOORPLAN_SETTINGS)
 
-floorplan-2_1: synth $(if $(FLOORPLAN_BASE_DEF),base-layout)
+floorplan-2_1: $(if $(SYNTH_FROM_BASE),base-synth,synth) $(if $(FLOORPLAN_BASE_DEF)$(PIN_ORDER_DEF),base-layout)
 	$(call stage,2_1_floorplan,$(FLOW_DIR),$(FLOW_DIR)/2_1_floorplan.odb,$(SYNTH_DIR)/synth.done flow/floorplan.tcl flow/scan_cells.tcl $(LOAD_SCRIPTS) $(REVISION_FP_INPUTS),$(FP_SETTINGS) $(REVISION_FP_SETTINGS),$(run_layout) flow/floorplan.tcl)
+
+# The base's netlist, which a revision may lay out anew
+.PHONY: base-synth
+base-synth:
+	@$(MAKE) --no-print-directory synth REVISION=base
 
 # The base's routed layout, whose outline a revision may take over
 .PHONY: base-layout
@@ -123,6 +132,12 @@ cts: place
 
 route-5_1: cts
 	$(call stage,5_1_global_route,$(FLOW_DIR),$(FLOW_DIR)/5_1_global_route.odb,$(FLOW_DIR)/4_1_cts.done flow/global_route.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(ROUTE_SETTINGS),$(run_layout) flow/global_route.tcl)
+
+# Global-route usage per layer in the band between the macro rows
+.PHONY: band-congestion
+band-congestion: route-5_1
+	$(call stage,band_congestion,$(FLOW_DIR),$(FLOW_DIR)/reports/band_congestion.txt,$(FLOW_DIR)/5_1_global_route.done scripts/band_congestion.tcl,TECH_LEF ZONES,CHECK_DB=$(FLOW_DIR)/5_1_global_route.odb BAND_REPORT=$(FLOW_DIR)/reports/band_congestion.txt $(run_check) scripts/band_congestion.tcl)
+	@cat $(FLOW_DIR)/reports/band_congestion.txt
 
 route-5_2: route-5_1
 	$(call stage,5_2_detail_route,$(FLOW_DIR),$(FLOW_DIR)/5_2_detail_route.odb,$(FLOW_DIR)/5_1_global_route.done flow/detail_route.tcl $(CORNER_SCRIPTS),$(CORNER_SETTINGS) $(DETAIL_ROUTE_SETTINGS),$(run_layout) flow/detail_route.tcl)
@@ -200,8 +215,8 @@ check-place:
 CHECK_PLACED_DB ?= $(lastword $(wildcard $(FLOW_DIR)/3_3_place_gp.odb $(FLOW_DIR)/3_5_place_dp.odb))
 check-floorplan:
 	@status=0; \
-	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_DIR)/2_3_pdn.odb $(run_check) scripts/check_floorplan.tcl || status=1; \
-	CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(run_check) scripts/check_floorplan.tcl || status=1; \
+	CHECK_REVISION=$(REVISION) CHECK_STAGE=floorplan CHECK_DB=$(FLOW_DIR)/2_3_pdn.odb $(run_check) scripts/check_floorplan.tcl || status=1; \
+	CHECK_REVISION=$(REVISION) CHECK_STAGE=placed CHECK_DB=$(CHECK_PLACED_DB) $(run_check) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # The same check on databases spoiled by a bad-input case; it must fail
@@ -213,7 +228,8 @@ check-floorplan-bad:
 	if grep -q 'floorplan: .* checks fail' $$log && grep -q 'placed: .* checks fail' $$log && \
 	   { [ -z "$(FLOORPLAN_BASE_DEF)" ] || { grep -q '^FAIL: die' $$log && grep -q '^FAIL: .* macros off the base' $$log && \
 	     grep -q '^FAIL: .* signal pins differ' $$log && grep -q '^FAIL: power grid' $$log && \
-	     grep -q '^FAIL: utilization .* ceiling' $$log; }; }; then \
+	     grep -q '^FAIL: utilization .* ceiling' $$log; }; } && \
+	   { [ "$(REVISION)" != compact ] || { grep -q '^FAIL: outline' $$log && grep -q '^FAIL: utilization .* ceiling' $$log; }; }; then \
 	  echo "check-floorplan-bad: the check fails on the spoiled databases, as it must"; \
 	else \
 	  echo "check-floorplan-bad: the check did not fail on both spoiled databases"; exit 1; \
@@ -289,7 +305,8 @@ signoff-full: eco
 	$(SIGNOFF) run signoff/$(DESIGN_TOP).toml --out build/signoff/full -j $(SIGNOFF_JOBS) $(RECORD)
 
 # The whole sign-off from the sources. Every level is rebuilt to GDS, the
-# second stepping, the speed grade and its metal-only dry run included; then
+# second stepping, the speed grade, its metal-only dry run and the compact
+# derivative included; then
 # each revision gets its configuration's whole sign-off and the project's own
 # checks on its final netlist and database. The base and the second stepping
 # share the floorplan and placement, whose targets are checked once, and every
@@ -299,7 +316,7 @@ signoff-full: eco
 # RELEASE=--release makes each whole sign-off a release run.
 SIGNOFF_LOGS       ?= build/signoff/logs
 RELEASE            ?=
-SIGNOFF_REVISIONS  ?= base stepping 1066 1066_metal
+SIGNOFF_REVISIONS  ?= base stepping 1066 1066_metal compact
 revision_config_base      = punata
 revision_db_base          = build/flow/6_1_eco
 revision_check_base       = check-layout
@@ -312,10 +329,14 @@ revision_check_1066       = check-layout REVISION=1066
 revision_config_1066_metal = punata_1066_metal
 revision_db_1066_metal     = build/flow_1066_metal/6_2_metal
 revision_check_1066_metal  = check-wiring REVISION=1066_metal
+revision_config_compact   = punata_compact
+revision_db_compact       = build/flow_compact/6_1_eco
+revision_check_compact    = check-layout REVISION=compact
 SIGNOFF_BAD_CASES  ?= check-floorplan-bad check-layout-bad scan-sim-bad reset-x-bad sim-closes-bad check-stepping-bad \
                       pin-order-check-bad released-layouts-bad
 SIGNOFF_BAD_CASES_1066 ?= check-floorplan-bad check-layout-bad spare-reach-bad
 SIGNOFF_BAD_CASES_1066_metal ?= check-wiring-bad metal-refusal
+SIGNOFF_BAD_CASES_compact ?= check-floorplan-bad check-layout-bad spare-reach-bad
 
 # sign-off and own checks of one revision, as shell lines of the recipe below
 define revision_steps
@@ -341,24 +362,32 @@ signoff:
 	step build $(MAKE) --no-print-directory eco stepping REVISION=base; \
 	step build-1066 $(MAKE) --no-print-directory eco REVISION=1066; \
 	step build-1066-metal $(MAKE) --no-print-directory metal REVISION=1066_metal; \
+	step build-compact $(MAKE) --no-print-directory eco band-congestion REVISION=compact; \
 	step released-layouts $(MAKE) --no-print-directory released-layouts; \
 	$(foreach rev,$(SIGNOFF_REVISIONS),$(call revision_steps,$(rev))) \
 	step floorplan-targets $(MAKE) --no-print-directory check-floorplan REVISION=base; \
 	step floorplan-targets-1066 $(MAKE) --no-print-directory check-floorplan REVISION=1066; \
 	step spare-reach-1066 $(MAKE) --no-print-directory spare-reach REVISION=1066; \
+	step floorplan-targets-compact $(MAKE) --no-print-directory check-floorplan REVISION=compact; \
+	step spare-reach-compact $(MAKE) --no-print-directory spare-reach REVISION=compact; \
 	step pin-order $(MAKE) --no-print-directory pin-order-check; \
 	verdict N/A flat-timing "the block is one flat level, so there is no hierarchy to time across"; \
 	$(foreach case,$(SIGNOFF_BAD_CASES),step $(case) $(MAKE) --no-print-directory $(case) REVISION=base;) \
 	$(foreach case,$(SIGNOFF_BAD_CASES_1066),step $(case)-1066 $(MAKE) --no-print-directory $(case) REVISION=1066;) \
 	$(foreach case,$(SIGNOFF_BAD_CASES_1066_metal),step $(case)-1066-metal $(MAKE) --no-print-directory $(case) REVISION=1066_metal;) \
+	$(foreach case,$(SIGNOFF_BAD_CASES_compact),step $(case)-compact $(MAKE) --no-print-directory $(case) REVISION=compact;) \
 	misses=$$(grep -cvE '^(PASS|N/A) ' $(SIGNOFF_LOGS)/verdicts.txt); \
 	echo "make signoff: $$(grep -c '^PASS ' $(SIGNOFF_LOGS)/verdicts.txt) passed, $$misses missed, at $$(git rev-parse --short HEAD), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$misses -eq 0
 
-# The released revisions rebuild to the layouts of release 1.0
-RELEASED_DIR     ?= build/flow
-RELEASED_LAYOUTS  = 6_1_eco:21ac15dabcb7baf3be3ebd4dc0df2afaca72d300f8e5bf45b307ae5777cf5fbd \
-                    7_stepping:b3b90f9c38ec66384d06b56520f9ca61367eb38576f2abd7ad866501a141a6b8
+# The released revisions rebuild to their released layouts: the base and the
+# second stepping of release 1.0, the speed grade with spares and its
+# metal-only dry run of release 1.2
+RELEASED_DIR     ?= build
+RELEASED_LAYOUTS  = flow/6_1_eco:21ac15dabcb7baf3be3ebd4dc0df2afaca72d300f8e5bf45b307ae5777cf5fbd \
+                    flow/7_stepping:b3b90f9c38ec66384d06b56520f9ca61367eb38576f2abd7ad866501a141a6b8 \
+                    flow_1066/6_1_eco:966e6a31058ff51d5ed977e10910777659c6036fd4999ee058b1fe6e44c60f8c \
+                    flow_1066_metal/6_2_metal:dd42b92e957bbaa7bffecc818639b4f4e18895fa162b5add8f1f0a316dd898a5
 .PHONY: released-layouts released-layouts-bad
 released-layouts:
 	@status=0; \
@@ -366,26 +395,28 @@ released-layouts:
 	  def=$(RELEASED_DIR)/$${entry%%:*}.def; want=$${entry#*:}; \
 	  have=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
 	  short=$$(echo $$want | cut -c1-8); \
-	  if [ "$$have" = "$$want" ]; then echo "pass: $$def is release 1.0's ($$short)"; \
-	  else echo "FAIL: $$def has SHA-256 $${have:-none}, release 1.0 $$short"; status=1; fi; \
+	  if [ "$$have" = "$$want" ]; then echo "pass: $$def is the released layout ($$short)"; \
+	  else echo "FAIL: $$def has SHA-256 $${have:-none}, released $$short"; status=1; fi; \
 	done; \
-	echo "released layouts: $$([ $$status = 0 ] && echo 'both equal release 1.0' || echo 'differ from release 1.0')"; \
+	echo "released layouts: $$([ $$status = 0 ] && echo 'all four equal the released ones' || echo 'differ from the released ones')"; \
 	exit $$status
 
 # The same check on copies in which one cell of the base stands one site over;
 # it must fail on the base alone
 RELEASED_BAD_DIR = build/signoff/released_bad
 released-layouts-bad:
-	@mkdir -p $(RELEASED_BAD_DIR)
-	@cp build/flow/7_stepping.def $(RELEASED_BAD_DIR)/
-	@$(PYTHON_EXE) tests/cases/released_bad.py build/flow/6_1_eco.def $(RELEASED_BAD_DIR)/6_1_eco.def
+	@rm -rf $(RELEASED_BAD_DIR); mkdir -p $(RELEASED_BAD_DIR)/flow $(RELEASED_BAD_DIR)/flow_1066 $(RELEASED_BAD_DIR)/flow_1066_metal
+	@cp build/flow/7_stepping.def $(RELEASED_BAD_DIR)/flow/
+	@cp build/flow_1066/6_1_eco.def $(RELEASED_BAD_DIR)/flow_1066/
+	@cp build/flow_1066_metal/6_2_metal.def $(RELEASED_BAD_DIR)/flow_1066_metal/
+	@$(PYTHON_EXE) tests/cases/released_bad.py build/flow/6_1_eco.def $(RELEASED_BAD_DIR)/flow/6_1_eco.def
 	@$(MAKE) --no-print-directory released-layouts RELEASED_DIR=$(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR)/check.log 2>&1; \
 	status=$$?; cat $(RELEASED_BAD_DIR)/check.log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL: .*6_1_eco.def' $(RELEASED_BAD_DIR)/check.log && \
-	   grep -q '^pass: .*7_stepping.def' $(RELEASED_BAD_DIR)/check.log; then \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .*flow/6_1_eco.def' $(RELEASED_BAD_DIR)/check.log && \
+	   [ $$(grep -c '^pass: ' $(RELEASED_BAD_DIR)/check.log) -eq 3 ]; then \
 	  echo "released-layouts-bad: the check fails on the moved cell, as it must"; \
 	else \
-	  echo "released-layouts-bad: the check did not fail on the moved cell"; exit 1; \
+	  echo "released-layouts-bad: the check did not fail on the moved cell alone"; exit 1; \
 	fi
 
 # lock, design, testbench, coverage and mutants

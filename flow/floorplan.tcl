@@ -64,6 +64,16 @@ if {$base_def ne ""} {
   lassign [dict get $base die] die_x0 die_y0 die_x1 die_y1
   set width [expr {($die_x1 - $die_x0) / double([dict get $base units])}]
   set height [expr {($die_y1 - $die_y0) / double([dict get $base units])}]
+} elseif {[info exists ::env(DIE_AREA_MAX)] && $::env(DIE_AREA_MAX) ne ""} {
+  # the most row pairs whose die keeps within the area limit at the ratio
+  set height_step $::env(HEIGHT_STEP)
+  set steps [expr {int(floor(sqrt($::env(DIE_AREA_MAX) * $aspect) / $height_step))}]
+  while 1 {
+    set height [expr {$steps * $height_step}]
+    set width [expr {floor($height / $aspect / $site_width + 1e-6) * $site_width}]
+    if {$width * $height <= $::env(DIE_AREA_MAX)} break
+    incr steps -1
+  }
 } else {
   set height_step $::env(HEIGHT_STEP)
   set height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
@@ -288,6 +298,88 @@ if {$base_def ne ""} {
     $bpin setPlacementStatus FIRM
   }
 } else {
+  # A revision in an outline of its own may keep the base's pin order. Its
+  # south pins then take the base's places along the free stretches of the
+  # south edge, scaled to their own free length, since the rules below would
+  # interleave clk, the ring and the scan pins differently at another width.
+  set order_def [expr {[info exists ::env(PIN_ORDER_DEF)] ? $::env(PIN_ORDER_DEF) : ""}]
+  set south_done {}
+  if {$order_def ne ""} {
+    source $::env(FLOW_SCRIPTS)/def_sections.tcl
+    set order_base [read_def_sections $order_def]
+    set units [dict get $order_base units]
+    lassign [dict get $order_base die] base_x0 base_y0 base_x1 base_y1
+    set base_width [expr {($base_x1 - $base_x0) / double($units)}]
+    set margin $::env(PIN_CORNER_MARGIN)
+
+    # the base's free stretches, from its macros on the south edge
+    set taken {}
+    dict for {name place} [dict get $order_base macros] {
+      lassign $place x y orientation
+      if {$y != 0} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "macro $name of $order_def is not in the netlist"
+      }
+      set x [expr {$x / double($units)}]
+      lappend taken [list [expr {$x - 0.5}] [expr {$x + [um [[$inst getMaster] getWidth]] + 0.5}]]
+    }
+    set base_free {}
+    set x $margin
+    foreach stretch [lsort -real -index 0 $taken] {
+      lassign $stretch a b
+      if {$a > $x} {
+        lappend base_free [list $x [expr {min($a, $base_width - $margin)}]]
+      }
+      set x [expr {max($x, $b)}]
+    }
+    if {$x < $base_width - $margin} {
+      lappend base_free [list $x [expr {$base_width - $margin}]]
+    }
+    set own_free [south_free $margin [expr {$width - $margin}]]
+    set base_length 0.0
+    foreach stretch $base_free {
+      set base_length [expr {$base_length + [lindex $stretch 1] - [lindex $stretch 0]}]
+    }
+    set own_length 0.0
+    foreach stretch $own_free {
+      set own_length [expr {$own_length + [lindex $stretch 1] - [lindex $stretch 0]}]
+    }
+
+    dict for {name pin} [dict get $order_base pins] {
+      lassign $pin layer_name x0 y0 x1 y1 x y
+      if {$y + $y0 > 0} continue
+      set centre [expr {($x + ($x0 + $x1) / 2.0) / $units}]
+      set along 0.0
+      set found 0
+      foreach stretch $base_free {
+        lassign $stretch a b
+        if {$centre >= $a && $centre <= $b} {
+          set along [expr {$along + $centre - $a}]
+          set found 1
+          break
+        }
+        set along [expr {$along + $b - $a}]
+      }
+      if {!$found} {
+        error "south pin $name of $order_def lies under a macro"
+      }
+      set along [expr {$along * $own_length / $base_length}]
+      foreach stretch $own_free {
+        lassign $stretch a b
+        if {$along <= $b - $a} break
+        set along [expr {$along - ($b - $a)}]
+      }
+      set name [string map {\\ {}} $name]
+      place_pin -pin_name $name -layer $layer_name -location [list [expr {$a + $along}] 0] \
+        -force_to_die_boundary
+      lappend south_done $name
+    }
+  }
+
   # clk enters at the free point of the south edge nearest its middle
   set middle [expr {$width / 2}]
   set best {}
@@ -298,9 +390,12 @@ if {$base_def ne ""} {
       set best $x
     }
   }
-  place_pin -pin_name clk -layer M5 -location [list $best 0] -force_to_die_boundary
+  if {[lsearch -exact $south_done clk] < 0} {
+    place_pin -pin_name clk -layer M5 -location [list $best 0] -force_to_die_boundary
+  }
 
   foreach {edge from to patterns} $pin_groups {
+    if {$edge eq "south" && [llength $south_done] > 0} continue
     set names [ports_matching $patterns]
     set count [llength $names]
     if {$count == 0} {

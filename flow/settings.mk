@@ -72,6 +72,9 @@ export ZONE_MACROS     = classifier:fakeram_256x64 tracker:fakeram7_256x32 \
                          merge:fakeregfile_64x64
 # A revision that keeps the released outline names the base's routed DEF here
 export FLOORPLAN_BASE_DEF =
+# A revision in an outline of its own that keeps the base's pin order names
+# the base's routed DEF here
+export PIN_ORDER_DEF   =
 FLOORPLAN_SETTINGS     = SCAN_IN_PORT SCAN_OUT_PORT PLACE_SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT_RATIO HEIGHT_STEP \
                          MACRO_Y_GRID MACRO_CHANNEL MACRO_HALO PIN_KEEPOUT_WIDTH \
                          PIN_KEEPOUT_DENSITY PIN_CORNER_MARGIN TAP_DISTANCE TAP_SHARE ZONES \
@@ -206,9 +209,11 @@ CTS_SETTINGS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOOL_OPTIONS CTS_TRUNK_
 # The kit's share of each layer kept free of global routes, for the detailed
 # router's own detours
 export ROUTE_ADJUSTMENT = 0.25
+# LAYER:SHARE entries that take another share on one layer
+export ROUTE_LAYER_ADJUSTMENTS =
 export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 5
-ROUTE_SETTINGS         = ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+ROUTE_SETTINGS         = ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
 
 # detailed route
 export ROUTE_ITERATIONS = 64

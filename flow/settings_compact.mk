@@ -1,0 +1,79 @@
+# Compact derivative: the base's settings, and what differs
+
+# netlist and constraints
+# The compact takes the base's synthesis. Its layout has its own folder and
+# the second stepping's constraints (10 ps of hold uncertainty, 75 ps on data
+# nets).
+SYNTH_DIR              = build/synth
+SYNTH_FROM_BASE        = 1
+FLOW_DIR               = build/flow_compact
+SDC_COMMON             = constraints/punata_common.tcl constraints/punata_func.sdc
+
+# floorplan
+# The outline is the largest whole number of row pairs whose die keeps
+# within the area limit at the width-over-height ratio, so utilization
+# follows from the netlist instead of setting the size. The floorplan check
+# holds it under a ceiling of 60%.
+# At 2.0 (244.08 x 122.04 um) the band's horizontal layers were full at
+# global route (M2, M4 and M6 at 100 to 107% in the classifier and tracker
+# zones), so the outline takes 1.9 (238.03 x 125.28 um), whose band is 3.2 um
+# taller and whose wires west to east are 2.5% shorter.
+export DIE_AREA_MAX    = 30000
+export CORE_ASPECT_RATIO = 0.5263
+REVISION_FP_SETTINGS   = DIE_AREA_MAX PIN_ORDER_DEF
+
+# Pins keep the base's sides, layers and order. West and east groups follow
+# the base's rules, and the south pins take the base's places along the free
+# stretches of that edge, scaled to the compact's.
+BASE_FLOW_DIR          = build/flow
+export PIN_ORDER_DEF   = $(BASE_FLOW_DIR)/6_1_eco.def
+REVISION_FP_INPUTS     = $(PIN_ORDER_DEF)
+
+# power grid
+# M6 straps every 10.8 um instead of 5.4 give the band back about 7% of its M6
+# tracks. Over the macros, each M5 strap meets the M8 mesh through a stack
+# of vias whose M6 pads take the tracks under the mesh, so the macros' M5
+# straps stand every 2.16 um instead of 1.08, which halves those stacks. The
+# core's M5 straps and the M8 and M9 mesh are the base's.
+export PDN_M6_PITCH    = 10.8
+export PDN_MACRO_M5_PITCH = 2.16
+
+# scan
+# Chains visit the flops of one clock gate together, which cut the speed
+# grade's hold cells at the clock tree from 550 to 158 um2.
+export SCAN_ORDER      = gate
+
+# placement
+# As in the speed grade, the second global placement goes by wire length,
+# zones and density, and setup is repaired on the legal placement.
+export PLACE_TIMING_DRIVEN = 0
+
+# spare cells
+export SPARE_CELLS = 1
+
+# timing behind placement
+# Output budgets count from their reference register's own arrival, as
+# sign-off counts them.
+export OUTPUT_DELAY_FROM_ARRIVAL = 1
+
+# clock tree
+# The macros' lead stays at the base's 50 ps at FF. With 10 ps of hold
+# uncertainty it keeps about 33 ps of hold on the shortest path into the
+# macros, and setup into them keeps the base's margin at 1.0 GHz. The wire
+# to the pin-side buffer keeps the speed grade's slew limit.
+export MACRO_CLOCK_WIRE_MAX_SLEW = 50
+
+# global route
+# M4 and M6 carry the band's long wires west to east, which need less of the
+# detailed router's reserve than the pin layers below. With 25% on every
+# layer, M6 and M4 overflowed the adjusted capacity by 3,240 and 534 tracks,
+# and repair on the routes buffered 14,000 nets that it judged too near
+# their slew limit in the crowded band.
+export ROUTE_LAYER_ADJUSTMENTS = M4:0.20 M6:0.15
+
+# timing ECO on the routed database
+# Long nets that keep a detour and clock leaves of many sinks in the gaps
+# between macros are routed again or split, as in the speed grade.
+export ECO_PASSES = 5
+export ECO_REROUTE_SLEW = 1
+export ECO_SPLIT_CLOCK_LEAVES = 1
