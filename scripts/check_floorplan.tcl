@@ -36,6 +36,17 @@ set utilization_ceiling 54.0
 set base_def $::env(FLOORPLAN_BASE_DEF)
 set aspect_target 2.0
 set aspect_tolerance 0.02
+set row_pair 0.54
+
+# The compact derivative departs from the 52% start on purpose: its die keeps
+# within 30,000 um2 at a ratio of 1.9 to 2.0, and utilization at the
+# floorplan has a ceiling of 60% instead.
+set compact [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "compact"}]
+if {$compact} {
+  set die_area_max 30000.0
+  set aspect_range {1.9 2.0}
+  set utilization_ceiling 60.0
+}
 set least_channel 10.0
 set flush_tolerance 0.05
 set clock_chains {clk {0 14} ring_clk {15 15}}
@@ -51,10 +62,17 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 
 # settings of the flow
-check [expr {$::env(CORE_UTILIZATION) == $utilization_target}] \
-  "setting CORE_UTILIZATION is $::env(CORE_UTILIZATION)%, target $utilization_target%"
-check [expr {abs(1.0 / $::env(CORE_ASPECT_RATIO) - $aspect_target) < 1e-6}] \
-  "setting CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), for a width $aspect_target times the height"
+if {$compact} {
+  set setting_aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+  check [expr {$setting_aspect >= [lindex $aspect_range 0] - 1e-3 && $setting_aspect <= [lindex $aspect_range 1] + 1e-3}] \
+    [format "setting CORE_ASPECT_RATIO is %s, for a width %.3f times the height, range %s to %s" \
+      $::env(CORE_ASPECT_RATIO) $setting_aspect {*}$aspect_range]
+} else {
+  check [expr {$::env(CORE_UTILIZATION) == $utilization_target}] \
+    "setting CORE_UTILIZATION is $::env(CORE_UTILIZATION)%, target $utilization_target%"
+  check [expr {abs(1.0 / $::env(CORE_ASPECT_RATIO) - $aspect_target) < 1e-6}] \
+    "setting CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), for a width $aspect_target times the height"
+}
 check [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] \
   "signal routing tops out at $::env(MAX_ROUTING_LAYER), target M7"
 check [expr {[regexp {^M[1-7]$} $::env(MIN_ROUTING_LAYER)] && [regexp {^M[1-7]$} $::env(MIN_CLOCK_ROUTING_LAYER)]}] \
@@ -63,8 +81,18 @@ check [expr {$::env(PDN_PIN_LAYER) eq "M9"}] "supply pins on $::env(PDN_PIN_LAYE
 
 # outline
 set aspect [expr {$width / $height}]
-check [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
-  [format "outline %.2f x %.2f um, width over height %.3f, target %.1f" $width $height $aspect $aspect_target]
+if {$compact} {
+  check [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+    [format "outline %.2f x %.2f um, width over height %.4f, range %s to %s" $width $height $aspect {*}$aspect_range]
+  check [expr {$width * $height <= $die_area_max}] \
+    [format "die area %.1f um2, limit %.0f um2" [expr {$width * $height}] $die_area_max]
+} else {
+  check [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
+    [format "outline %.2f x %.2f um, width over height %.3f, target %.1f" $width $height $aspect $aspect_target]
+}
+set pairs [expr {$height / $row_pair}]
+check [expr {abs($pairs - round($pairs)) < 1e-6}] \
+  [format "die height %.3f um, %.3f row pairs of %.2f um" $height $pairs $row_pair]
 
 # macros: upright, flush with the north or south edge, pins facing a channel
 set macros {}
@@ -278,7 +306,10 @@ if {$stage eq "floorplan"} {
     }
   }
   set utilization [expr {100 * $cell_area / ($width * $height)}]
-  if {$base_def eq ""} {
+  if {$compact} {
+    check [expr {$utilization <= $utilization_ceiling}] \
+      [format "utilization at the floorplan %.2f%%, ceiling %.0f%%" $utilization $utilization_ceiling]
+  } elseif {$base_def eq ""} {
     check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
       [format "utilization at the floorplan %.2f%%, target %.0f%% within %.1f" \
         $utilization $utilization_target $utilization_tolerance]
