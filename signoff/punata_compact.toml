@@ -1,0 +1,142 @@
+include = "signoff/punata_compact.limits.toml"
+design = "designs/punata_compact.json"
+
+# The compact derivative lays out the base's netlist anew in a smaller
+# outline, with spare cells and the second stepping's constraints.
+[files]
+synth = "build/synth/punata.v"
+def = "build/flow_compact/6_1_eco.def"
+gds = "build/flow_compact/6_1_eco.gds"
+
+# Its outline and pin places are its own, and the order of its pins along
+# each edge is the base's.
+[frozen]
+start = "build/flow/6_1_eco.def"
+keep = ["ports", "pin_order"]
+reason = "the compact derivative replaces the base in an SoC floorplan with less room for each slice, so its ports, and each edge's pins in their order, are the base's"
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/punata_stepping_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/punata_stepping_shift.sdc"]
+
+# port drivers and loads, every mode
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports in both modes. Chain 15 shifts on ring_clk.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Shift mode keeps the functional budgets.
+[[timing.port]]
+name = "l2_cls_rsp_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["ace_*", "rcl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Crossings. Shift mode has no entry, because with scan flops it only shifts the chains
+# and is not searched. Its SDC bounds the bypassed resets.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset is asynchronous at its pin and passes a two-flop punata_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ring_node.ring_request", "*ring_node.core_acknowledge", "*ring_node.core_ready"]
+reason = "request and acknowledge levels of the ring node's four-phase handshake, and the core's ready level, each through a two-flop punata_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*ring_node.ring_held_*", "*ring_node.core_answer_*"]
+reason = "the held request and the core's answer stay stable while their handshake level is up, and the other side captures them only on the synchronized level"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched into 16 chains after global placement, so the netlist from synthesis has neither"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["l2_wr_addr[0]", "l2_wr_addr[1]", "l2_wr_addr[2]", "l2_wr_addr[3]", "l2_wr_addr[4]", "l2_st_addr[0]", "l2_st_addr[1]", "l2_st_addr[2]", "l2_st_addr[3]", "l2_st_addr[4]"]
+reason = "a beat covers 32 bytes and its strobes pick the bytes, so the address bits below the beat are not used"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_wr_way[0]", "l2_wr_way[1]", "l2_wr_way[2]", "l2_wr_way[3]"]
+reason = "a writeback changes no tracker bit by itself, since the L2 reports the line's new state afterwards as a line-state update that carries the way"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["ace_awlen[1]", "ace_awlen[2]", "ace_awlen[3]", "ace_awlen[4]", "ace_awlen[5]", "ace_awlen[6]", "ace_awlen[7]"]
+reason = "a write carries one or two 256-bit beats, so AWLEN is 0 or 1 and its upper seven bits are always low"
+
+# extra bench
+# Open merge entries closed under a gapless stream of one-beat writebacks, a
+# case that the locked testbench has no run for
+[[extra_bench]]
+top = "punata_closes_tb"
+files = ["sim/fakeram_256x64.sv", "sim/fakeram7_256x32.sv", "sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv",
+         "sim/INVx1_ASAP7_75t_L.sv", "sim/OR2x2_ASAP7_75t_L.sv", "sim/OA21x2_ASAP7_75t_L.sv",
+         "tests/punata_closes_tb.sv"]
+inc = ["tb"]
+plusargs = ["+phase=classify", "+phase=reclass", "+phase=release"]
+timescale = "1ns/1ps"
+
+# mutants
+[[mutants.keep]]
+module = "punata_clock_gate"
+reason = "the wrapper holds one kit ICG cell and no logic of ours. Its drawn survivor, the clock pin inverted at the gate of a merge entry's line register, is equivalent: the register then loads the same landing-stage value at the falling edge inside the allocating cycle, and no reader sees an entry's line while the entry is free, since every reader is qualified by the entry's valid or open bit or reads a valid entry at the drain. Keeping the module also takes the gate's other pin mutants out of the draw; the cell itself is checked by the gate-level runs"
