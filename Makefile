@@ -96,7 +96,7 @@ place-3_1: floorplan
 	$(call stage,3_1_place_gp_initial,$(FLOW_DIR),$(FLOW_DIR)/3_1_place_gp_initial.odb,$(FLOW_DIR)/2_3_pdn.done flow/global_place_initial.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS),$(run_layout) flow/global_place_initial.tcl)
 
 place-3_2: place-3_1
-	$(call stage,3_2_scan_stitch,$(FLOW_DIR),$(FLOW_DIR)/3_2_scan_stitch.odb,$(FLOW_DIR)/3_1_place_gp_initial.done flow/scan_stitch.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS),$(run_layout) flow/scan_stitch.tcl)
+	$(call stage,3_2_scan_stitch,$(FLOW_DIR),$(FLOW_DIR)/3_2_scan_stitch.odb,$(FLOW_DIR)/3_1_place_gp_initial.done flow/scan_stitch.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(SCAN_SETTINGS) SCAN_ORDER,$(run_layout) flow/scan_stitch.tcl)
 
 place-3_3: place-3_2
 	$(call stage,3_3_place_gp,$(FLOW_DIR),$(FLOW_DIR)/3_3_place_gp.odb,$(FLOW_DIR)/3_2_scan_stitch.done flow/global_place.tcl $(LOAD_SCRIPTS),$(LAYOUT_SETTINGS) $(PLACE_SETTINGS) PLACE_TIMING_DRIVEN,$(run_layout) flow/global_place.tcl)

@@ -157,6 +157,9 @@ proc output_net {inst} {
 }
 
 # Chains
+if {$::env(SCAN_ORDER) ni {location gate}} {
+  error "SCAN_ORDER is location or gate, not '$::env(SCAN_ORDER)'"
+}
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 foreach {clock chains} $::env(SCAN_DOMAINS) {
   lassign [split $chains -] first last
@@ -184,6 +187,29 @@ foreach {clock chains} $::env(SCAN_DOMAINS) {
     incr start $size
     set order [strip_order $strip]
 
+    # Flops behind one clock gate go together, so that few scan inputs see
+    # another gate's clock arrival and need hold buffers in shift. The groups
+    # follow their mean place along the strip's route.
+    if {$::env(SCAN_ORDER) eq "gate"} {
+      set groups [dict create]
+      set sums [dict create]
+      set position 0
+      foreach inst $order {
+        set group [[[$inst findITerm CLK] getNet] getName]
+        dict lappend groups $group $inst
+        dict incr sums $group $position
+        incr position
+      }
+      set ranked {}
+      dict for {group group_flops} $groups {
+        lappend ranked [list $group [expr {double([dict get $sums $group]) / [llength $group_flops]}]]
+      }
+      set order {}
+      foreach entry [lsort -real -index 1 $ranked] {
+        lappend order {*}[dict get $groups [lindex $entry 0]]
+      }
+    }
+
     # move a synchronizer's first stage off the end
     for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
       if {![dict exists $first_stages [[lindex $order $k] getName]]} break
@@ -203,12 +229,19 @@ foreach {clock chains} $::env(SCAN_DOMAINS) {
       set net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$index\]"]
       $scan_in connect $net
     }
+    set crossings 0
+    set previous_clock ""
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
+      set flop_clock [[$inst findITerm CLK] getNet]
+      if {$previous_clock ne "" && $flop_clock ne $previous_clock} {
+        incr crossings
+      }
+      set previous_clock $flop_clock
     }
     connect_port "$::env(SCAN_OUT_PORT)\[$index\]" $net
-    puts $report "chain $index clock $clock length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+    puts $report "chain $index clock $clock length [llength $order] gate changes $crossings first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   }
 }
 close $report

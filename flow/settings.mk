@@ -83,6 +83,10 @@ export SCAN_IN_PORT    = scan_in
 export SCAN_OUT_PORT   = scan_out
 export SCAN_DOMAINS    = clk 0-14 ring_clk 15-15
 export SCAN_ASYNC_INPUTS = rst_n ring_rst_n
+# Order within a chain's strip. With gate the flops behind one clock gate are
+# stitched together, which cut the speed grade's hold cells at the clock tree
+# from 550 to 158 um2. The released revisions keep location.
+export SCAN_ORDER      = location
 SCAN_SETTINGS          = SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_DOMAINS \
                          SCAN_ASYNC_INPUTS
 
