@@ -485,8 +485,11 @@ shift   scan_en = 1, test_mode = 1   clk and ring_clk 10 ns (100 MHz shift)
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
 hold the clk flops, balanced within one flop, and chain 15 holds the ring_clk
 flops, and no chain crosses a domain. Flops are swapped to SDFH after the
-floorplan and stitched by location after global placement. SDFH has only QN, so
-the chains invert, and the scan-shift simulation expects that. ``test_mode``
+floorplan and stitched by location after global placement. A revision can
+instead keep the flops behind each clock gate together within a chain's strip
+(``SCAN_ORDER = gate``), so that fewer scan inputs see another gate's clock
+arrival and need hold buffers. SDFH has only QN, so the chains invert, and the
+scan-shift simulation expects that. ``test_mode``
 bypasses the reset synchronizers. In the RTL ``scan_in`` is unread and
 ``scan_out`` is tied low until the layout stitches the chains.
 
