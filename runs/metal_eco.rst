@@ -116,13 +116,26 @@ in the same run, and so did the scan shift and the four-state reset check on
 the dry run's netlist. M1 is not in sign-off's frozen layers, because it
 counts the new VIA12 cuts on the spares' pins as M1 changes.
 
+The release run of 1.2 (``make signoff RELEASE=--release`` on a fresh clone
+of cb7e73c, recorded in ``runs/make_signoff.rst``) signed the dry run off
+again, this time as a release run. It rebuilt the DEF to dd42b92e once more,
+and its sign-off reported ``release: true`` with nothing left out::
+
+  PASS  signoff-1066_metal           SIGNOFF PASS punata_1066_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The wiring check, its bad case, the refusal, the scan shift and the
+four-state reset check passed again in that run. Since cb7e73c the stage's
+edit step lists the dont_touch marks and its save step sets them again,
+because the database is read from the spliced DEF, which carries none
+(6,824 marks, 2,040 of them on spare instances and 340 on their tie nets, at
+that commit). The DEF stayed dd42b92e.
+
 What was not run
 ----------------
 
-The dry run has not been in a release run. The stage's database is read from
-the spliced DEF, which carries no dont_touch marks: the edit step lists them
-and the save step sets them again (6,824 marks, 2,040 of them on spare
-instances and 340 on their tie nets, at the commit that added the step; the
-DEF stayed dd42b92e). The global router of the scratch session does not count the
-held wiring against its capacity, which for a few short nets only moves work
-to the detailed router.
+The hand-off views (``make views``) take the base, the second stepping and
+the speed grade, not the dry run. The stage writes its own GDS, netlist, SDC
+and SPEF, but no LEF or Liberty model of the dry run was written or read
+back. The global router of the scratch session does not count the held
+wiring against its capacity, which for a few short nets only moves work to
+the detailed router.
