@@ -27,6 +27,8 @@ both revisions     bed8b19    make signoff       +76.7     0           +7.2     
 second stepping    bed8b19    make signoff       +76.7     0           +3.4      0 short   pass   13,530      92,959
 1066, first        bdb5059    whole sign-off     +51.0     0           +7.0      0 short   pass   15,085      112,609
 1066               4b3aa5b    whole sign-off     +41.1     0           +6.6      0 short   pass   14,795      103,240
+1066, spares       cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
+metal dry run      cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -38,6 +40,12 @@ exceed the adjusted capacity), sign-off's DRC verdict (the router itself left
 no marker in any routed run) and the cells after the last stage. The last
 rows from 5dc7d4e on ended with SIGNOFF PASS, and the second stepping's hold
 counts 10 ps of uncertainty, as do the speed grade's rows (1066, at 937.5 ps).
+The two rows at cb7e73c are the release run of 1.2 (``make signoff
+--release``, ``make_signoff.rst``), in which the speed grade with spares gave
+DEF 966e6a31 and the metal-only dry run on it DEF dd42b92e. The dry run adds
+no cell, so its cells are the speed grade's 105,011 after the closing ECO
+(``speed_grade_1066.rst``). Neither record gives a global-route figure for
+these layouts.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -48,7 +56,8 @@ threads (the RTL, constraints and flow are those of 3f8f850).
 (``make runs-picture-routed``), both the flow's pictures shrunk by
 ``scripts/shrink_png.py``, and ``punata_units.png`` the base of 49fd4e8 by
 unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
-grade of 4b3aa5b by unit (``make runs-picture-units REVISION=1066``).
+grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
+at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
 
 Records
 -------
@@ -67,6 +76,7 @@ Records
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
 * ``views.rst``: the hand-off views of every revision and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and releases 1.0 and 1.1
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and releases 1.0 to 1.2
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
+* ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports
