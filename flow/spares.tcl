@@ -82,8 +82,6 @@ proc inside {x y boxes} {
 }
 
 # The nearest point off macros, halos and keep-out strips, searched outward
-# along rows and columns in steps of one bin
-# The nearest point off macros, halos and keep-out strips, searched outward
 # along rows and columns in steps of one bin. Points off the gaps between
 # macros also keep a clearance from the halos, because clusters at a
 # channel's mouth or a macro's corner crowded the routes that leave there.
