@@ -58,6 +58,12 @@ threads (the RTL, constraints and flow are those of 3f8f850).
 unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
 grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
 at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
+In the unit pictures each unit's standard cells have their own colour (legend
+below the layout), and so do the spare cells. Each macro is tinted with its
+unit's colour: the region-table macros on the left, the tracker banks in the
+middle and the merge buffer's register files on the right. The thin red and
+blue lines are the VDD and VSS straps on M8 and M9. The west ports are on the
+left edge and the fabric ports on the right.
 
 Records
 -------
@@ -76,7 +82,7 @@ Records
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
 * ``views.rst``: the hand-off views of every revision and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, and releases 1.0 to 1.2
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.2, and release 1.2's targets and what it closed and left open
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports

@@ -87,6 +87,159 @@ Not run here: the hand-off views and their read-back (``make views`` and
 ``make views-check``), which ``runs/views.rst`` records, and CI's equivalence
 and early checks, which CI runs on the base.
 
+Release 1.2 targets against measured results
+--------------------------------------------
+
+Each figure names the run and the commit that made it. "release run" is the
+release run of 1.2 above, and "layout targets" and "stepping targets" are its
+``make check-layout`` and ``make check-stepping`` lines. The README keeps the
+main rows of these tables.
+
+==============================  ===============  ===============  ==============================
+Base                            Target           Measured         Run, commit
+==============================  ===============  ===============  ==============================
+whole sign-off                  SIGNOFF PASS     SIGNOFF PASS     release run, cb7e73c
+setup slack, worst corner       >= 0             +76.7 ps         release run, cb7e73c
+hold slack, worst corner        >= 0             +7.2 ps          release run, cb7e73c
+static drop per rail            <= 2%            1.23%            release run, cb7e73c
+die area                        <= 33,900 um2    33,887 um2       release run, cb7e73c
+SRAM macros                     17               17               release run, cb7e73c
+placed cells                    about 50,000     86,151           ``make place``, 3b2af5e
+                                (plan)           (plan revised)
+cells after the closing ECO     --               92,941           ``make eco``, 49fd4e8
+utilization at the floorplan    52%              51.99%           release run, cb7e73c
+outline width over height       2.0              2.001            release run, cb7e73c
+SLVT share of cells             <= 25%           4.1%             layout targets, cb7e73c
+hold-buffer area                < 10%            2.95%            layout targets, cb7e73c
+port-register skew, clk         <= 30 ps         19.9 ps (SS)     layout targets, cb7e73c
+macros' clock lead at FF        50 +- 10 ps      47.9 to 55.5 ps  layout targets, cb7e73c
+west_beats_per_kcycle           >= 1000          1437             release run, cb7e73c
+drain_lines_per_kcycle          >= 500           500              release run, cb7e73c
+walk_cycles                     <= 256           256              release run, cb7e73c
+classify_latency_cycles         <= 5             5                release run, cb7e73c
+writeback_latency_cycles        <= 6             6                release run, cb7e73c
+coverage, lines and branches    >= 90%           99.3%, 98.5%     release run, cb7e73c
+mutants caught, all modules     >= 85%           93.3%            release run, cb7e73c
+mutants caught, control         >= 70%           90%              release run, cb7e73c
+==============================  ===============  ===============  ==============================
+
+==============================  ===============  ===============  ==============================
+Second stepping                 Target           Measured         Run, commit
+==============================  ===============  ===============  ==============================
+whole sign-off                  SIGNOFF PASS     SIGNOFF PASS     release run, cb7e73c
+hold slack with 10 ps, worst    >= 0             +3.4 ps (FF)     release run, cb7e73c
+setup slack, worst corner       >= 0             +76.7 ps         release run, cb7e73c
+data transition, worst          <= 75 ps         73.4 ps (SS)     release run, cb7e73c
+clock pins' slew                <= 60 ps         met              release run, cb7e73c
+frozen parts (sign-off)         unchanged        0 changes        release run, cb7e73c
+instances moved                 <= 3%            1 (0.001%)       stepping targets, cb7e73c
+cells added, resized            --               18, 19           ``make stepping``, 757741f
+flops                           unchanged        16,845           stepping targets, cb7e73c
+new setup failures at SS        none             none             stepping targets, cb7e73c
+hold-buffer area                < 10%            2.95%            stepping targets, cb7e73c
+SLVT share of cells             <= 25%           4.1%             stepping targets, cb7e73c
+static drop per rail            <= 2%            1.23%            release run, cb7e73c
+mutants caught, all, control    >= 85%, >= 70%   90%, 95%         release run, cb7e73c
+==============================  ===============  ===============  ==============================
+
+==============================  ===============  ===============  ==============================
+Speed grade with spares         Target           Measured         Run, commit
+==============================  ===============  ===============  ==============================
+whole sign-off                  SIGNOFF PASS     SIGNOFF PASS     release run, cb7e73c
+setup slack, worst corner       >= 0             +39.7 ps (SS)    release run, cb7e73c
+hold slack with 10 ps, worst    >= 0             +5.7 ps (FF)     release run, cb7e73c
+data transition, worst          <= 75 ps         70.0 ps (SS)     release run, cb7e73c
+static drop per rail            <= 2%            1.31%            release run, cb7e73c
+power at the workload           --               137.0 mW         release run, cb7e73c
+ports, pins, pin order,         the base's       unchanged        release run, cb7e73c
+outline (sign-off)
+macro places, power grid,       the base's,      equal, 51.90%    floorplan targets, cb7e73c
+utilization at the floorplan    <= 54% (own)
+released DEFs                   release 1.0's    equal            release run, cb7e73c
+SLVT share of cells             <= 25%           7.1%             layout targets, cb7e73c
+hold-buffer area                < 10%            4.79%            layout targets, cb7e73c
+port-register skew, clk         <= 30 ps         19.9 ps (SS)     layout targets, cb7e73c
+macros' clock lead at FF        40 +- 10 ps      38.4 to 45.3 ps  layout targets, cb7e73c
+scan shift, four-state reset    pass             pass             release run, cb7e73c
+spare reach, placed and final   <= 15 um         12.64, 12.74 um  spare reach, cb7e73c
+spare area                      about 1%         1.64% (245 um2)  spare reach, cb7e73c
+spare clusters, flops           --               170; 164 clk,    ``make eco REVISION=1066``
+                                                 6 ring_clk
+spares' power                   --               0.22 mW (0.23%)  release run's power table
+dry run, whole sign-off         SIGNOFF PASS     SIGNOFF PASS     release run, cb7e73c
+dry run, wiring check and bad   pass, fail       pass, fail       release run, cb7e73c
+dry run, refusal of an x1 net   refused          80.3 ps refused  release run, cb7e73c
+dry run, WNS SS / FF            >= 0             +28.8 / +6.5 ps  flow report (runs/metal_eco.rst)
+==============================  ===============  ===============  ==============================
+
+The spares' power is their share of the speed grade's instance power table in
+the release run (``scripts/spare_power.py``). The floorplan check's miss in
+the earlier run at b001c79 (below, The speed grade with spares) did not recur
+in the release run.
+
+The speed grade's utilization ceiling is the project's own: the base grew
+from 52% at the floorplan to 59.9% routed with no overflow, and 54% keeps a
+revision that grows alike within 2 points of it. Its macros' clock lead of
+40 ps is derived in the specification (section The 1,066 MHz speed grade)
+for 10 ps of hold uncertainty. Sign-off holds its ports, pins, pin order and
+outline to the base's DEF (``[frozen]`` in ``punata_1066.toml``), and the
+floorplan targets compare the macros' places and the grid.
+
+The frozen parts that sign-off compares with the base DEF are the ports,
+logic, clock tree, pins, pin order, outline and the grid's layers V7 to M9;
+the stepping targets compare the macros' places and the grid below M8. The
+two configurations draw their mutants apart: the base's keeps the clock-gate
+wrapper out of the draw (its one survivor is equivalent, as its reason says),
+the stepping's does not.
+
+Release 1.2: closed and open
+----------------------------
+
+Closed: the specification, interface and review table with the models'
+findings; the protocol models; the RTL of every unit, frozen; the testbench
+(10 runs, in Verilator under sign-off and in the four-state simulator), its
+directed cases for every review row, coverage and mutation score;
+constraints for the functional and shift modes and their exceptions' record;
+synthesis, floorplan, power grid, scan with 16 chains, placement, clock trees,
+routing on M2 to M7, fill, GDS, the closing ECO and the second stepping; the
+hand-off views of every revision with their read-back (``runs/views.rst``);
+the pin order; the integration notes; the scan-shift simulation, the
+four-state reset checks, the floorplan, layout and stepping targets and the
+pin-order check, each with a bad case that must fail. For the speed grade:
+its constraints and configuration, its floorplan from the base's routed DEF,
+the two faults of the flow's own timing found and fixed for it (output
+budgets read 43 ps worse than sign-off, and a timing-driven placement that
+drew anew on any change of the constraints), its layout and sign-off without
+an RTL change, and the check that the released revisions rebuild to their
+DEFs.
+
+Closed for the spare cells: 170 clusters in the speed grade within 12.74 um
+of every cell, its closure with them, the metal-only ECO stage with its load
+refusal and held wiring, the wiring check, the dry run's sign-off, the views
+of the speed grade with spares and the records, and release 1.2 of all four
+configurations.
+
+Open: the spares take 1.64% of the cell area, not about 1%, since every kind
+is held within the reach. The trunk of the clock tree has double spacing but
+not double width, since the kit has no legal double width
+(``runs/base_record.rst``). The fence's settle count survives the mutation
+check, since its three cycles are redundant and the done pulse two cycles
+earlier breaks no stated rule (``runs/mutants.rst``). The write
+path's close turn, which the locked testbench missed, is caught by the extra
+bench ``tests/punata_closes_tb.sv``; sign-off counts an extra bench in its
+coverage and mutation checks but not at a release, and its gate-level check
+does not run it. Two more survivors, in the merge buffer, change nothing at
+the ports, because ``open_any`` is implied by the close pressure and the held
+byte-valid row's extra loads are never read (``runs/mutants.rst``). They stay
+in the draw, since keeping them would keep a whole module out, and
+``punata_eco.toml`` does not keep the clock-gate wrapper out of its draw as
+``punata.toml`` does. The base keeps its functional reset bound over the two
+test-mode bypass inputs, which case analysis holds, because its layout is
+released; the speed grade names only the synchronizers' first stages
+(``constraints/README.rst``). With the speed grade's output budgets counted
+as sign-off counts them, the flow's fast-corner setup and slow-corner hold at
+the output ports read too much slack, and neither binds.
+
 Release 1.1
 -----------
 
