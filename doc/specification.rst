@@ -880,6 +880,149 @@ sign-off runs, and is left to the scan simulation. Every spare flop clocked
 by clk joins the patch as is; one more ring_clk register must come from a
 cluster near the ring node.
 
+Compact derivative
+==================
+
+The compact derivative is this block in a smaller outline, for an SoC
+floorplan with less room for each slice. It keeps the RTL, function, clocks,
+pins and pin order of the base in about 12% less area. It is the fourth
+layout revision, named compact, and is released as 1.3. It tapes out after
+the second stepping, so it takes that revision's 10 ps of hold uncertainty
+and 75 ps limit on data transitions, and it carries spare cells from the
+start, as the speed grade does. The netlist is the base's synthesis, the
+constraints are the second stepping's functional and shift files, and
+nothing in the RTL, the testbench or the constraints changes for it. Every setting in which its
+layout differs from the base's is its own. The base, the second stepping,
+the speed grade with spares and the dry run stay as released.
+
+==================  ==========================================================
+Item                Compact
+==================  ==========================================================
+clk, functional     1.0 ns
+ring_clk, shift     10 ns, as in the base
+uncertainty         30 ps setup, 10 ps hold (the second stepping's)
+transition          75 ps on data nets, 60 ps on clock nets
+port budgets        the base's: 400 ps west, 450 ps classify response,
+                    500 ps east, 40% of the ring period
+static drop         2% per rail, with the base's 3 mW per 256x64 and 2 mW per
+                    other macro
+outline             die area at most 30,000 um2, whole row pairs (0.54 um),
+                    width over height 1.9 to 2.0
+utilization         at most 60% at the floorplan
+==================  ==========================================================
+
+The rates and latencies in cycles are those of the base.
+
+The compact departs on purpose from the requirements' 52% starting
+utilization. The base and the second stepping keep it, and they stay the
+revisions that the requirements accept. At the base's floorplan the cells and
+taps took about 10,830 um2 and the macros 6,788 um2, about 17,620 um2 in all.
+In 29,788 um2 the same netlist starts at 17,620 / 29,788 = 59.2%. To start at
+52% there, the cells and taps would have to be 2,128 um2 (20%) smaller than
+the base's, far more than MERGE_ENTRIES can give (see Merge entries). The
+compact's ceiling of 60% at the floorplan is the project's own. It leaves
+less than a point over the base's netlist, so a netlist that had grown would
+be caught at the floorplan rather than in routing.
+
+Outline
+-------
+
+The floorplan finds the outline from the area limit, the ratio and the
+row-pair step. For the ratio it is given, it takes the largest whole number
+of row pairs whose outline keeps within 30,000 um2. The layout starts at 2.0.
+
+=====  =========  ===========  ==========  ==========  ===============
+Ratio  Row pairs  Height (um)  Width (um)  Area (um2)  Band (um)
+=====  =========  ===========  ==========  ==========  ===============
+2.0    226        122.04       244.08      29,788      38.0 (base 46.1)
+1.9    232        125.28       238.03      29,821      41.3
+=====  =========  ===========  ==========  ==========  ===============
+
+One more row pair at 2.0 gives 245.16 um by 122.58 um (30,052 um2). An
+outline picked by hand can miss the same way: 245 um by 122.5 um is
+30,012.5 um2, over the limit.
+
+The zones take the base's fractions of the width (west ports to 8%,
+classifier to 30%, tracker to 55%, merge buffer to 85%). The macros keep the
+base's rows, pairs, orientations and 12 um channels, flush with the north and
+south edges, and are placed by the same rules in the new outline. At 2.0 the
+classifier zone is 53.7 um wide for the 45.4 um that its macros and channel
+need, the tracker zone 61.0 um for 57.4 um and the merge zone 73.2 um for
+49.1 um. At 1.9 the three zones are 52.4, 59.5 and 71.4 um wide. That leaves
+about 92 um at 2.0, and about 86 um at 1.9, for the port zones and the gaps
+between units.
+
+The band between the macro rows
+-------------------------------
+
+The band is where the compact is tight. The region-table and tracker macros
+are 42 um tall, so at 2.0 the band is 122.04 - 2 x 42 = 38.0 um in the
+classifier and tracker zones, against 46.1 um in the base's released outline
+(130.14 um tall). In the merge zone, whose macros are 28 um tall, it is
+66.0 um. Only M2, M4 and M6 run west to east, and the macros block M1 to M4,
+so over the macros only M6 does.
+
+In 38.0 um, M4 has 38.0 / 0.048 = 792 tracks and M6 has 38.0 / 0.064 = 594.
+After the M6 straps and the global router's reserve about 1,000 of them are
+usable. About 720 nets pass through the band: the write-path and
+store-through buses of about 340 and 335 wires, the classify probe and the
+acquire and release handshakes. That leaves about 285 tracks for the band's
+own logic, where the base had about 500. The core's M6 straps stop at the
+macros, so M6 over the two macro rows (2 x 42 / 0.064 = 1,312 tracks, about
+1,200 usable) is free, and the store-through bus is routed there through the
+classifier and tracker zones.
+
+Overflow is judged per layer in the band at global route. If the band
+overflows, the first change is a ratio of 1.9, which widens it to about
+41 um.
+
+Pins and power grid
+-------------------
+
+The pins keep the base's sides, layers and order. They are spread over the
+west and east edges, now the shorter ones at 122.04 um, and over the south
+edge by the same rules, and the pin-order check holds the order to the
+base's. The west edge is still the densest. Every fourth M4 track and every
+fourth M6 track give 635 + 476 = 1,111 places there for its 811 pins.
+
+The power grid takes the base's settings: M5 and M6 straps at a 5.4 um
+pitch, the M8 and M9 mesh at 10.8 um, and the supply pins on M9.
+
+Macros' clock lead
+------------------
+
+The lead is derived again for 1.0 GHz with 10 ps of hold uncertainty, as for
+the speed grade. On the base, with a 50 ps lead and 5 ps of uncertainty, the
+shortest paths into the macros kept +37.7 ps of hold (estimate,
+typical-only macro model), so they take about 43 ps from the clock edge. With
+the macros' 50 ps hold time and 10 ps of uncertainty, a lead of at least
+about 17 ps is needed. Setup into the macros at SS loses about 1.6 times the
+lead, and the base's worst such path kept +124.4 ps at 1 GHz with 50 ps.
+
+The compact keeps a lead of 50 ps at FF. This keeps about 33 ps of hold on
+the shortest path at 10 ps of uncertainty, and the base's +124 ps of setup
+into the macros. Leads within 10 ps of it count as met: at 40 ps hold keeps
+about 23 ps, and at 60 ps setup keeps about 108 ps.
+
+Spares and utilization
+----------------------
+
+The spares are the speed grade's (see Spare cells and metal-only changes):
+the same clusters, every standard cell within 15 um of a spare of each kind
+(Manhattan), and spare flops on clk, except in the clusters within 15 um of
+the ring node, whose flops are on ring_clk. No metal-only dry run is made on
+the compact in this release.
+
+Utilization here is the cell area and the macros over the die, which gives
+59.9% for the routed base. The compact starts at about 59% at the floorplan
+and grows through repair, hold buffers and spares. The base's 13,529 um2 of
+cells, about 175 um2 of spares and 285 to 356 um2 more of hold buffers for
+10 ps give (13,529 + 175 + 285 + 6,788) / 29,788 = 69.7%. With the speed
+grade's 14,975 um2 it would be 73.1%, so we expect 70 to 73% routed. Little
+of this can be taken back in cells: all 2,019 clock buffers of the base are
+about 295 um2, and going back to the base's 5,065 hold buffers saves at most
+356 um2. The area is recovered in the die.
+
 Protocol models
 ===============
 
