@@ -9,8 +9,9 @@ from the first review and rows R2-1 to R2-6 from the second. Findings of the
 protocol models (the message model and the pipeline model) are added at the end
 of the table as rows M-1 onward, each with the testbench case that repeats its
 counterexample. Rows SG-1 to SG-5 come from the review of the plan for the
-1,066 MHz speed grade, and rows MO-1 to MO-4 from the review of the plan for
-its spare cells and metal-only ECO stage.
+1,066 MHz speed grade, rows MO-1 to MO-4 from the review of the plan for
+its spare cells and metal-only ECO stage, and rows CO-1 to CO-4 from the
+review of the plan for the compact derivative.
 
 Sections named in the table are those of the specification (Punata-RCA
 specification) unless the interface (Punata-RCA interface) is named.
@@ -453,6 +454,63 @@ release, and ``make sim`` runs it as well.
        built into its tree, off the chains like the other spares.
      - spare count by kind and clock in the speed grade's run record;
        sign-off's crossings check of ``punata_1066.toml``
+   * - CO-1
+     - high
+     - The requirements fix 52% starting utilization. In 29,788 um2 the
+       base's netlist starts at 59.2%, and 52% would need cells and taps
+       2,128 um2 (20%) below the base's, which MERGE_ENTRIES cannot give.
+     - The compact departs from the 52% on purpose, as a derivative for
+       area. The base and the second stepping keep it and stay the revisions
+       that the requirements accept. The compact's utilization at the
+       floorplan has a ceiling of the project's own at 60% (specification,
+       Compact derivative).
+     - ``make check-floorplan REVISION=compact`` (utilization at the
+       floorplan at most 60%, width over height 1.9 to 2.0, die at most
+       30,000 um2) and its bad case ``make check-floorplan-bad
+       REVISION=compact``
+   * - CO-2
+     - high
+     - M5 and M7 run north to south, so over the macros only M6 carries
+       west-to-east wires. In a 38.0 um band M4 and M6 give about 1,000
+       usable tracks after the straps and the router's reserve, against
+       about 720 through nets (72%, against 59% in the base's 46.1 um band),
+       which leaves about 285 tracks for the band's own logic instead of
+       about 500.
+     - The core's M6 straps stop at the macros, and the store-through bus is
+       routed on M6 over the macro rows (about 1,200 tracks) through the
+       classifier and tracker zones. Overflow is judged per layer in the band
+       at global route, and a ratio of 1.9 (a band of about 41 um) is the
+       first change if the band overflows.
+     - global-route overflow per layer in the band, in the compact's run
+       record (``runs/compact.rst``); sign-off's routing and DRC of
+       ``punata_compact.toml``
+   * - CO-3
+     - medium
+     - 245 um by 122.5 um is 30,012.5 um2, over the 30,000 um2 limit.
+     - The floorplan takes the largest whole number of row pairs (0.54 um)
+       whose outline keeps within the limit: 226 pairs at 2.0 (244.08 um by
+       122.04 um, 29,788 um2) or 232 at 1.9 (238.03 um by 125.28 um,
+       29,821 um2). The figures were recomputed from it (specification,
+       Outline under Compact derivative).
+     - sign-off's die_area_um2 goal in ``signoff/punata_compact.limits.toml``
+       (the specification's limit); ``make check-floorplan REVISION=compact``
+   * - CO-4
+     - medium
+     - A routed utilization of 68 to 70% was the base's cell area with no
+       growth. With spares (about 175 um2) and the extra hold buffers that
+       10 ps needed in release 1.1 (285 to 356 um2) it is at least 69.7%,
+       and 73.1% with the speed grade's cell area. The planned cell-area
+       savings are small: all 2,019 clock buffers are about 295 um2, and
+       going back to the base's 5,065 hold buffers saves at most 356 um2.
+       Ordering scan chains by clock arrival needs the tree, which is built
+       after the chains are stitched.
+     - The specification expects 70 to 73% routed and counts the die as the
+       area recovered. Each cell-area step is judged by its measured gain,
+       and chains are stitched within each clock gate's group, not by clock
+       arrival.
+     - the compact's run record (``runs/compact.rst``): cell area by class
+       against the base and the speed grade, utilization at the floorplan
+       and routed
 
 Noted without a change to the plan:
 
@@ -464,3 +522,6 @@ Noted without a change to the plan:
   are rare by design, and the workload's throughput phase runs without them.
 * Static drop, port budgets, stage contents at SS, pins per edge and the
   hold-buffer and SLVT budgets were recomputed and found to fit, as estimates.
+* For the compact, the pins per edge, the zone widths against the macro rows
+  and channels, the macro sizes, the spares' area and the macros' clock lead
+  at 1.0 GHz with 10 ps of hold uncertainty were recomputed and found to fit.
