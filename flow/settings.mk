@@ -72,6 +72,9 @@ export ZONE_MACROS     = classifier:fakeram_256x64 tracker:fakeram7_256x32 \
                          merge:fakeregfile_64x64
 # A revision that keeps the released outline names the base's routed DEF here
 export FLOORPLAN_BASE_DEF =
+# A revision whose outline is sized by an area limit (um2) instead of the
+# utilization names it here
+export DIE_AREA_MAX    =
 # A revision in an outline of its own that keeps the base's pin order names
 # the base's routed DEF here
 export PIN_ORDER_DEF   =
