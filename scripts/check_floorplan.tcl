@@ -365,7 +365,7 @@ if {$stage eq "placed"} {
           return [list flop [$iterm getInst]]
         }
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend queue $output
