@@ -13,15 +13,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5
+# With PDN_M5_OFFSET centred, the core's M5 pairs stand as far from the west
+# edge as from the east one. A pair that ends at an edge pulls the M6 straps
+# and their vias up to the pins there.
+set m5_offset $::env(PDN_M5_OFFSET)
+if {$m5_offset eq "centred"} {
+  set die [[ord::get_db_block] getDieArea]
+  set die_width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pair [expr {2 * 0.12 + 0.072}]
+  set pairs [expr {int(floor(($die_width - $pair) / $::env(PDN_M5_PITCH)))}]
+  set m5_offset [expr {round(($die_width - $pairs * $::env(PDN_M5_PITCH) - $pair) / 2 / 0.012) * 0.012}]
+  puts "power grid: M5 straps from $m5_offset um, $pairs pitches"
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset $m5_offset
+# A revision may leave the M6 straps out (PDN_M6_PITCH empty)
+set m6_straps [expr {$::env(PDN_M6_PITCH) ne ""}]
+if {$m6_straps} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.5
+}
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -pitch $::env(PDN_MESH_PITCH) \
   -spacing [expr {$::env(PDN_MESH_PITCH) / 2 - $::env(PDN_MESH_WIDTH)}] -offset $::env(PDN_M8_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -pitch $::env(PDN_MESH_PITCH) \
   -spacing [expr {$::env(PDN_MESH_PITCH) / 2 - $::env(PDN_MESH_WIDTH)}] -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+if {$m6_straps} {
+  add_pdn_connect -grid core -layers {M5 M6}
+}
 
 # M8 runs the same way as M6, between its straps, so the mesh comes down to the
 # M5 straps through stacked vias. These, and the vias from M8 to M9, break the
@@ -37,7 +55,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $::env(
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) \
   -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+if {$m6_straps} {
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 
 # The core straps stop at the macros, so without stacks of their own the
 # macros and the cells in the channels beside them were fed sideways along

@@ -100,6 +100,8 @@ SCAN_SETTINGS          = SCAN_ENABLE_PORT SCAN_IN_PORT SCAN_OUT_PORT SCAN_DOMAIN
 # M8 straps sit between the M6 straps (pitch 5.4), so the two never overlap.
 export PDN_PIN_LAYER   = M9
 export PDN_M5_PITCH    = 5.4
+# um from the west edge, or centred between the west and east edges
+export PDN_M5_OFFSET   = 0.3
 export PDN_M6_PITCH    = 5.4
 export PDN_MACRO_M5_PITCH = 1.08
 export PDN_MESH_WIDTH  = 1.6
@@ -109,7 +111,7 @@ export PDN_M9_OFFSET   = 2.5
 export PDN_M5_M8_CUT_PITCH = 0.078
 export PDN_M8_M9_CUT_PITCH = 0.114
 export PDN_STACK_CUTS  = 8
-PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH PDN_MACRO_M5_PITCH \
+PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_MACRO_M5_PITCH \
                          PDN_MESH_WIDTH PDN_MESH_PITCH PDN_M8_OFFSET PDN_M9_OFFSET \
                          PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH PDN_STACK_CUTS
 

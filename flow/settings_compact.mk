@@ -31,10 +31,14 @@ REVISION_FP_INPUTS     = $(PIN_ORDER_DEF)
 
 # power grid
 # M6 straps every 10.8 um instead of 5.4 give the band back about 7% of its M6
-# tracks. Over the macros, each M5 strap meets the M8 mesh through a stack
-# of vias whose M6 pads take the tracks under the mesh, so the macros' M5
-# straps stand every 2.16 um instead of 1.08, which halves those stacks. The
-# core's M5 straps and the M8 and M9 mesh are the base's.
+# tracks. The core's M5 pairs stand centred between the west and east edges:
+# at the base's offset one ended 0.07 um from the east edge, so the M6 straps
+# and their vias reached to within 0.07 um of the east pins, and nine M6 pins
+# whose track runs beside a strap could not be routed out. Over the macros
+# each M5 strap meets the M8 mesh through a stack of vias whose M6 pads take
+# the tracks under the mesh, so the macros' M5 straps stand every 2.16 um
+# instead of 1.08, which halves those stacks. The mesh is the base's.
+export PDN_M5_OFFSET   = centred
 export PDN_M6_PITCH    = 10.8
 export PDN_MACRO_M5_PITCH = 2.16
 
@@ -64,12 +68,14 @@ export OUTPUT_DELAY_FROM_ARRIVAL = 1
 export MACRO_CLOCK_WIRE_MAX_SLEW = 50
 
 # global route
-# M4 and M6 carry the band's long wires west to east, which need less of the
-# detailed router's reserve than the pin layers below. With 25% on every
-# layer, M6 and M4 overflowed the adjusted capacity by 3,240 and 534 tracks,
-# and repair on the routes buffered 14,000 nets that it judged too near
-# their slew limit in the crowded band.
-export ROUTE_LAYER_ADJUSTMENTS = M4:0.20 M6:0.15
+# The band's long wires run west to east on M4 and M6. With the base's 25%
+# reserve on every layer, M6 and M4 overflowed the adjusted capacity by 3,240
+# and 534 tracks, and repair on the routes buffered 13,000 nets that it took
+# to be near their slew limit in the crowded gcells. Every gcell edge kept
+# free tracks, and detailed routing closed with 20% on M4 and 15% on M6, so
+# the reserve is 15% on every layer and 10% on M6.
+export ROUTE_ADJUSTMENT = 0.15
+export ROUTE_LAYER_ADJUSTMENTS = M6:0.10
 
 # timing ECO on the routed database
 # Long nets that keep a detour and clock leaves of many sinks in the gaps
