@@ -14,14 +14,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # With PDN_M5_OFFSET centred, the core's M5 pairs stand as far from the west
-# edge as from the east one. A pair that ends at an edge pulls the M6 straps
-# and their vias up to the pins there.
+# edge as from the east one, and at least the base's 0.3 um from either. A
+# pair that ends at an edge pulls the M6 straps and their vias up to the pins
+# there.
 set m5_offset $::env(PDN_M5_OFFSET)
 if {$m5_offset eq "centred"} {
   set die [[ord::get_db_block] getDieArea]
   set die_width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set pair [expr {2 * 0.12 + 0.072}]
-  set pairs [expr {int(floor(($die_width - $pair) / $::env(PDN_M5_PITCH)))}]
+  set pairs [expr {int(floor(($die_width - $pair - 2 * 0.3) / $::env(PDN_M5_PITCH)))}]
   set m5_offset [expr {round(($die_width - $pairs * $::env(PDN_M5_PITCH) - $pair) / 2 / 0.012) * 0.012}]
   puts "power grid: M5 straps from $m5_offset um, $pairs pitches"
 }
