@@ -13,6 +13,9 @@ VIEW_SDC_shift_stepping = constraints/punata_stepping_shift.sdc
 VIEW_STAGE_1066         = 6_1_eco
 VIEW_SDC_func_1066      = constraints/punata_1066_func.sdc
 VIEW_SDC_shift_1066     = constraints/punata_1066_shift.sdc
+VIEW_STAGE_compact      = 6_1_eco
+VIEW_SDC_func_compact   = constraints/punata_stepping_func.sdc
+VIEW_SDC_shift_compact  = constraints/punata_stepping_shift.sdc
 
 VIEW_STAGE = $(VIEW_STAGE_$(REVISION))
 VIEW_BASE  = $(FLOW_DIR)/$(VIEW_STAGE)
@@ -46,7 +49,7 @@ views: views-gds views-layout $(foreach mode,$(VIEW_MODES),views-sdc-$(mode) \
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 
 views-revision:
-	@test -n "$(VIEW_STAGE)" || { echo "views: REVISION is base, stepping or 1066, not $(REVISION)"; exit 1; }
+	@test -n "$(VIEW_STAGE)" || { echo "views: REVISION is base, stepping, 1066 or compact, not $(REVISION)"; exit 1; }
 	@for file in $(VIEW_BASE).odb $(VIEW_BASE).gds $(VIEW_BASE).def \
 	    $(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode))); do \
 	  test -f $$file || { echo "views: $(REVISION) has no $$file"; exit 1; }; \
@@ -147,15 +150,19 @@ views-check-bad: views
 	  echo "views-check-bad: the read-back did not fail on every spoiled view"; exit 1; \
 	fi
 
-# Pin order of the base revision, and the same table from every revision
+# Pin order of the base revision, and the same table from every revision in
+# its outline. The compact keeps each pin's edge, order and layer, and its
+# offsets join the tables.
 PIN_ORDER_DEFS = build/flow/$(VIEW_STAGE_base).def build/flow/$(VIEW_STAGE_stepping).def \
                  build/flow_1066/$(VIEW_STAGE_1066).def
+PIN_ORDER_COMPACT_DEF = build/flow_compact/$(VIEW_STAGE_compact).def
 pin-order:
-	$(PYTHON_EXE) scripts/pin_order.py --def $(FLOW_DIR)/$(VIEW_STAGE_base).def \
+	$(PYTHON_EXE) scripts/pin_order.py --def build/flow/$(VIEW_STAGE_base).def --compact $(PIN_ORDER_COMPACT_DEF) \
 	  --commit $$(git rev-parse --short HEAD) --out doc/pin_order.rst
 
 pin-order-check:
-	$(PYTHON_EXE) scripts/pin_order.py --check --doc doc/pin_order.rst $(foreach def,$(PIN_ORDER_DEFS),--def $(def))
+	$(PYTHON_EXE) scripts/pin_order.py --check --doc doc/pin_order.rst $(foreach def,$(PIN_ORDER_DEFS),--def $(def)) \
+	  --compact $(PIN_ORDER_COMPACT_DEF)
 
 # The same check against a copy of the base DEF with one pin moved; it must fail
 PIN_ORDER_BAD_DEF = build/views/pin_order_bad/$(VIEW_STAGE_base).def
@@ -169,4 +176,13 @@ pin-order-check-bad:
 	  echo "pin-order-check-bad: the check fails on the moved pin, as it must"; \
 	else \
 	  echo "pin-order-check-bad: the check did not fail on the moved pin"; exit 1; \
+	fi
+	@$(PYTHON_EXE) tests/cases/pin_order_bad.py $(PIN_ORDER_COMPACT_DEF) $(dir $(PIN_ORDER_BAD_DEF))compact.def
+	@$(PYTHON_EXE) scripts/pin_order.py --check --def build/flow/$(VIEW_STAGE_base).def \
+	  --compact $(dir $(PIN_ORDER_BAD_DEF))compact.def > $(dir $(PIN_ORDER_BAD_DEF))check_compact.log 2>&1; status=$$?; \
+	cat $(dir $(PIN_ORDER_BAD_DEF))check_compact.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .*compact.def .* differ in pin order' $(dir $(PIN_ORDER_BAD_DEF))check_compact.log; then \
+	  echo "pin-order-check-bad: the check fails on the compact's moved pin, as it must"; \
+	else \
+	  echo "pin-order-check-bad: the check did not fail on the compact's moved pin"; exit 1; \
 	fi
