@@ -349,6 +349,8 @@ if {$base_def ne ""} {
       set own_length [expr {$own_length + [lindex $stretch 1] - [lindex $stretch 0]}]
     }
 
+    # each pin's scaled place along the own free stretches
+    set wanted {}
     dict for {name pin} [dict get $order_base pins] {
       lassign $pin layer_name x0 y0 x1 y1 x y
       if {$y + $y0 > 0} continue
@@ -373,8 +375,39 @@ if {$base_def ne ""} {
         if {$along <= $b - $a} break
         set along [expr {$along - ($b - $a)}]
       }
-      set name [string map {\\ {}} $name]
-      place_pin -pin_name $name -layer $layer_name -location [list [expr {$a + $along}] 0] \
+      # the base walks the south edge westward, and ties go by name
+      lappend wanted [list [format %.3f [expr {$base_width - $centre}]] [string map {\\ {}} $name] \
+        $layer_name [expr {$a + $along}]]
+    }
+
+    # Scaling brings pins closer than their base's tracks, and snapping two
+    # of them to the nearest track could swap them. Walking westward, each pin
+    # takes its layer's track nearest its scaled place, and a track west of
+    # the pin before if that one is not.
+    set dbu [$block getDbUnitsPerMicron]
+    set last_x ""
+    foreach entry [lsort -command {apply {{p q} {
+        set c [expr {[lindex $p 0] - [lindex $q 0]}]
+        if {$c != 0} { return [expr {$c < 0 ? -1 : 1}] }
+        return [string compare [lindex $p 1] [lindex $q 1]]}}} $wanted] {
+      lassign $entry offset name layer_name x_um
+      set grid [$block findTrackGrid [[$db getTech] findLayer $layer_name]]
+      if {$grid eq "NULL"} {
+        error "layer $layer_name of south pin $name has no tracks"
+      }
+      set target [expr {round($x_um * $dbu)}]
+      set best ""
+      foreach track [$grid getGridX] {
+        if {$last_x ne "" && $track >= $last_x} continue
+        if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+          set best $track
+        }
+      }
+      if {$best eq ""} {
+        error "south pin $name finds no free $layer_name track west of the pin before it"
+      }
+      set last_x $best
+      place_pin -pin_name $name -layer $layer_name -location [list [expr {$best / double($dbu)}] 0] \
         -force_to_die_boundary
       lappend south_done $name
     }
