@@ -198,6 +198,7 @@ runs-picture-routed: picture-routed
 .PHONY: runs-picture-units
 RUNS_UNITS_PICTURE_base = runs/punata_units.png
 RUNS_UNITS_PICTURE_1066 = runs/punata_1066_units.png
+RUNS_UNITS_PICTURE_compact = runs/punata_compact_units.png
 RUNS_UNITS_PICTURE ?= $(RUNS_UNITS_PICTURE_$(REVISION))
 runs-picture-units: eco
 	$(PYTHON_EXE) flow/picture_units.py --def $(FLOW_DIR)/6_1_eco.def --lef $(SC_LEFS) $(MACRO_LEFS) \
@@ -279,6 +280,15 @@ spare-reach-bad: eco
 	else \
 	  echo "spare-reach-bad: the check did not fail without the central cluster"; exit 1; \
 	fi
+
+# Cell area by class and utilization of the base, the speed grade with
+# spares and the compact, placed and routed (the run record of the compact)
+CELL_CLASS_DEFS = base_placed=build/flow/3_place.def base_routed=build/flow/6_1_eco.def \
+                  1066_placed=build/flow_1066/3_place.def 1066_routed=build/flow_1066/6_1_eco.def \
+                  compact_placed=build/flow_compact/3_place.def compact_routed=build/flow_compact/6_1_eco.def
+.PHONY: cell-classes
+cell-classes:
+	@$(PYTHON_EXE) scripts/cell_classes.py --lef $(SC_LEFS) $(MACRO_LEFS) $(addprefix --def ,$(CELL_CLASS_DEFS))
 
 # equivalence of the netlist of the last CI stage with the RTL
 EQ_DB ?= $(FLOW_DIR)/3_3_place_gp.odb
@@ -451,10 +461,12 @@ clean-flow:
 # and a revision's mode constraints, as sign-off reads them
 RECORD_DIR_base = build/records
 RECORD_DIR_1066 = build/records_1066
+RECORD_DIR_compact = build/records_compact
 RECORD_DIR ?= $(RECORD_DIR_$(REVISION))
 RECORD_DB  ?= $(FLOW_DIR)/6_1_eco.odb
 MODE_SDC_base = constraints/punata_MODE.sdc
 MODE_SDC_1066 = constraints/punata_1066_MODE.sdc
+MODE_SDC_compact = constraints/punata_stepping_MODE.sdc
 .PHONY: exceptions
 exceptions:
 	@test -n "$(RECORD_DIR)" || { echo "exceptions: no record of revision $(REVISION)"; exit 1; }
