@@ -482,8 +482,10 @@ release, and ``make sim`` runs it as well.
        at global route, and a ratio of 1.9 (a band of about 41 um) is the
        first change if the band overflows.
      - global-route overflow per layer in the band, in the compact's run
-       record (``runs/compact.rst``); sign-off's routing and DRC of
-       ``punata_compact.toml``
+       record (``runs/compact.rst``): at 2.0 M6 overflowed by 4,959 tracks,
+       so the compact takes 1.9, M6 straps every 10.8 um, the macros' M5
+       straps every 2.16 um and a reserve of 15% (M6 10%); sign-off's
+       routing and DRC of ``punata_compact.toml``
    * - CO-3
      - medium
      - 245 um by 122.5 um is 30,012.5 um2, over the 30,000 um2 limit.

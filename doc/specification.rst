@@ -977,19 +977,37 @@ classifier and tracker zones.
 
 Overflow is judged per layer in the band at global route. If the band
 overflows, the first change is a ratio of 1.9, which widens it to about
-41 um.
+41 um. At 2.0 the global router left M6 4,959 tracks over its adjusted
+capacity, so the compact takes 1.9, with the grid below and a global-route
+reserve of 15% (10% on M6) instead of 25%. The run record of the compact
+derivative gives each run and its overflow per layer.
 
 Pins and power grid
 -------------------
 
 The pins keep the base's sides, layers and order. They are spread over the
-west and east edges, now the shorter ones at 122.04 um, and over the south
-edge by the same rules, and the pin-order check holds the order to the
-base's. The west edge is still the densest. Every fourth M4 track and every
-fourth M6 track give 635 + 476 = 1,111 places there for its 811 pins.
+west and east edges, now the shorter ones at 125.28 um, by the base's rules.
+The south pins take the base's places along the free stretches of the south
+edge, scaled to the compact's free length, and walking the edge in the
+base's order each takes its layer's nearest track beyond the pin before, so
+that two pins one track apart in the base cannot swap. The pin-order check
+holds the order to the base's. The west edge is still the densest. Every
+fourth M4 track and every fourth M6 track give 652 + 489 = 1,141 places
+there for its 811 pins.
 
-The power grid takes the base's settings: M5 and M6 straps at a 5.4 um
-pitch, the M8 and M9 mesh at 10.8 um, and the supply pins on M9.
+The power grid keeps the base's M8 and M9 mesh at 10.8 um and its supply
+pins on M9, and differs below it in three ways, each for the band's tracks
+or the pins:
+
+* the M6 straps stand every 10.8 um instead of 5.4 um, which gives the core
+  back about 7% of its M6 tracks;
+* over the macros the M5 straps stand every 2.16 um instead of 1.08 um. Each
+  meets the M8 mesh through a stack of vias whose M6 pads take tracks under
+  the mesh, so this halves those stacks;
+* the core's M5 pairs stand centred between the west and east edges (43
+  pitches of 5.4 um from 2.76 um), at least the base's 0.3 um from each edge.
+  At the base's offset the last pair ended 0.07 um from the east edge, and
+  the M6 straps that reach it left nine east M6 pins no way out.
 
 Macros' clock lead
 ------------------
