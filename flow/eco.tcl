@@ -35,22 +35,6 @@ proc drc_markers {report} {
   return $markers
 }
 
-# Signal nets named in a detailed router's markers
-proc drc_marker_nets {report} {
-  set file [open $report]
-  set nets {}
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      if {$name ni {VDD VSS} && $name ni $nets} {
-        lappend nets $name
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
 # A leaf already at the largest size whose far sinks still see too slow an
 # edge is split along its longer side. The new half gets a copy of the leaf
 # buffer on the same parent net, at its sinks' centre, so that those sinks
@@ -259,30 +243,11 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
 
   # In a crowded layout the router can stop with a few markers left where the
   # count falls too slowly. A further call goes on from those wires, up to
-  # ECO_ROUTE_RETRIES times. Where a call leaves as many markers as the one
-  # before, those wires are stuck, and the nets in the markers lose their
-  # wires and get new global routes first.
-  set last_markers -1
+  # ECO_ROUTE_RETRIES times.
   for {set retry 1} {$retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
     set markers [drc_markers $drc_report]
     if {$markers == 0} break
-    if {$last_markers >= 0 && $markers >= $last_markers} {
-      set ripped [drc_marker_nets $drc_report]
-      global_route -start_incremental
-      foreach net_name $ripped {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $net_name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      global_route -end_incremental
-      puts "eco: pass $pass: detailed routing left $markers markers again; [llength $ripped] nets in them routed anew"
-    }
-    set last_markers $markers
-    puts "eco: pass $pass: detailed routing left $markers markers, routing again ($retry of $::env(ECO_ROUTE_RETRIES))"
+    puts "eco: pass $pass: detailed routing left $markers markers, routing again from these wires ($retry of $::env(ECO_ROUTE_RETRIES))"
     detailed_route -output_drc $drc_report \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
       -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
