@@ -65,7 +65,7 @@ if {$m6_straps} {
 # M6 and dropped 3 to 5% at the slow sign-off's current. Their M5 straps now
 # meet the M8 mesh above them too.
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(PDN_M5_M8_CUT_PITCH) \
-  -max_rows $::env(PDN_STACK_CUTS) -max_columns $::env(PDN_STACK_CUTS)
+  -max_rows $::env(PDN_MACRO_STACK_CUTS) -max_columns $::env(PDN_MACRO_STACK_CUTS)
 
 pdngen
 
