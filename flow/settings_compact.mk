@@ -41,6 +41,12 @@ REVISION_FP_INPUTS     = $(PIN_ORDER_DEF)
 export PDN_M5_OFFSET   = centred
 export PDN_M6_PITCH    = 10.8
 export PDN_MACRO_M5_PITCH = 2.16
+# Each macro-grid M5 strap meets each M8 strap through a stack, and a wire
+# across a macro cannot pass the track of any of its M6 pads. With the core's
+# eight cuts a side (0.58 um) the pads took about one M6 track in eight over
+# every macro, where only M6 runs west to east. Three cuts a side took the
+# first global routes' overflow from 553 to 112 tracks.
+export PDN_MACRO_STACK_CUTS = 3
 
 # scan
 # Chains visit the flops of one clock gate together, which cut the speed
@@ -83,3 +89,10 @@ export ROUTE_LAYER_ADJUSTMENTS = M6:0.10
 export ECO_PASSES = 5
 export ECO_REROUTE_SLEW = 1
 export ECO_SPLIT_CLOCK_LEAVES = 1
+# A pass's detailed routing can stop with a few markers where the router's
+# count falls too slowly (13 M6 shorts at the west edge of the north-west
+# table macro in one run); further calls go on from those wires.
+export ECO_ROUTE_RETRIES = 4
+# Repair in the ECO keeps 10% inside the slew limit, since the routes that
+# follow each pass broke it again at 80 to 200 pins.
+export ECO_SLEW_MARGIN = 10
