@@ -207,7 +207,8 @@ def render(width, height, edges, supplies, commit, compact=None):
         lines += [
             "The compact derivative keeps each pin's edge, order and layer in its own",
             f"outline of {compact_width:.3f} um by {compact_height:.3f} um, and the column",
-            "Compact gives its offsets, from the compact's final DEF.",
+            "Compact gives its offsets, from the compact's DEF. Its pins are placed at",
+            "the floorplan and stay there in every later stage.",
         ]
     lines += [
         f"This copy was generated {COMMIT_MARK} {commit}.",
