@@ -114,9 +114,11 @@ export PDN_STACK_CUTS  = 8
 # Cuts a side of the macros' stacks from M5 to M8, whose M6 and M7 pads take
 # the M6 tracks over the macros at each M8 strap
 export PDN_MACRO_STACK_CUTS = $(PDN_STACK_CUTS)
+# Macros (by cell) whose stacks keep PDN_STACK_CUTS all the same
+export PDN_FULL_STACK_MACROS =
 PDN_SETTINGS           = PDN_PIN_LAYER PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_PITCH PDN_MACRO_M5_PITCH \
                          PDN_MESH_WIDTH PDN_MESH_PITCH PDN_M8_OFFSET PDN_M9_OFFSET \
-                         PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH PDN_STACK_CUTS PDN_MACRO_STACK_CUTS
+                         PDN_M5_M8_CUT_PITCH PDN_M8_M9_CUT_PITCH PDN_STACK_CUTS PDN_MACRO_STACK_CUTS PDN_FULL_STACK_MACROS
 
 # placement
 export PLACE_DENSITY   = 0.60
