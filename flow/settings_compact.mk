@@ -47,6 +47,11 @@ export PDN_MACRO_M5_PITCH = 2.16
 # every macro, where only M6 runs west to east. Three cuts a side took the
 # first global routes' overflow from 553 to 112 tracks.
 export PDN_MACRO_STACK_CUTS = 3
+# The merge buffer's register files keep eight cuts: with three everywhere
+# the static drop read 3.16% on VDD at u_byte_valid and 2.17% on VSS at
+# g_data[1], over the 2% limit, and the crowded columns are the table and
+# tracker macros'.
+export PDN_FULL_STACK_MACROS = fakeregfile_64x64
 
 # scan
 # Chains visit the flops of one clock gate together, which cut the speed
