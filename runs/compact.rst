@@ -1,0 +1,310 @@
+Compact derivative
+==================
+
+The compact derivative lays out the base's netlist in an outline of at most
+30,000 um2, with the second stepping's constraints and the speed grade's
+spare cells. These are the runs that decided its settings
+(``flow/settings_compact.mk``). All were made with ``make ... REVISION=compact``
+at 8 threads on the RTL and netlist of release 1.2; the commit named is the
+one whose flow scripts they ran, with the trial setting named in the table.
+Overflow is the global router's own count of tracks over the adjusted
+capacity, before repair on the routes (the final congestion report of the
+first global route), per layer.
+
+Runs
+----
+
+=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
+Run    Change against the run above           M2    M4    M6     Sum   WNS    Buffers   Overflow  Stopped
+                                                                       (ps)   by GR     after
+                                                                              repair    repair
+=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
+r1     ratio 2.0, base's grid and routing     491   975   4,959  6,454 -31.6  12,361    31,898    GR
+r2     ratio 1.9, M6 straps every 10.8 um     227   534   3,240  4,036 -24.1  14,296    22,764    GR
+A      M4 and M6 reserve 0.20 and 0.15        82    154   907    1,157 -15.3  13,555    (stopped)  GR
+B      and the macros' M5 straps every 2.16   51    123   950    1,129 +0.9   8,576     2,308     GR
+r4     and chains by clock gate               54    120   744    932   -80.7  9,531     3,998     ECO
+C      reserve 0.15, M6 0.10                  7     25    229    262   -22.6  7,805     469       ECO
+D      and no M6 straps                       3     20    157    180   -4.2   5,189     179       DR
+E      C with the core's M5 pairs centred     (lost)            183   (lost) 1,869     58        (lost)
+F      E with the south pins in base order    40    117   389    553   -96.0  10,382    537       ECO
+G      F's routing, ECO routes again          (F)                                                 ECO
+H      G, and stuck markers' nets anew        (F)                                                 ECO
+I      G, then every net anew from its guides (F)                                                 ECO
+J      G, macros' stacks of 3 cuts            1     4     107    112   +10.3  4,154     82        ECO
+K      J, ECO repair 10% inside the limit     (J)                                                 ECO
+L      K, merge macros' stacks at 8 cuts      0     0     91     91    +10.8  1,776     80        (below)
+=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
+
+WNS is the flow's setup slack at SS on the global routes before repair.
+"Buffers by GR repair" is what repair on the global routes added for slew
+(RSZ-0038), against 215 in the speed grade. Runs r1 to B were made at
+759403d with the settings given on the command line or in a scratch copy of
+the settings file; r4, C and D at 924736e and the settings file of the row.
+
+What each run showed
+--------------------
+
+**r1, ratio 2.0.** At 244.08 um by 122.04 um the netlist started at 59.0% and
+placed with +57.3 ps, but global routing left M6 6,459 tracks over its
+adjusted capacity, and the band report (``make band-congestion``) read M2, M4
+and M6 at 100 to 107% of their tracks in the classifier and tracker zones,
+over the macro rows as much as in the band. Repair on these routes took the
+crowded gcells as a sign that routes would grow, buffered 11,311 nets
+(RSZ-9914 named 12,075 nets as too near their slew limit), and the
+incremental routes then overflowed by 31,898 tracks, for -150.9 ps.
+
+**r2, ratio 1.9 and M6 straps every 10.8 um.** The plan's first change for an
+overflowing band. At 238.03 um by 125.28 um the band is 3.2 um taller and
+horizontal wires 2.5% shorter, and halving the M6 straps gave the core back
+about 7% of its M6 tracks. Overflow fell to 4,036, M6 still 3,240, and repair
+again blew up.
+
+**A and B, the reserve on M4 and M6 and the macros' M5 straps.** The band's
+long west-to-east wires run on M4 and M6 and need less of the detailed
+router's reserve than the pin layers below, so A kept 20% on M4 and 15% on M6
+instead of 25%. Over the macros each M5 strap meets the M8 mesh through a
+stack of vias with M6 pads, and B set the macros' M5 straps 2.16 um apart
+instead of 1.08, which halves those stacks. B brought overflow to 1,129,
+about the speed grade's 1,264, and +0.9 ps before repair.
+
+**r4, chains by clock gate.** ``SCAN_ORDER = gate`` stitches each chain's
+strip by clock gate. On the speed grade at the clock tree it cut hold cells
+from 7,134 (550.3 um2) to 2,000 (158.0 um2), and on the compact the hold cells
+after the tree were 117.7 um2 against 515.2 in B. Detailed routing left 9
+markers, all M6 spacing at east-edge pins (below), and the ECO then rerouted
+2,875 nets in the crowded layout and left 1,210 markers.
+
+**C, a smaller reserve.** All gcell edges still had free tracks, and detailed
+routing of r4 had closed to 9 markers, so the reserve was cut to 15% on every
+layer and 10% on M6. Overflow after repair fell to 469, and the routed layout
+read +16.2 ps setup and +6.1 ps hold (FF, 10 ps) before its ECO, with 691 slew
+violations that the ECO was taking down (272 after its first pass). The same
+9 M6 markers stayed, and one short from the ECO's reroute stopped extraction.
+
+**D, no M6 straps.** The 9 markers sat where an east-edge M6 pin's route
+leaves along the track next to the end of an M6 strap (for example
+rcl_ack_page[15] at y 21.904 um, 0.036 um from the strap at 22.1 um). The
+straps were only a sideways path between the M5 straps, which meet the M8
+mesh through stacks of their own, so D left them out. Global routing was the
+least crowded so far, but with the M6 straps gone the router put more on M6
+over the north merge macros, and detailed routing ended with 2 shorts there
+("more nets than tracks", at 155.1, 109.9 um and 161.5, 120.8 um), which
+stopped extraction. D is not taken.
+
+**E, M5 straps centred.** The east-edge markers had a plainer cause. The
+core's M5 pairs stand every 5.4 um from 0.3 um, and at 238.03 um the last
+one ends 0.07 um from the east edge (in the base, 0.83 um). The M6 straps
+reach to that pair's vias, so they stop 0.07 um short of the east pins, and
+a pin on the track beside a strap has no way out. In the base, the same
+rules leave 0.83 um, and the router passes. E keeps C's M6 straps and
+centres the M5 pairs between the edges (``PDN_M5_OFFSET = centred``: 43
+pitches from 2.76 um, at least the base's 0.3 um from each edge).
+
+E's per-layer figures, its setup before repair and the end of its ECO were
+lost with the machine that ran it. Its global routes read +17.9 ps of setup
+at SS and +9.3 ps of hold at FF after repair, with 250 slew violations, and
+its detailed routing closed with no marker.
+
+**F, south pins in the base's order.** The pin-order check on F's floorplan
+found two south pins swapped: ``ring_in_addr[7]`` and ``scan_out[12]`` stand
+one M7 track (0.064 um) apart in the base, and scaling brought them closer
+than a track, so that snapping each to its nearest track reversed them. E and
+the runs before it had the same swap. The floorplan now walks the south
+edge in the base's order and gives each pin its layer's nearest track beyond
+the pin before (commit 44de9d5). The pins moved by at most a track, but
+global placement came out otherwise: the first global routes left 553 tracks
+of overflow, 389 of them on M6, setup read -96.0 ps at SS before repair, and
+repair on the routes took 10,382 buffers in 9,060 nets where E took 1,869.
+After repair the routes read -14.4 ps at SS and -18.4 ps of hold at FF, with
+757 slew violations and 74.0% utilization. Detailed routing closed with no
+marker, at +32.7 ps setup (SS) and +4.1 ps hold (FF) and 739 slew
+violations. The ECO took these to 313, 145 and then 94 in its first three
+passes, but the third pass's detailed routing stopped with 13 markers, 12 of
+them M6 shorts within a micron of the west edge of the north-west table
+macro (``u_classifier.g_way[0]``), and extraction refused the shorts.
+
+**G, the ECO routes again.** Over the two table macros of the north row
+only M6 runs west to east, and the nets that cross them change layer at the
+macros' edges beside the macro grid's first M5 strap (x = 22.96 um). The
+router's own note named the macro and said that a further call would go on
+from the wires. With ``ECO_ROUTE_RETRIES`` the ECO calls it again while
+markers remain: in the third pass the markers went from 13 to 12, 2 and 0,
+but the fourth pass left 18, then 15, 15 and 14 at both edges of the same
+macro, and the ECO stopped.
+
+**H, stuck markers routed anew.** Where a further call left as many
+markers as the one before, the ECO took the wires of the nets in the markers
+away and routed them globally again before the next call. In the fourth
+pass the markers went from 15 to 16 and then 20 with 29 and 37 nets routed
+anew, so H was stopped.
+
+**I, every net anew from its global routes.** F's first detailed routing
+of the same layout had closed with no marker in a minute and a half, while
+each further call of the ECO took four to five minutes on its crowded
+wires. After one further call, the ECO took the wires of every signal net
+and routed them all again from their global routes. That call ended with
+1,356 markers, so the ECO keeps only further calls from the wires (G).
+With G's calls and the ECO cut to three passes, F's layout closed its
+routing at -15.4 ps of setup at SS, +7.4 ps of hold at FF and 94 slew
+violations, at 74.3% utilization: not a layout to sign off.
+
+**J, the macros' stacks with three cuts a side.** Over a macro only M6 runs
+west to east, and F's overflow sat in the column of the two west table
+macros (x 20 to 40 um, 362 of its 537 tracks after repair) and over the
+macro rows (M6 there 237 tracks over its capacity after repair, by
+``make band-congestion``). Every macro-grid M5 strap
+meets each M8 strap through a stack whose M6 pad has eight cuts (0.58 um),
+and a wire across the macro cannot pass a pad's track anywhere, so the pads
+took about one M6 track in eight over every macro. J keeps three cuts a side
+in the macros' stacks (``PDN_MACRO_STACK_CUTS = 3``; the core's stay at
+eight). Overflow before repair fell from 553 to 112 tracks, setup before
+repair from -96.0 to +10.3 ps, and repair on the routes took 4,154 buffers
+instead of 10,382. Detailed routing closed with no marker at +14.4 ps of
+setup and +6.6 ps of hold, with 487 slew violations. The ECO's first four
+passes routed clean, but left 200, 105, 87 and 79 slew violations, and
+the fifth pass's routing stopped with 77 markers at the south-east corner
+of the south-west table macro. Sign-off's ``ir`` check alone, run on J's
+detailed routes, read a static drop of 3.16% on VDD (22.1 mV at
+``u_merge_buffer.u_byte_valid``) and 2.17% on VSS (15.2 mV at
+``u_merge_buffer.g_data[1]``), over the 2% limit. The tracks came at the
+cost of the drop.
+
+The 469 pins over the slew limit after J's detailed routing belong to 450
+cells. Of these, 176 stand within 21 um of the south edge between x = 0 and
+140 um, among the south row of macros, and 98 between x = 100 and 140 um
+above y = 84 um; scan-enable and scan-input pins of the classifier's flops are among
+the worst (154 ps at ``u_classifier.read_rows[3][40]`` SE against 75 ps).
+
+**K, ECO repair 10% inside the limit.** In each of J's ECO passes repair
+judged all but 1 to 25 drivers within the limit on its estimate, yet the
+extracted routes then broke it at 200, 105, 87 and 79 pins: repair to the
+limit itself leaves the next route to decide. K repairs to 10% inside it
+(``ECO_SLEW_MARGIN = 10``) on J's routed layout. Its passes left 180, 122,
+84 and 69 slew violations, routing clean, but the fifth left 153 and setup
+at -118.2 ps at SS, so K is no closure either.
+
+**L, the merge buffer's macros keep eight cuts.** The worst drops in J were
+at two of the merge buffer's register files, while the crowded columns are
+the table and tracker macros'. L keeps three cuts a side over the table and
+tracker macros and eight over the register files
+(``PDN_FULL_STACK_MACROS = fakeregfile_64x64``). This is the best run so
+far. The first global routes overflowed by 91 tracks, all on M6, setup read
++10.8 ps before repair, and repair on the routes took 1,776 buffers. The
+routes after repair read +44.7 ps of setup at SS and +5.7 ps of hold at FF
+(10 ps of uncertainty) with 80 tracks of overflow, and detailed routing
+closed with no marker at +57.3 ps and +9.3 ps, 72.2% utilization and 124
+slew violations. The ECO's five passes all routed clean and left 47, 23, 14,
+10 and then 5 slew violations, at +50.7 ps of setup at SS and +7.9 ps of
+hold at FF. Three more passes, tried on a copy, stayed at 5. They are one
+data net and one clock net:
+
+* ``net53128`` joins two repair buffers 13 um apart in the bottom row
+  (x = 120.6 and 133.9 um), but its route climbs to y = 49 um and back, so
+  ``load_slew54569/A`` sees 87.9 ps against 75 ps;
+* ``u_merge_buffer.u_held_gate.u_icg``, already the largest clock gate
+  (ICGx8DC), drives eight BUFx6f leaves of the held-valid registers
+  directly, and four of them see 61.2 to 62.0 ps against the 60 ps clock
+  limit. The ECO sizes the tree's buffers, not the clock gates.
+
+Sign-off's ``ir`` check alone on L's detailed routes read 2.07% on VDD
+(14.5 mV at ``u_merge_buffer.u_byte_valid``), 0.07 points over the limit,
+and passed VSS.
+
+Scan order and clock tree
+-------------------------
+
+Chains stitched by clock gate were measured on the speed grade at the clock
+tree (run at b5b2d42 with ``SCAN_ORDER = gate`` in a scratch copy of its
+settings). Hold cells fell from 7,134 (550.3 um2, 3.7% of cell area) to 2,000
+(158.0 um2, 1.1%), those in front of scan inputs from 5,794 (442.7 um2) to 387
+(29.2 um2), cell area from 14,782.3 to 14,474.8 um2, and setup at SS rose from
++6.6 to +37.0 ps. Chain lengths were unchanged. The clock gate changes along
+the chains fell from 9,120 to 397, for about 6% more scan wire. The compact
+takes it; the released revisions keep ``SCAN_ORDER = location``.
+
+A clock tree with fewer buffers was tried on the speed grade at the clock
+tree and global route, and is not taken:
+
+===========================================  ===============  ===============  ===============
+Speed grade, 4_1_cts (5_1 where noted)       As built         Clusters of 16   Slew aim 40 ps
+===========================================  ===============  ===============  ===============
+clock buffers                                2,096, 337.7     1,936, 304.9     1,991, 300.8
+                                             um2              um2              um2
+port-register skew, SS / FF                  13.3 / 13.1 ps   20.9 / 17.0 ps   14.8 / 15.0 ps
+hold cells                                   550.3 um2        561.6 um2        600.3 um2
+total cell area                              14,782.3 um2     14,770.6 um2     14,911.9 um2
+5_1: setup WNS / slew violations             +22.1 / 52       -115.0 / 769     +2.1 / 218
+5_1: worst clock slew at registers           55.3 ps          205.9 ps         67.5 ps
+===========================================  ===============  ===============  ===============
+
+Clusters of 16 sinks (``-sink_clustering_size 16``) saved 160 buffers, but
+hold cells grew by as much, and at global route one gated leaf spread over
+57 um by 18 um on a BUFx4 with 206 ps of clock slew. A slew aim of 40 ps
+saved 36.9 um2 of tree and cost 130 um2 of repair and 67.5 ps of clock slew
+at the registers, over the 60 ps limit. The compact keeps the base's tree
+settings.
+
+Cell area by class
+------------------
+
+Standard-cell area in um2 by class, and its share of the cells without
+taps, from ``make cell-classes`` (``scripts/cell_classes.py``) on the DEFs
+named below: the base (DEF 21ac15da) and the speed grade with spares (DEF
+966e6a31) as released, and of the compact, F's layout after G's ECO cut to
+three passes and L's layout after its ECO. Neither compact layout is closed
+(above). Classes go by the instance names that each step gives; the logic
+class holds synthesis's gates and flops with their resizing.
+
+==============================  ================  ================  ================  ================
+Class (um2, share)              Base              Speed grade       Compact, F and G  Compact, L
+==============================  ================  ================  ================  ================
+taps                            211.1 (7,241)     211.1 (7,241)     182.0 (6,241)     182.0 (6,241)
+port buffers                    83.6 (0.6%)       111.0 (0.7%)      118.3 (0.8%)      110.1 (0.7%)
+repair buffers                  1,869.9 (13.8%)   2,348.4 (15.7%)   3,101.7 (20.2%)   2,677.5 (18.1%)
+hold buffers                    398.8 (2.9%)      715.8 (4.8%)      234.5 (1.5%)      235.0 (1.6%)
+clock buffers                   337.5 (2.5%)      337.7 (2.3%)      320.0 (2.1%)      298.8 (2.0%)
+spares                          0                 245.4 (1.6%)      223.7 (1.5%)      223.7 (1.5%)
+logic                           10,838.8 (80.1%)  11,217.1 (74.9%)  11,377.1 (74.0%)  11,232.0 (76.0%)
+cells without taps              13,528.6          14,975.3          15,375.4          14,777.0
+macros                          6,788.3           6,788.3           6,788.3           6,788.3
+die                             33,886.9          33,886.9          29,820.6          29,820.6
+utilization at the floorplan    51.99%            51.90%            58.98%            58.98%
+utilization placed              57.3%             61.0%             69.7%             69.5%
+utilization routed              60.0%             64.2%             74.3%             72.3%
+==============================  ================  ================  ================  ================
+
+Utilization placed and routed is the cells without taps and the macros over
+the die; at the floorplan it is the floorplan check's figure (``make
+check-floorplan``), on the netlist with scan flops before placement. From
+placement to the routed layout after its ECO, L's cells grow by 828 um2
+(5.9%), against 903 um2 in the base, 1,103 um2 in the speed grade and
+1,367 um2 in F, whose congested routes took 10,382 repair buffers. L has
+1,248 um2 more cells than the base, of which 808 um2 are repair buffers for
+the 75 ps limit and 224 um2 spares, and the fewest hold buffers of the
+three, from the chains stitched by clock gate.
+
+Status
+------
+
+The compact is not closed. Its floorplan passes its targets (die
+29,820.6 um2, 1.900, 58.98% at the floorplan, the base's pin order), and L
+routes clean through its ECO with setup and hold met, but on L:
+
+* 5 pins stay over their slew limits (above);
+* the static drop on VDD read 2.07% on L's detailed routes, over 2%;
+* the project's layout targets (``make check-layout REVISION=compact``)
+  fail 4 of their checks: port-register skew on clk at SS is 30.2 ps
+  against 30 ps, and three macros miss their clock lead of 50 +- 10 ps at
+  FF (``u_merge_buffer.g_data[1]`` 13.3 ps, ``u_tracker.g_bank[2]``
+  61.9 ps, ``u_tracker.g_bank[3]`` 16.2 ps). At the clock tree the macros'
+  lead builder found no branch within the 50 ps wire slew that the compact
+  took from the speed grade for ``g_data[1]`` (least 50.0 ps) and
+  ``g_bank[3]`` (least 64.2 ps), and left them 42.7 and 34.6 ps from the
+  aim;
+* the spares' reach passes (12.42 um on the final layout, against 15 um).
+
+The next steps are the macros' clock wire slew, the drop at the register
+files (their M5 straps every 1.08 um, run M, is under way on a copy), the
+two nets above, and then the whole sign-off, the hand-off views and
+release 1.3.
