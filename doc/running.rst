@@ -25,16 +25,17 @@ Sign-off
 --------
 
 ``make signoff`` is the sign-off of the project. From a clean checkout it
-rebuilds the three revisions and the dry run of the metal-only stage to GDS,
-checks that the base and the second stepping equal release 1.0's DEFs, and
+rebuilds the four revisions and the dry run of the metal-only stage to GDS,
+checks that the four released DEFs are unchanged, and
 runs the whole sign-off of each configuration (``signoff/punata.toml`` for
 the base, ``signoff/punata_eco.toml`` for the second stepping,
-``signoff/punata_1066.toml`` for the speed grade and
-``signoff/punata_1066_metal.toml`` for the dry run). It also runs the
+``signoff/punata_1066.toml`` for the speed grade,
+``signoff/punata_1066_metal.toml`` for the dry run and
+``signoff/punata_compact.toml`` for the compact). It also runs the
 project's own checks on each final netlist and database (scan shift through
 every chain, the four-state reset check, the layout or stepping targets, the
-dry run's wiring check), the floorplan and scan targets of the base and of
-the speed grade, the spares' reach, the pin order of all three, and each own
+dry run's wiring check), the floorplan and scan targets of the base, the speed grade and the
+compact, the spares' reach, the pin order of every revision, and each own
 check's bad case. It prints one verdict line each, with the logs in
 ``build/signoff/logs``, and exits non-zero unless every line is PASS or N/A.
 ``RECORD=--record`` renews ``runs/signoff.csv``, and ``RELEASE=--release``
@@ -50,6 +51,7 @@ base                   ``base`` (default)  ``build/flow/6_1_eco``               
 second stepping        ``stepping``        ``build/flow/7_stepping``              ``make stepping``
 speed grade, spares    ``1066``            ``build/flow_1066/6_1_eco``            ``make eco REVISION=1066``
 metal-only dry run     ``1066_metal``      ``build/flow_1066_metal/6_2_metal``    ``make metal REVISION=1066_metal``
+compact derivative     ``compact``         ``build/flow_compact/6_1_eco``         ``make eco REVISION=compact``
 =====================  ==================  =====================================  ===============================
 
 The name is what ``REVISION`` and ``SIGNOFF_REVISIONS`` take. The second
@@ -64,6 +66,18 @@ with its design description ``designs/punata_1066.json``, its settings
 ``build/flow_1066`` (``make eco REVISION=1066``). ``make metal
 REVISION=1066_metal`` runs the metal-only stage on the speed grade's routed
 database into ``build/flow_1066_metal``.
+
+``REVISION=compact`` lays out the base's netlist in the compact outline,
+with ``designs/punata_compact.json``, ``flow/settings_compact.mk`` and
+``build/flow_compact``; its floorplan takes the pin order from the base's
+routed DEF, which it builds first. ``make band-congestion REVISION=compact``
+prints the global routes' capacity, usage and overflow per layer in the band
+between the macro rows, by zone, and over the macro rows, and ``make
+cell-classes`` prints the cell area by class and the utilization of the
+base, the speed grade and the compact, placed and routed. ``make signoff``
+builds the compact too and runs its whole sign-off
+(``signoff/punata_compact.toml``), its own checks and their bad cases; while
+the compact is not closed, those lines fail.
 
 Other targets
 -------------
