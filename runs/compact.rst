@@ -284,6 +284,62 @@ placement to the routed layout after its ECO, L's cells grow by 828 um2
 the 75 ps limit and 224 um2 spares, and the fewest hold buffers of the
 three, from the chains stitched by clock gate.
 
+Sign-off of L
+-------------
+
+``signoff run signoff/punata_compact.toml`` on L's layout (commit ec27c01,
+``-j 8``, not a release run), every check, the verdict lines and their
+failing items::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 63 s
+  PASS  placement    4 of 4 items passed, 65 s
+  PASS  structure    7 of 7 items passed, 96 s
+  PASS  grid         7 of 7 items passed, 100 s
+  PASS  design       14 of 14 items passed, 102 s
+  PASS  coverage     3 of 3 items passed, 121 s
+  PASS  equiv        6 of 6 items passed, 217 s
+  PASS  frozen       2 of 2 items passed, 297 s
+  PASS  parasitics   3 of 3 items passed, 358 s
+  FAIL  electrical   7 of 13 items passed, 361 s
+          fail slew/func/SS: 1 pins over; worst load_slew54569/A 0.08539 ns (at most 0.075)
+          fail slew/func/TT: 1 pins over; worst load_slew54569/A 0.08287 ns (at most 0.075)
+          fail slew/func/FF: 1 pins over; worst load_slew54569/A 0.08153 ns (at most 0.075)
+          fail slew/shift/SS: 1 pins over; worst load_slew54569/A 0.08539 ns (at most 0.075)
+          fail slew/shift/TT: 1 pins over; worst load_slew54569/A 0.08287 ns (at most 0.075)
+          fail slew/shift/FF: 1 pins over; worst load_slew54569/A 0.08153 ns (at most 0.075)
+  PASS  crossings    5 of 5 items passed, 388 s
+  PASS  slack        36 of 36 items passed, 392 s
+  PASS  corners      11 of 11 items passed, 403 s
+  PASS  bench        14 of 14 items passed, 451 s
+  PASS  lvs          7 of 7 items passed, 515 s
+  PASS  macros       15 of 15 items passed, 1028 s
+  PASS  routing      6 of 6 items passed, 1109 s
+  PASS  rtl          7 of 7 items passed, 1402 s
+  PASS  power        4 of 4 items passed, 1424 s
+  PASS  gatesim      20 of 20 items passed, 1462 s
+  PASS  drc          3 of 3 items passed, 1544 s
+  FAIL  ir           1 of 2 items passed, 1610 s
+          fail drop/VDD: 2.0721 % (at most 2), 14.5 mV at u_merge_buffer.u_byte_valid.u_macro (176.764, 13.92)
+  PASS  mutants      3 of 3 items passed, 1698 s
+  PASS  exceptions   3 of 3 items passed, 1766 s
+  PASS  clocks       16 of 16 items passed, 1766 s
+  PASS  constrained  19 of 19 items passed, 1767 s
+  PASS  sdc          23 of 23 items passed, 1768 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for punata_compact: run once with --record, and commit it
+  SIGNOFF FAIL punata_compact (not signed off): 27 passed; failed: ir, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup slack was +52.4 ps at SS and hold slack +8.0 ps at FF with 10 ps of
+uncertainty; the block drew 127.1 mW, and DRC and LVS passed. The record
+check fails because ``runs/signoff.csv`` has no row of the compact yet: a
+row is recorded only from a layout that is to be released.
+
 Status
 ------
 
@@ -291,8 +347,12 @@ The compact is not closed. Its floorplan passes its targets (die
 29,820.6 um2, 1.900, 58.98% at the floorplan, the base's pin order), and L
 routes clean through its ECO with setup and hold met, but on L:
 
-* 5 pins stay over their slew limits (above);
-* the static drop on VDD read 2.07% on L's detailed routes, over 2%;
+* sign-off fails on one data pin over the 75 ps limit
+  (``load_slew54569/A``, 85.4 ps at SS, on ``net53128`` above) and on a
+  static drop of 2.07% on VDD (14.5 mV at ``u_merge_buffer.u_byte_valid``);
+  the flow's own count also had four clock-leaf inputs at 61.2 to 62.0 ps,
+  which sign-off's transition items, naming only ``load_slew54569/A``, do
+  not show;
 * the project's layout targets (``make check-layout REVISION=compact``)
   fail 4 of their checks: port-register skew on clk at SS is 30.2 ps
   against 30 ps, and three macros miss their clock lead of 50 +- 10 ps at

@@ -29,6 +29,7 @@ second stepping    bed8b19    make signoff       +76.7     0           +3.4     
 1066               4b3aa5b    whole sign-off     +41.1     0           +6.6      0 short   pass   14,795      103,240
 1066, spares       cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 metal dry run      cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
+compact, run L     ec27c01    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -46,6 +47,10 @@ DEF 966e6a31 and the metal-only dry run on it DEF dd42b92e. The dry run adds
 no cell, so its cells are the speed grade's 105,011 after the closing ECO
 (``speed_grade_1066.rst``). Neither record gives a global-route figure for
 these layouts.
+The compact's run L ended with SIGNOFF FAIL (static drop, one data
+transition and the record check; ``compact.rst``), with 10 ps of hold
+uncertainty; its runs before L did not reach a routed ECO clean enough to
+sign off.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -58,6 +63,9 @@ threads (the RTL, constraints and flow are those of 3f8f850).
 unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
 grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
 at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
+``punata_compact_units.png`` is the compact derivative by unit (``make
+runs-picture-units REVISION=compact``), drawn at ec27c01 from run L after its
+ECO, a layout that is not closed (``compact.rst``).
 In the unit pictures each unit's standard cells have their own colour (legend
 below the layout), and so do the spare cells. Each macro is tinted with its
 unit's colour: the region-table macros on the left, the tracker banks in the
@@ -68,6 +76,8 @@ left edge and the fabric ports on the right.
 Records
 -------
 
+* ``compact.rst``: the compact derivative's runs, their overflow per layer,
+  cell area by class, and what is open
 * ``merge_entries.rst``: the MERGE_ENTRIES setting and the corrected size
 * ``placement_timing.rst``: the long paths fixed in the RTL, from -273 ps to +21.1 ps
 * ``scan_enable.rst``: how the layout treats scan_en and test_mode
