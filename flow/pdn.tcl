@@ -68,11 +68,12 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $::env(PDN_M5_M8_CUT_PIT
   -max_rows $::env(PDN_MACRO_STACK_CUTS) -max_columns $::env(PDN_MACRO_STACK_CUTS)
 
 # Macros named in PDN_FULL_STACK_MACROS keep the core's cut count in their
-# stacks where the other macros' stacks have fewer cuts.
+# stacks where the other macros' stacks have fewer cuts, and their M5 straps
+# stand every PDN_FULL_STACK_M5_PITCH.
 if {$::env(PDN_FULL_STACK_MACROS) ne ""} {
   define_pdn_grid -name macros_full_stacks -voltage_domains CORE -macro -cells $::env(PDN_FULL_STACK_MACROS) \
     -halo $::env(MACRO_HALO)
-  add_pdn_stripe -grid macros_full_stacks -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) \
+  add_pdn_stripe -grid macros_full_stacks -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_FULL_STACK_M5_PITCH) \
     -offset 0.3
   add_pdn_connect -grid macros_full_stacks -layers {M4 M5}
   if {$m6_straps} {
