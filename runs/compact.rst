@@ -33,7 +33,8 @@ H      G, and stuck markers' nets anew        (F)                               
 I      G, then every net anew from its guides (F)                                                 ECO
 J      G, macros' stacks of 3 cuts            1     4     107    112   +10.3  4,154     82        ECO
 K      J, ECO repair 10% inside the limit     (J)                                                 ECO
-L      K, merge macros' stacks at 8 cuts      0     0     91     91    +10.8  1,776     80        (below)
+L      K, merge macros' stacks at 8 cuts      0     0     91     91    +10.8  1,776     80        sign-off
+M      L, their M5 straps every 1.08 um       22    57    194    276   -87.2  7,583     164       ECO
 =====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
 
 WNS is the flow's setup slack at SS on the global routes before repair.
@@ -245,6 +246,20 @@ saved 36.9 um2 of tree and cost 130 um2 of repair and 67.5 ps of clock slew
 at the registers, over the 60 ps limit. The compact keeps the base's tree
 settings.
 
+**M, the register files' M5 straps every 1.08 um.** L's drop of 2.07%
+was at ``u_merge_buffer.u_byte_valid``. M gives the register files' macro
+grid M5 straps every 1.08 um, as the base has, with L's settings otherwise
+(``PDN_FULL_STACK_M5_PITCH = 1.08``, tried on a copy at f76a01b's scripts).
+Sign-off's ``ir`` check on M's detailed routes passed at 1.28% on VDD and
+0.94% on VSS. But global placement came out otherwise again: the first
+routes overflowed by 276 tracks (M6 194), setup read -87.2 ps before repair,
+repair on the routes took 7,583 buffers, detailed routing closed with no
+marker but 574 slew violations, and the ECO's second pass left 130 markers.
+L and M differ only in the grid over five macros in the merge zone, and F
+and E only in two pins' tracks, yet their global routes differ four- and
+three-fold. At this utilization the outcome of a change is read from one run
+of it; the compact's settings stay at L's.
+
 Cell area by class
 ------------------
 
@@ -365,6 +380,6 @@ routes clean through its ECO with setup and hold met, but on L:
 * the spares' reach passes (12.42 um on the final layout, against 15 um).
 
 The next steps are the macros' clock wire slew, the drop at the register
-files (their M5 straps every 1.08 um, run M, is under way on a copy), the
-two nets above, and then the whole sign-off, the hand-off views and
-release 1.3.
+files without the congestion that M's grid brought, the data net above, and
+then the whole sign-off with a recorded row, the hand-off views and release
+1.3.
