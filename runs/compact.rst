@@ -113,7 +113,7 @@ one M7 track (0.064 um) apart in the base, and scaling brought them closer
 than a track, so that snapping each to its nearest track reversed them. E and
 the runs before it had the same swap. The floorplan now walks the south
 edge in the base's order and gives each pin its layer's nearest track beyond
-the pin before (commit 44de9d5). The pins moved by at most a track, but
+the pin before (commit efc7459). The pins moved by at most a track, but
 global placement came out otherwise: the first global routes left 553 tracks
 of overflow, 389 of them on M6, setup read -96.0 ps at SS before repair, and
 repair on the routes took 10,382 buffers in 9,060 nets where E took 1,869.
@@ -249,7 +249,7 @@ settings.
 **M, the register files' M5 straps every 1.08 um.** L's drop of 2.07%
 was at ``u_merge_buffer.u_byte_valid``. M gives the register files' macro
 grid M5 straps every 1.08 um, as the base has, with L's settings otherwise
-(``PDN_FULL_STACK_M5_PITCH = 1.08``, tried on a copy at f76a01b's scripts).
+(``PDN_FULL_STACK_M5_PITCH = 1.08``, tried on a copy at 40375af's scripts).
 Sign-off's ``ir`` check on M's detailed routes passed at 1.28% on VDD and
 0.94% on VSS. But global placement came out otherwise again: the first
 routes overflowed by 276 tracks (M6 194), setup read -87.2 ps before repair,
@@ -302,7 +302,7 @@ three, from the chains stitched by clock gate.
 Sign-off of L
 -------------
 
-``signoff run signoff/punata_compact.toml`` on L's layout (commit ec27c01,
+``signoff run signoff/punata_compact.toml`` on L's layout (commit 9a2a570,
 ``-j 8``, not a release run), every check, the verdict lines and their
 failing items::
 

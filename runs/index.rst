@@ -29,7 +29,7 @@ second stepping    bed8b19    make signoff       +76.7     0           +3.4     
 1066               4b3aa5b    whole sign-off     +41.1     0           +6.6      0 short   pass   14,795      103,240
 1066, spares       cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 metal dry run      cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
-compact, run L     ec27c01    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
+compact, run L     9a2a570    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -64,7 +64,7 @@ unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
 grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
 at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
 ``punata_compact_units.png`` is the compact derivative by unit (``make
-runs-picture-units REVISION=compact``), drawn at ec27c01 from run L after its
+runs-picture-units REVISION=compact``), drawn at 9a2a570 from run L after its
 ECO, a layout that is not closed (``compact.rst``).
 In the unit pictures each unit's standard cells have their own colour (legend
 below the layout), and so do the spare cells. Each macro is tinted with its
