@@ -14,34 +14,40 @@ first global route), per layer.
 Runs
 ----
 
-=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
-Run    Change against the run above           M2    M4    M6     Sum   WNS    Buffers   Overflow  Stopped
-                                                                       (ps)   by GR     after
-                                                                              repair    repair
-=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
-r1     ratio 2.0, base's grid and routing     491   975   4,959  6,454 -31.6  12,361    31,898    GR
-r2     ratio 1.9, M6 straps every 10.8 um     227   534   3,240  4,036 -24.1  14,296    22,764    GR
-A      M4 and M6 reserve 0.20 and 0.15        82    154   907    1,157 -15.3  13,555    (stopped)  GR
-B      and the macros' M5 straps every 2.16   51    123   950    1,129 +0.9   8,576     2,308     GR
-r4     and chains by clock gate               54    120   744    932   -80.7  9,531     3,998     ECO
-C      reserve 0.15, M6 0.10                  7     25    229    262   -22.6  7,805     469       ECO
-D      and no M6 straps                       3     20    157    180   -4.2   5,189     179       DR
-E      C with the core's M5 pairs centred     (lost)            183   (lost) 1,869     58        (lost)
-F      E with the south pins in base order    40    117   389    553   -96.0  10,382    537       ECO
-G      F's routing, ECO routes again          (F)                                                 ECO
-H      G, and stuck markers' nets anew        (F)                                                 ECO
-I      G, then every net anew from its guides (F)                                                 ECO
-J      G, macros' stacks of 3 cuts            1     4     107    112   +10.3  4,154     82        ECO
-K      J, ECO repair 10% inside the limit     (J)                                                 ECO
-L      K, merge macros' stacks at 8 cuts      0     0     91     91    +10.8  1,776     80        sign-off
-M      L, their M5 straps every 1.08 um       22    57    194    276   -87.2  7,583     164       ECO
-=====  =====================================  ====  ====  =====  ====  =====  ========  ========  =======
+===  ======================================  ======  ======  ======  =====  ======  =======  =========  ========
+Run  Change against the run above            M2      M4      M6      Sum    WNS     Buffers  Overflow   Stopped
+                                                                            (ps)    by GR    after
+                                                                                    repair   repair
+===  ======================================  ======  ======  ======  =====  ======  =======  =========  ========
+r1   ratio 2.0, base's grid and routing      491     975     4,959   6,454  -31.6   12,361   31,898     GR
+r2   ratio 1.9, M6 straps every 10.8 um      227     534     3,240   4,036  -24.1   14,296   22,764     GR
+A    M4 and M6 reserve 0.20 and 0.15         82      154     907     1,157  -15.3   13,555   (stopped)  GR
+B    and the macros' M5 straps every 2.16    51      123     950     1,129  +0.9    8,576    2,308      GR
+r4   and chains by clock gate                54      120     744     932    -80.7   9,531    3,998      ECO
+C    reserve 0.15, M6 0.10                   7       25      229     262    -22.6   7,805    469        ECO
+D    and no M6 straps                        3       20      157     180    -4.2    5,189    179        DR
+E    C with the core's M5 pairs centred      (lost)  (lost)  (lost)  183    (lost)  1,869    58         (lost)
+F    E with the south pins in base order     40      117     389     553    -96.0   10,382   537        ECO
+G    F's routing, ECO routes again           (F)                                                        ECO
+H    G, and stuck markers' nets anew         (F)                                                        ECO
+I    G, then every net anew from its guides  (F)                                                        ECO
+J    G, macros' stacks of 3 cuts             1       4       107     112    +10.3   4,154    82         ECO
+K    J, ECO repair 10% inside the limit      (J)                                                        ECO
+L    K, merge macros' stacks at 8 cuts       0       0       91      91     +10.8   1,776    80         sign-off
+M    L, their M5 straps every 1.08 um        22      57      194     276    -87.2   7,583    164        ECO
+===  ======================================  ======  ======  ======  =====  ======  =======  =========  ========
 
 WNS is the flow's setup slack at SS on the global routes before repair.
 "Buffers by GR repair" is what repair on the global routes added for slew
 (RSZ-0038), against 215 in the speed grade. Runs r1 to B were made at
 759403d with the settings given on the command line or in a scratch copy of
 the settings file; r4, C and D at 924736e and the settings file of the row.
+E ran at cbf178d, F at efc7459, G to I at efc7459 with the ECO script of
+the working tree of their time (H's marker-net retry was committed and then
+taken out again), J, K and M on a copy
+with the trial setting of their row in its settings file, and L at 9a2a570,
+whose settings file is the compact's present one. Rows G to I and K reuse
+the routed layout of the row named in brackets and change only the ECO.
 
 What each run showed
 --------------------
