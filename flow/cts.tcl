@@ -7,6 +7,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# Keep-out strips behind placement
+
+# The legalizer takes a partial blockage for a full one, so the strips along
+# the macros' pin edges, which hold the global placement's density down
+# there, stay empty to the end, and a buffer meant for one is moved to the
+# nearest gap wide enough outside it (up to 37 um away in a full channel of
+# the compact). Where PIN_KEEPOUT_RELEASE is set, the strips are taken off
+# once the cells are placed, so that the macros' clock buffers and the repair
+# behind the tree can use the room they kept.
+if {$::env(PIN_KEEPOUT_RELEASE)} {
+  set released 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+      odb::dbBlockage_destroy $blockage
+      incr released
+    }
+  }
+  puts "pin keep-outs: $released partial blockages taken off behind placement"
+}
+
 # Macro clock pins off the tree
 
 # The tree builder would put the SRAMs on a macro tree of their own, which
@@ -147,7 +167,7 @@ proc macro_pin_arrival {name pins} {
 # take 25 fF each, too much for the end of a long wire. An earlier pair is
 # taken off first.
 set macro_buffers {}
-proc hang_macro {name pins tap_net location} {
+proc hang_macro {name pins tap_net location {delay ""}} {
   global block dbu macro_buffers
   if {[dict exists $macro_buffers $name]} {
     foreach buffer [dict get $macro_buffers $name] {
@@ -178,7 +198,17 @@ proc hang_macro {name pins tap_net location} {
     -load_pins [list "[$pin_side getName]/A"] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name macro_clock_driver -net_name macro_clock_wire]
-  dict set macro_buffers $name [list [$block findInst [$pin_side getName]] [$block findInst [$tap_side getName]]]
+  set buffers [list [$block findInst [$pin_side getName]] [$block findInst [$tap_side getName]]]
+  # A delay, given as cells joined by +, stands in front of the driver.
+  set input "[$tap_side getName]/A"
+  foreach cell [split $delay +] {
+    set delay_cell [insert_buffer -buffer_cell $cell -load_pins [list $input] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name macro_clock_delay -net_name macro_clock_delay]
+    lappend buffers [$block findInst [$delay_cell getName]]
+    set input "[$delay_cell getName]/A"
+  }
+  dict set macro_buffers $name $buffers
 }
 
 # The model above ranks the taps, and the timer decides among them. For each
@@ -221,6 +251,14 @@ proc set_pin_buffer {name cell} {
   }
 }
 
+proc set_driver {name cell} {
+  global macro_buffers
+  set buffer [lindex [dict get $macro_buffers $name] 1]
+  if {[[$buffer getMaster] getName] ne $cell} {
+    replace_cell [get_cells [$buffer getName]] $cell
+  }
+}
+
 proc tune_macro {name pins aim} {
   global macro_buffers
   lassign [iterm_location [lindex $pins 0]] pin_x pin_y
@@ -237,37 +275,71 @@ proc tune_macro {name pins aim} {
     lappend tried $tap
     hang_macro $name $pins $tap $location
     detailed_placement
-    foreach cell $::env(MACRO_CLOCK_BUFFER_SIZES) {
-      set_pin_buffer $name $cell
-      estimate_parasitics -placement
-      set arrival [macro_pin_arrival $name $pins]
-      set error [expr {$arrival - $aim}]
-      if {$cell eq [lindex $::env(MACRO_CLOCK_BUFFER_SIZES) 0]} {
-        set bias [expr {$bias + $arrival - $predicted}]
+    # Each delay in front of the driver (none first), each size of the
+    # tap-side driver, which drives the long wire, and each size of the
+    # pin-side buffer are tried in turn.
+    foreach delay [concat [list {}] $::env(MACRO_CLOCK_DELAYS)] {
+      if {$delay ne ""} {
+        hang_macro $name $pins $tap $location $delay
+        detailed_placement
       }
-      set slew [macro_pin_slew $name $pins]
-      puts [format "macro clock try: %s tap %s at %.1f ps, %.0f um, %s: %+.1f ps, slew %.1f ps" \
-        $name [$tap getName] $tap_arrival $distance $cell $error $slew]
+      foreach driver $::env(MACRO_CLOCK_DRIVER_SIZES) {
+        set_driver $name $driver
+        foreach cell $::env(MACRO_CLOCK_BUFFER_SIZES) {
+          set_pin_buffer $name $cell
+          estimate_parasitics -placement
+          set arrival [macro_pin_arrival $name $pins]
+          set error [expr {$arrival - $aim}]
+          if {$delay eq "" && $driver eq [lindex $::env(MACRO_CLOCK_DRIVER_SIZES) 0]
+              && $cell eq [lindex $::env(MACRO_CLOCK_BUFFER_SIZES) 0]} {
+            set bias [expr {$bias + $arrival - $predicted}]
+          }
+          set slew [macro_pin_slew $name $pins]
+          if {[llength $::env(MACRO_CLOCK_DRIVER_SIZES)] > 1} {
+            set sizes "$driver, $cell"
+          } else {
+            set sizes $cell
+          }
+          if {$delay ne ""} {
+            set sizes "$delay, $sizes"
+          }
+          puts [format "macro clock try: %s tap %s at %.1f ps, %.0f um, %s: %+.1f ps, slew %.1f ps" \
+            $name [$tap getName] $tap_arrival $distance $sizes $error $slew]
 
-      # Where a limit is set, the long wire from the tap's driver counts too:
-      # at the pin-side buffer's input its slew is taken as the branch's.
-      if {$::env(MACRO_CLOCK_WIRE_MAX_SLEW) ne ""} {
-        set pin_side [lindex [dict get $macro_buffers $name] 0]
-        set wire_slew [get_property [get_pins "[$pin_side getName]/A"] slew_max]
-        if {$wire_slew > $::env(MACRO_CLOCK_WIRE_MAX_SLEW)} {
-          puts [format "macro clock try: %s wire slew %.1f ps, over %s ps" \
-            $name $wire_slew $::env(MACRO_CLOCK_WIRE_MAX_SLEW)]
-          set slew [expr {max($slew, $::env(MACRO_CLOCK_MAX_SLEW) + $wire_slew - $::env(MACRO_CLOCK_WIRE_MAX_SLEW))}]
+          # Where a limit is set, the long wire from the tap's driver counts too:
+          # at the pin-side buffer's input its slew is taken as the branch's.
+          if {$::env(MACRO_CLOCK_WIRE_MAX_SLEW) ne ""} {
+            set pin_side [lindex [dict get $macro_buffers $name] 0]
+            set wire_slew [get_property [get_pins "[$pin_side getName]/A"] slew_max]
+            if {$wire_slew > $::env(MACRO_CLOCK_WIRE_MAX_SLEW)} {
+              puts [format "macro clock try: %s wire slew %.1f ps, over %s ps" \
+                $name $wire_slew $::env(MACRO_CLOCK_WIRE_MAX_SLEW)]
+              set slew [expr {max($slew, $::env(MACRO_CLOCK_MAX_SLEW) + $wire_slew - $::env(MACRO_CLOCK_WIRE_MAX_SLEW))}]
+            }
+          }
+          # Where a limit is set on the tap net, its slew at the driver's input
+          # counts too: drivers of several branches load one tree net.
+          if {$::env(MACRO_CLOCK_TAP_MAX_SLEW) ne ""} {
+            set tap_side [lindex [dict get $macro_buffers $name] 1]
+            set tap_slew [get_property [get_pins "[$tap_side getName]/A"] slew_max]
+            if {$tap_slew > $::env(MACRO_CLOCK_TAP_MAX_SLEW)} {
+              puts [format "macro clock try: %s tap slew %.1f ps, over %s ps" \
+                $name $tap_slew $::env(MACRO_CLOCK_TAP_MAX_SLEW)]
+              set slew [expr {max($slew, $::env(MACRO_CLOCK_MAX_SLEW) + $tap_slew - $::env(MACRO_CLOCK_TAP_MAX_SLEW))}]
+            }
+          }
+          if {$slowest eq "" || $slew < [lindex $slowest 0]} {
+            set slowest [list $slew $error $tap $location $cell $driver $delay]
+          }
+          if {$slew > $::env(MACRO_CLOCK_MAX_SLEW)} continue
+          if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+            set best [list $error $tap $location $cell $driver $delay]
+          }
+          if {abs($error) <= $::env(MACRO_CLOCK_SETTLE)} break
         }
+        if {$best ne "" && abs([lindex $best 0]) <= $::env(MACRO_CLOCK_SETTLE)} break
       }
-      if {$slowest eq "" || $slew < [lindex $slowest 0]} {
-        set slowest [list $slew $error $tap $location $cell]
-      }
-      if {$slew > $::env(MACRO_CLOCK_MAX_SLEW)} continue
-      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-        set best [list $error $tap $location $cell]
-      }
-      if {abs($error) <= $::env(MACRO_CLOCK_SETTLE)} break
+      if {$best ne "" && abs([lindex $best 0]) <= $::env(MACRO_CLOCK_SETTLE)} break
     }
     if {$best ne "" && abs([lindex $best 0]) <= $::env(MACRO_CLOCK_SETTLE)} break
   }
@@ -278,8 +350,9 @@ proc tune_macro {name pins aim} {
     puts [format "macro clock: %s has no branch within %s ps of slew, least %.1f ps" \
       $name $::env(MACRO_CLOCK_MAX_SLEW) [lindex $slowest 0]]
   }
-  lassign $best error tap location cell
-  hang_macro $name $pins $tap $location
+  lassign $best error tap location cell driver delay
+  hang_macro $name $pins $tap $location $delay
+  set_driver $name $driver
   set_pin_buffer $name $cell
   detailed_placement
   estimate_parasitics -placement
@@ -290,14 +363,21 @@ dict for {name pins} $macro_clock_pins {
   set error [tune_macro $name $pins $target]
   puts [format "macro clock: %s %+.1f ps from the aim" $name $error]
 }
-set register_mean [mean_clock_arrival clk fast]
-set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
-dict for {name pins} $macro_clock_pins {
-  set error [expr {[macro_pin_arrival $name $pins] - $target}]
-  if {abs($error) > $::env(MACRO_CLOCK_TOLERANCE)} {
-    set error [tune_macro $name $pins $target]
-    puts [format "macro clock: %s tuned again, %+.1f ps from the aim" $name $error]
+# A retuned branch moves the registers' mean and loads its tap, so the round
+# repeats, up to MACRO_CLOCK_ROUNDS times, while some macro has drifted.
+for {set round 1} {$round <= $::env(MACRO_CLOCK_ROUNDS)} {incr round} {
+  set register_mean [mean_clock_arrival clk fast]
+  set target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD)}]
+  set drifted 0
+  dict for {name pins} $macro_clock_pins {
+    set error [expr {[macro_pin_arrival $name $pins] - $target}]
+    if {abs($error) > $::env(MACRO_CLOCK_TOLERANCE)} {
+      incr drifted
+      set error [tune_macro $name $pins $target]
+      puts [format "macro clock: %s tuned again, %+.1f ps from the aim" $name $error]
+    }
   }
+  if {!$drifted} break
 }
 
 # The repair below must not resize or move the branches just timed.

@@ -203,10 +203,24 @@ export MACRO_CLOCK_MAX_SLEW = 50
 # a limit on the slew at the pin-side buffer's input, from the long wire of the
 # tap's driver (ps); the base sets none
 export MACRO_CLOCK_WIRE_MAX_SLEW =
+# a limit on the slew of the tree net that a branch taps, at the input of the
+# branch's driver (ps); the base sets none
+export MACRO_CLOCK_TAP_MAX_SLEW =
 export MACRO_CLOCK_TAP_TRIES = 8
+# rounds of retuning the macros that drifted from the aim once all hang
+export MACRO_CLOCK_ROUNDS = 1
+# 1 takes the partial blockages along the macros' pin edges off at the clock
+# tree, behind placement
+export PIN_KEEPOUT_RELEASE = 0
 export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_DRIVER = BUFx8_ASAP7_75t_L
+# sizes of the tap-side driver tried in turn, each with every pin-side size;
+# the base tries its one driver
+export MACRO_CLOCK_DRIVER_SIZES = $(MACRO_CLOCK_DRIVER)
+# delays tried in front of the driver, each as cells joined by +; the base
+# tries none
+export MACRO_CLOCK_DELAYS =
 export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.1
 export MACRO_CLOCK_REACH = 200
@@ -215,9 +229,9 @@ export CTS_SETUP_MARGIN = 10
 export CTS_HOLD_MARGIN = 10
 CTS_SETTINGS           = CTS_BUFFERS CTS_ROOT_BUFFER CTS_TOOL_OPTIONS CTS_TRUNK_LEVELS \
                          CTS_TRUNK_SPACING \
-                         MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_SETTLE MACRO_CLOCK_TAP_TRIES MACRO_CLOCK_BUFFER_OFFSET MACRO_CLOCK_MAX_SLEW \
-                         MACRO_CLOCK_WIRE_MAX_SLEW \
-                         MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_SIZES MACRO_CLOCK_DRIVER \
+                         MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_SETTLE MACRO_CLOCK_TAP_TRIES MACRO_CLOCK_ROUNDS MACRO_CLOCK_BUFFER_OFFSET MACRO_CLOCK_MAX_SLEW \
+                         MACRO_CLOCK_WIRE_MAX_SLEW MACRO_CLOCK_TAP_MAX_SLEW PIN_KEEPOUT_RELEASE \
+                         MACRO_CLOCK_BUFFER MACRO_CLOCK_BUFFER_SIZES MACRO_CLOCK_DRIVER MACRO_CLOCK_DRIVER_SIZES MACRO_CLOCK_DELAYS \
                          MACRO_CLOCK_BUFFER_DELAY MACRO_CLOCK_WIRE_DELAY MACRO_CLOCK_REACH \
                          CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 
