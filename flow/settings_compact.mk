@@ -52,6 +52,10 @@ export PDN_MACRO_STACK_CUTS = 3
 # g_data[1], over the 2% limit, and the crowded columns are the table and
 # tracker macros'.
 export PDN_FULL_STACK_MACROS = fakeregfile_64x64
+# Their straps stand every 1.44 um instead of 2.16: at 2.16 the drop read
+# 2.07% on VDD at u_byte_valid (run L), at 1.08 1.28% but that placement came
+# out congested (run M), and at 1.44 1.72% (run O).
+export PDN_FULL_STACK_M5_PITCH = 1.44
 
 # scan
 # Chains visit the flops of one clock gate together, which cut the speed
@@ -77,6 +81,33 @@ export OUTPUT_DELAY_FROM_ARRIVAL = 1
 # macros, and setup into them keeps the base's margin at 1.0 GHz. The wire
 # to the pin-side buffer keeps the speed grade's slew limit.
 export MACRO_CLOCK_WIRE_MAX_SLEW = 50
+# The legalizer keeps every cell out of the partial blockages along the
+# macros' pin edges, and the middle of each 12 um channel between them is
+# full, so in run L the pin-side clock buffers of g_bank[2], g_bank[3] and
+# g_data[1] were legalized 12 to 37 um from their pins, where no branch met
+# the slew limit. The strips are taken off behind placement (run N).
+export PIN_KEEPOUT_RELEASE = 1
+# With the pin-side buffers beside their pins, the branches of g_bank[2] and
+# g_bank[3] came out 9 to 10 ps late at best: the root's arrival is 20 ps
+# early for them and the next taps' 10 ps late. The tap-side driver, which
+# drives the long wire, is tried in three sizes as well (run P).
+export MACRO_CLOCK_DRIVER_SIZES = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# In run O the routed slews at the register files' clock pins came out 14 ps
+# over the placement estimate (47.5 to 63.4 ps at g_data[3]), over the 60 ps
+# clock limit, so branches keep 45 ps at their pins. Three branches on the
+# root net loaded it to 61 ps, so the tap net's slew counts as well (run P).
+export MACRO_CLOCK_MAX_SLEW = 45
+export MACRO_CLOCK_TAP_MAX_SLEW = 50
+# With the tap net's slew counted, the root net (clknet_0_clk), the only tap
+# early enough for most macros, read 62 ps once loaded, and run P's leads
+# missed by up to 18 ps. The root buffer is a BUFx24 instead of a BUFx16f,
+# and the drifted macros are retuned in up to three rounds (run Q).
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export MACRO_CLOCK_ROUNDS = 3
+# In run Q the register files' branches from the root still came 10 to 16 ps
+# early and those from the next taps 8 to 20 ps late, so one or two BUFx2
+# may stand in front of the driver (run R).
+export MACRO_CLOCK_DELAYS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L+BUFx2_ASAP7_75t_L
 
 # global route
 # The band's long wires run west to east on M4 and M6. With the base's 25%
