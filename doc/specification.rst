@@ -1009,6 +1009,14 @@ or the pins:
   At the base's offset the last pair ended 0.07 um from the east edge, and
   the M6 straps that reach it left nine east M6 pins no way out.
 
+Over the ten region-table and tracker macros the stacks from M5 to M8 have
+three cuts a side instead of eight, so that their M6 pads take fewer of the
+M6 tracks that cross those macros. The merge buffer's five register files,
+which draw the most current per area, keep eight cuts and M5 straps every
+1.44 um. With 2.16 um there the static drop read 2.07% on VDD at
+``u_merge_buffer.u_byte_valid``, over the 2% limit; at 1.44 um it read 1.72%
+(run record of the compact derivative, runs L and O).
+
 Macros' clock lead
 ------------------
 
@@ -1024,6 +1032,18 @@ The compact keeps a lead of 50 ps at FF. This keeps about 33 ps of hold on
 the shortest path at 10 ps of uncertainty, and the base's +124 ps of setup
 into the macros. Leads within 10 ps of it count as met: at 40 ps hold keeps
 about 23 ps, and at 60 ps setup keeps about 108 ps.
+
+Each macro's clock pins hang on a buffer beside them, fed over a long wire by
+a driver at a tap of the register tree. In the compact's full channels the
+legalizer kept every cell out of the keep-out strips along the macros' pin
+edges, whose partial blockages it takes for full ones, so the strips are
+taken off once the cells are placed and the pin-side buffers stand in them.
+The root is a BUFx24, the pin-side buffer keeps 45 ps of slew at the pins at
+the placement estimate (the routes added about 14 ps), and the tapped tree
+net 50 ps. Taps of the tree come in steps of about 25 ps, so each branch is
+tried with three sizes of driver and with none, one or two BUFx2 in front of
+it, and the macros that drift once all branches hang are retuned in up to
+three rounds.
 
 Spares and utilization
 ----------------------

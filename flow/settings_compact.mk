@@ -94,7 +94,7 @@ export PIN_KEEPOUT_RELEASE = 1
 export MACRO_CLOCK_DRIVER_SIZES = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 # In run O the routed slews at the register files' clock pins came out 14 ps
 # over the placement estimate (47.5 to 63.4 ps at g_data[3]), over the 60 ps
-# clock limit, so branches keep 45 ps at their pins. Three branches on the
+# clock limit, so branches keep 45 ps at their pins. Five branches on the
 # root net loaded it to 61 ps, so the tap net's slew counts as well (run P).
 export MACRO_CLOCK_MAX_SLEW = 45
 export MACRO_CLOCK_TAP_MAX_SLEW = 50

@@ -35,6 +35,11 @@ J    G, macros' stacks of 3 cuts             1       4       107     112    +10.
 K    J, ECO repair 10% inside the limit      (J)                                                        ECO
 L    K, merge macros' stacks at 8 cuts       0       0       91      91     +10.8   1,776    80         sign-off
 M    L, their M5 straps every 1.08 um        22      57      194     276    -87.2   7,583    164        ECO
+N    L, keep-out strips off after placing    3       1       130     134    +10.0   423      27         DR
+O    N, register files' M5 every 1.44 um     0       1       86      87     -12.0   172      11         ECO
+P    O, branch drivers, 45 ps at macro pins  0       1       91      92     -32.9   174      10         ECO
+Q    P, root BUFx24, three retuning rounds   (O)                                                        CTS
+R    Q, BUFx2 delays in the branches         0       0       78      78     +20.7   188      22         sign-off
 ===  ======================================  ======  ======  ======  =====  ======  =======  =========  ========
 
 WNS is the flow's setup slack at SS on the global routes before repair.
@@ -46,8 +51,14 @@ E ran at cbf178d, F at efc7459, G to I at efc7459 with the ECO script of
 the working tree of their time (H's marker-net retry was committed and then
 taken out again), J, K and M on a copy
 with the trial setting of their row in its settings file, and L at 9a2a570,
-whose settings file is the compact's present one. Rows G to I and K reuse
-the routed layout of the row named in brackets and change only the ECO.
+whose settings file was the compact's until N. N to R ran at the working
+tree of e4f93e0 with the flow and settings changes of their rows, which were
+committed as cba9f71 and 96b1805; R is the compact's present settings. Rows
+G to I and K reuse the routed layout of the row named in brackets and change
+only the ECO; rows P to R keep O's placement, which their changes (at the
+clock tree) do not touch, and their figures are those of their own global
+routes. WNS before repair on P's routes is -32.9 ps, where O's read -12.0 ps;
+repair on the routes met setup in both.
 
 What each run showed
 --------------------
@@ -218,6 +229,79 @@ Sign-off's ``ir`` check alone on L's detailed routes read 2.07% on VDD
 (14.5 mV at ``u_merge_buffer.u_byte_valid``), 0.07 points over the limit,
 and passed VSS.
 
+**M, the register files' M5 straps every 1.08 um.** L's drop of 2.07%
+was at ``u_merge_buffer.u_byte_valid``. M gives the register files' macro
+grid M5 straps every 1.08 um, as the base has, with L's settings otherwise
+(``PDN_FULL_STACK_M5_PITCH = 1.08``, tried on a copy at 40375af's scripts).
+Sign-off's ``ir`` check on M's detailed routes passed at 1.28% on VDD and
+0.94% on VSS. But global placement came out otherwise again: the first
+routes overflowed by 276 tracks (M6 194), setup read -87.2 ps before repair,
+repair on the routes took 7,583 buffers, detailed routing closed with no
+marker but 574 slew violations, and the ECO's second pass left 130 markers.
+L and M differ only in the grid over five macros in the merge zone, and F
+and E only in two pins' tracks, yet their global routes differ four- and
+three-fold. At this utilization the outcome of a change is read from one run
+of it; the compact's settings stay at L's.
+
+**N, the keep-out strips taken off behind placement.** In L three macros'
+pin-side clock buffers stood far from their pins: ``g_bank[3]``'s 37 um west
+of its clock pin, ``g_bank[2]``'s 27 um, and ``g_data[1]``'s on the far side
+of its macro, 12.5 um off. The rows of the 12 um channel between
+``g_bank[2]`` and ``g_bank[3]`` held cells only in the 1.7 um between the two
+keep-out strips, which were empty: the legalizer takes the strips' partial
+blockages (40% density for the global placement) for full ones, and its own
+check names a cell placed in one. So each buffer went to the nearest gap
+wide enough for it, and no branch of those macros met the slew limit. With
+``PIN_KEEPOUT_RELEASE`` the clock tree stage takes the 17 strips off once the
+cells are placed, so that the buffers meant for them, the tree's and the
+repair's, may use that room. N is L's placement with that change: every
+branch met its slew limit at the clock tree, and repair on the global routes
+took 423 buffers instead of 1,776. After its retuning round its leads still
+missed the aim by up to 9.5 ps at the clock tree, and N was stopped in
+detailed routing for O.
+
+**O, the register files' M5 straps every 1.44 um.** Between L's 2.16 um
+(2.07%) and M's 1.08 um (1.28%, congested). The first global routes
+overflowed by 87 tracks (M6 86), repair on them took 172 buffers, and
+detailed routing closed with no marker. Sign-off's ``ir`` check alone on O's
+layout after its ECO passed at 1.72% on VDD (12.0 mV) and 1.18% on VSS. The
+ECO ended at +44.7 ps of setup at SS and +8.0 ps of hold at FF, port-register
+skew at SS fell to 20.8 ps, but 8 clock pins stayed over the 60 ps clock
+limit through all five passes, where the ECO may not touch the macros'
+branches: the root net ``clknet_0_clk`` at 61.2 to 61.3 ps at six of its loads,
+five of them the drivers of macro branches, and the pin-side buffers of
+``g_data[1]`` and ``g_data[3]`` at 62.0 and 63.4 ps, 14 ps over their
+placement estimates. Four macros' leads missed their aim of 50 +- 10 ps at
+FF (35.8 to 62.7 ps).
+
+**P, the branches' drivers and slews.** The tap-side driver is tried in
+three sizes (``MACRO_CLOCK_DRIVER_SIZES``), the macro pins keep 45 ps
+instead of 50 at the placement estimate, and the tapped tree net's slew at
+the driver's input counts against 50 ps (``MACRO_CLOCK_TAP_MAX_SLEW``). The
+ECO ended with no slew violation, at +40.6 ps and +6.8 ps, and port-register
+skew was 15.5 ps at SS, but five leads missed (34.5 to 62.7 ps). With its
+loads the root net read 62 ps at the estimate, so the root, the only tap
+early enough for most macros, was given up, and the next taps were late.
+
+**Q, a stronger root and more rounds.** The root buffer is a BUFx24 instead
+of a BUFx16f, and macros that drift once all branches hang are retuned in up
+to three rounds (``MACRO_CLOCK_ROUNDS``). The table and tracker macros then
+settled within 1.5 ps, but the register files swung between rounds: from the
+root their branches came 10 to 16 ps early, from the next taps 8 to 20 ps
+late. Q was stopped at the clock tree.
+
+**R, delays in the branches.** One or two BUFx2 may stand in front of the
+branch's driver (``MACRO_CLOCK_DELAYS``), so that a branch from the root can
+land between the two. At the clock tree every lead came within 4 ps of the
+aim. The first global routes overflowed by 78 tracks, all on M6, with
++20.7 ps of setup at SS before repair and 188 repair buffers; detailed
+routing closed with no marker, and the ECO's second pass left no slew
+violation, at +35.5 ps of setup at SS and +7.7 ps of hold at FF with 10 ps
+of uncertainty. On the final layout the project's layout targets (``make
+check-layout REVISION=compact``) all pass: the 17 leads are 49.1 to 55.2 ps
+at FF, port-register skew on clk is 17.6 ps at SS and 12.6 ps at FF, and
+the spares reach every cell within 12.31 um.
+
 Scan order and clock tree
 -------------------------
 
@@ -252,58 +336,46 @@ saved 36.9 um2 of tree and cost 130 um2 of repair and 67.5 ps of clock slew
 at the registers, over the 60 ps limit. The compact keeps the base's tree
 settings.
 
-**M, the register files' M5 straps every 1.08 um.** L's drop of 2.07%
-was at ``u_merge_buffer.u_byte_valid``. M gives the register files' macro
-grid M5 straps every 1.08 um, as the base has, with L's settings otherwise
-(``PDN_FULL_STACK_M5_PITCH = 1.08``, tried on a copy at 40375af's scripts).
-Sign-off's ``ir`` check on M's detailed routes passed at 1.28% on VDD and
-0.94% on VSS. But global placement came out otherwise again: the first
-routes overflowed by 276 tracks (M6 194), setup read -87.2 ps before repair,
-repair on the routes took 7,583 buffers, detailed routing closed with no
-marker but 574 slew violations, and the ECO's second pass left 130 markers.
-L and M differ only in the grid over five macros in the merge zone, and F
-and E only in two pins' tracks, yet their global routes differ four- and
-three-fold. At this utilization the outcome of a change is read from one run
-of it; the compact's settings stay at L's.
-
 Cell area by class
 ------------------
 
 Standard-cell area in um2 by class, and its share of the cells without
 taps, from ``make cell-classes`` (``scripts/cell_classes.py``) on the DEFs
 named below: the base (DEF 21ac15da) and the speed grade with spares (DEF
-966e6a31) as released, and of the compact, F's layout after G's ECO cut to
-three passes and L's layout after its ECO. Neither compact layout is closed
-(above). Classes go by the instance names that each step gives; the logic
-class holds synthesis's gates and flops with their resizing.
+966e6a31) as released, and of the compact, L's and R's layouts after their
+ECO. Classes go by the instance names that each step gives; the logic class
+holds synthesis's gates and flops with their resizing.
 
 ==============================  ================  ================  ================  ================
-Class (um2, share)              Base              Speed grade       Compact, F and G  Compact, L
+Class (um2, share)              Base              Speed grade       Compact, L        Compact, R
 ==============================  ================  ================  ================  ================
 taps                            211.1 (7,241)     211.1 (7,241)     182.0 (6,241)     182.0 (6,241)
-port buffers                    83.6 (0.6%)       111.0 (0.7%)      118.3 (0.8%)      110.1 (0.7%)
-repair buffers                  1,869.9 (13.8%)   2,348.4 (15.7%)   3,101.7 (20.2%)   2,677.5 (18.1%)
-hold buffers                    398.8 (2.9%)      715.8 (4.8%)      234.5 (1.5%)      235.0 (1.6%)
-clock buffers                   337.5 (2.5%)      337.7 (2.3%)      320.0 (2.1%)      298.8 (2.0%)
+port buffers                    83.6 (0.6%)       111.0 (0.7%)      110.1 (0.7%)      111.2 (0.8%)
+repair buffers                  1,869.9 (13.8%)   2,348.4 (15.7%)   2,677.5 (18.1%)   2,537.1 (17.2%)
+hold buffers                    398.8 (2.9%)      715.8 (4.8%)      235.0 (1.6%)      278.4 (1.9%)
+clock buffers                   337.5 (2.5%)      337.7 (2.3%)      298.8 (2.0%)      265.9 (1.8%)
 spares                          0                 245.4 (1.6%)      223.7 (1.5%)      223.7 (1.5%)
-logic                           10,838.8 (80.1%)  11,217.1 (74.9%)  11,377.1 (74.0%)  11,232.0 (76.0%)
-cells without taps              13,528.6          14,975.3          15,375.4          14,777.0
+logic                           10,838.8 (80.1%)  11,217.1 (74.9%)  11,232.0 (76.0%)  11,296.8 (76.8%)
+cells without taps              13,528.6          14,975.3          14,777.0          14,713.2
 macros                          6,788.3           6,788.3           6,788.3           6,788.3
 die                             33,886.9          33,886.9          29,820.6          29,820.6
 utilization at the floorplan    51.99%            51.90%            58.98%            58.98%
-utilization placed              57.3%             61.0%             69.7%             69.5%
-utilization routed              60.0%             64.2%             74.3%             72.3%
+utilization placed              57.3%             61.0%             69.5%             70.0%
+utilization routed              60.0%             64.2%             72.3%             72.1%
 ==============================  ================  ================  ================  ================
 
 Utilization placed and routed is the cells without taps and the macros over
 the die; at the floorplan it is the floorplan check's figure (``make
 check-floorplan``), on the netlist with scan flops before placement. From
-placement to the routed layout after its ECO, L's cells grow by 828 um2
-(5.9%), against 903 um2 in the base, 1,103 um2 in the speed grade and
-1,367 um2 in F, whose congested routes took 10,382 repair buffers. L has
-1,248 um2 more cells than the base, of which 808 um2 are repair buffers for
-the 75 ps limit and 224 um2 spares, and the fewest hold buffers of the
-three, from the chains stitched by clock gate.
+placement to the routed layout after its ECO, R's cells grow by 627 um2
+(4.4%), against 903 um2 in the base, 1,103 um2 in the speed grade and
+828 um2 in L. R has 1,185 um2 more cells than the base, of which 667 um2 are
+repair buffers for the 75 ps limit and 224 um2 spares, and fewer hold
+buffers than the base or the speed grade, from the chains stitched by clock
+gate. Its clock buffers, the macros' branches with their delays included,
+take 72 um2 less than the base's in its smaller die. An earlier layout, F after G's ECO cut to three
+passes, had 15,375.4 um2 of cells, 3,101.7 um2 of them repair buffers, and
+74.3% routed.
 
 Sign-off of L
 -------------
@@ -361,31 +433,67 @@ uncertainty; the block drew 127.1 mW, and DRC and LVS passed. The record
 check fails because ``runs/signoff.csv`` has no row of the compact yet: a
 row is recorded only from a layout that is to be released.
 
+Sign-off of R
+-------------
+
+``signoff run signoff/punata_compact.toml --record`` on R's layout (DEF
+dbd1e349, at 96b1805, ``-j 8``, not a release run), the verdict lines::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 58 s
+  PASS  size         2 of 2 items passed, 64 s
+  PASS  structure    7 of 7 items passed, 90 s
+  PASS  grid         7 of 7 items passed, 90 s
+  PASS  design       14 of 14 items passed, 94 s
+  PASS  coverage     3 of 3 items passed, 155 s
+  PASS  crossings    5 of 5 items passed, 271 s
+  PASS  frozen       2 of 2 items passed, 274 s
+  PASS  equiv        6 of 6 items passed, 282 s
+  PASS  bench        14 of 14 items passed, 304 s
+  PASS  parasitics   3 of 3 items passed, 355 s
+  PASS  electrical   13 of 13 items passed, 355 s
+  PASS  slack        36 of 36 items passed, 363 s
+  PASS  corners      11 of 11 items passed, 368 s
+  PASS  lvs          7 of 7 items passed, 446 s
+  PASS  macros       15 of 15 items passed, 735 s
+  PASS  routing      6 of 6 items passed, 813 s
+  PASS  power        4 of 4 items passed, 1133 s
+  PASS  rtl          7 of 7 items passed, 1169 s
+  PASS  ir           2 of 2 items passed, 1345 s
+  PASS  gatesim      20 of 20 items passed, 1357 s
+  PASS  drc          3 of 3 items passed, 1388 s
+  PASS  mutants      3 of 3 items passed, 1498 s
+  PASS  exceptions   3 of 3 items passed, 1561 s
+  PASS  clocks       16 of 16 items passed, 1562 s
+  PASS  constrained  19 of 19 items passed, 1562 s
+  PASS  sdc          23 of 23 items passed, 1564 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS punata_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup slack was +35.6 ps at SS (from the input ``rcl_msg_page[15]``) and
+hold slack +7.6 ps at FF with 10 ps of uncertainty; the worst data transition
+was 66.3 ps at SS against 75 ps. The static drop was 1.75% on VDD (12.2 mV)
+and 1.20% on VSS (8.4 mV), both worst at ``macro_clock_buffer38502``, the
+pin-side clock buffer of ``u_merge_buffer.g_data[1]``, which now stands in
+the former keep-out strip beside the macro. The block drew 127.3 mW at the
+workload. The run wrote the compact's rows of ``runs/signoff.csv``, against
+which the record check of later runs compares.
+
 Status
 ------
 
-The compact is not closed. Its floorplan passes its targets (die
-29,820.6 um2, 1.900, 58.98% at the floorplan, the base's pin order), and L
-routes clean through its ECO with setup and hold met, but on L:
-
-* sign-off fails on one data pin over the 75 ps limit
-  (``load_slew54569/A``, 85.4 ps at SS, on ``net53128`` above) and on a
-  static drop of 2.07% on VDD (14.5 mV at ``u_merge_buffer.u_byte_valid``);
-  the flow's own count also had four clock-leaf inputs at 61.2 to 62.0 ps,
-  which sign-off's transition items, naming only ``load_slew54569/A``, do
-  not show;
-* the project's layout targets (``make check-layout REVISION=compact``)
-  fail 4 of their checks: port-register skew on clk at SS is 30.2 ps
-  against 30 ps, and three macros miss their clock lead of 50 +- 10 ps at
-  FF (``u_merge_buffer.g_data[1]`` 13.3 ps, ``u_tracker.g_bank[2]``
-  61.9 ps, ``u_tracker.g_bank[3]`` 16.2 ps). At the clock tree the macros'
-  lead builder found no branch within the 50 ps wire slew that the compact
-  took from the speed grade for ``g_data[1]`` (least 50.0 ps) and
-  ``g_bank[3]`` (least 64.2 ps), and left them 42.7 and 34.6 ps from the
-  aim;
-* the spares' reach passes (12.42 um on the final layout, against 15 um).
-
-The next steps are the macros' clock wire slew, the drop at the register
-files without the congestion that M's grid brought, the data net above, and
-then the whole sign-off with a recorded row, the hand-off views and release
-1.3.
+R is the compact's layout. It gave SIGNOFF PASS, and the project's own
+checks pass on it: the floorplan targets (``make check-floorplan
+REVISION=compact``: die 29,820.6 um2, 1.900, 58.98% at the floorplan, the
+base's pin order), the layout targets (``make check-layout
+REVISION=compact``: 17 macro leads at 49.1 to 55.2 ps against 50 +- 10 ps
+at FF, port-register skew 17.6 ps at SS, SLVT 7.6% of cells, hold buffers
+1.9% of cell area), the spares' reach (12.31 um on the final layout, against
+15 um), and the hand-off views read back (``make views views-check
+REVISION=compact``). Release 1.3 builds it again from a fresh clone
+(``runs/make_signoff.rst``).

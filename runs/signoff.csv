@@ -53,6 +53,24 @@ punata_1066_metal,setup_slack_ns,0.039727
 punata_1066_metal,synth_cells,62736
 punata_1066_metal,timed_endpoints,70666
 punata_1066_metal,wire_length_um,773543
+punata_compact,bench_classify_latency_cycles,5
+punata_compact,bench_drain_lines_per_kcycle,500
+punata_compact,bench_walk_cycles,256
+punata_compact,bench_west_beats_per_kcycle,1437
+punata_compact,bench_writeback_latency_cycles,6
+punata_compact,cell_area_um2,14713.2
+punata_compact,core_area_um2,29820.6
+punata_compact,die_area_um2,29820.6
+punata_compact,excepted_endpoints,11426
+punata_compact,exceptions,12
+punata_compact,hold_slack_ns,0.007601
+punata_compact,max_delays_ns,11
+punata_compact,period_ns,1
+punata_compact,power_mw,127.269
+punata_compact,setup_slack_ns,0.035643
+punata_compact,synth_cells,63368
+punata_compact,timed_endpoints,70668
+punata_compact,wire_length_um,784269
 punata_eco,bench_classify_latency_cycles,5
 punata_eco,bench_drain_lines_per_kcycle,500
 punata_eco,bench_walk_cycles,256
