@@ -472,12 +472,91 @@ stage working (run record "Metal-only ECO dry run"). The views of such a
 revision are written as for the speed grade, and only its GDS, SPEF, netlist
 and Liberty change.
 
+The compact derivative
+======================
+
+The compact is the same block in a smaller outline, for an SoC floorplan
+with less room for each slice. It keeps the RTL, the function, the clocks and
+their frequencies, the ports, the port budgets and the order of the pins
+along each edge, and it carries the speed grade's spare cells. It takes the
+second stepping's constraints (10 ps of hold uncertainty, 75 ps on data
+transitions), since it tapes out after them. Its layout, netlist, scan order
+and every view are its own.
+
+=====  ========  ============  ======  =======================================
+Edge   Length    Layers        Pins    Contents
+=====  ========  ============  ======  =======================================
+west   125.28    M4, M6        811     as in the base
+east   125.28    M4, M6        433     as in the base
+south  238.03    M5, M7        134     as in the base
+top    area      M9            2       VDD and VSS, 22 straps each
+=====  ========  ============  ======  =======================================
+
+The outline is 238.032 um by 125.280 um (29,820.6 um2, 12.0% less than the
+base's 33,886.9 um2), read from the compact's DEF (dbd1e349, built at
+96b1805). Every pin keeps its edge, layer and place in the order; the
+offsets differ, and the column Compact of the pin-order table (the document
+Pin order) gives each one. On the south edge ``clk`` is at x = 121.40 um,
+``ring_clk`` and ``ring_rst_n`` near x = 204.2 um and ``rst_n`` at
+x = 4.72 um. The M9 straps keep the base's width and pitch, 22 per net in
+the narrower block.
+
+The SoC takes the compact for a slot of 238.03 um by 125.28 um at 1.0 GHz,
+the base or the second stepping for the base's slot of 260.39 um by
+130.14 um, and the speed grade for the base's slot at 1,066.7 MHz. The
+compact's LEF abstract does not fit the base's slot as the base's does,
+since its pins stand at other offsets, nor the base's the compact's.
+
+=========  ======  ===============  ==========================
+Clock      Corner  Mean insertion   Port registers about the
+                                    mean (flow's report)
+=========  ======  ===============  ==========================
+clk        SS      254.8 ps         -10.9 to +6.7 ps
+clk        TT      189.3 ps         not reported
+clk        FF      152.4 ps         -8.1 to +4.5 ps
+ring_clk   SS      64.2 ps          -0.8 to +0.7 ps (all flops)
+ring_clk   FF      39.2 ps          -0.6 to +0.7 ps (all flops)
+=========  ======  ===============  ==========================
+
+The means at SS and FF and the spreads are the flow's clock report after the
+ECO (``make eco REVISION=compact`` at 96b1805); the mean at TT is that of
+the flat block in ``make views-check REVISION=compact``. The macros' clock
+pins lead the registers' mean by 49.1 to 55.2 ps at FF (``make check-layout
+REVISION=compact``), against 50 ps aimed.
+
+Sign-off of the compact (``signoff run signoff/punata_compact.toml`` on DEF
+dbd1e349; run record of the compact derivative, section Sign-off of R) gave
+setup +35.6 ps at SS (from the input ``rcl_msg_page[15]``) and hold +7.6 ps at
+FF with 10 ps of uncertainty, every port met its budget at every corner, and
+the worst data transition was 66.3 ps against 75 ps. The block drew
+127.3 mW at the workload.
+
+======  ===========================  ===================================  ===============
+Net     Block's drop                 Worst place                          Left to the SoC
+======  ===========================  ===================================  ===============
+VDD     1.75% (12.2 mV)              clock buffer beside the              0.25%
+                                     u_merge_buffer.g_data[1] macro
+VSS     1.20% (8.4 mV)               the same buffer                      0.80%
+======  ===========================  ===================================  ===============
+
+On VDD the SoC is left 0.25% of the 2%, a third of what the base leaves it
+(0.77%), for the package, the bumps and the path along the M9 straps to the
+nearest bump. A floorplan that cannot hold its share within 0.25% on VDD
+takes the base's outline instead.
+
+The scan chains have the base's lengths and polarity (chains 0 and 1 not
+inverting, the others inverting, traced from the compact's netlist by
+``make scan-sim``), but their flops are stitched by clock gate, so their
+order differs from every other revision's. ``make views REVISION=compact``
+writes the compact's views under ``build/views/compact`` with the file names
+of the next section.
+
 Hand-off views
 ==============
 
 ``make views`` builds a revision's views under ``build/views/REVISION/``,
-with REVISION ``base``, ``stepping`` or ``1066``, and ``make views-check``
-reads each of them back.
+with REVISION ``base``, ``stepping``, ``1066`` or ``compact``, and ``make
+views-check`` reads each of them back.
 
 ========================  ==============================  ==========================
 View                      File                            Corner or contents

@@ -76,8 +76,8 @@ between the macro rows, by zone, and over the macro rows, and ``make
 cell-classes`` prints the cell area by class and the utilization of the
 base, the speed grade and the compact, placed and routed. ``make signoff``
 builds the compact too and runs its whole sign-off
-(``signoff/punata_compact.toml``), its own checks and their bad cases; while
-the compact is not closed, those lines fail.
+(``signoff/punata_compact.toml``), its own checks and their bad cases.
+``make views REVISION=compact`` writes its hand-off views.
 
 Other targets
 -------------

@@ -30,6 +30,7 @@ second stepping    bed8b19    make signoff       +76.7     0           +3.4     
 1066, spares       cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 metal dry run      cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 compact, run L     9a2a570    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
+compact, run R     96b1805    whole sign-off     +35.6     0           +7.6      0 short   pass   14,713      100,714
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -47,10 +48,12 @@ DEF 966e6a31 and the metal-only dry run on it DEF dd42b92e. The dry run adds
 no cell, so its cells are the speed grade's 105,011 after the closing ECO
 (``speed_grade_1066.rst``). Neither record gives a global-route figure for
 these layouts.
-The compact's run L ended with SIGNOFF FAIL (static drop, one data
-transition and the record check; ``compact.rst``), with 10 ps of hold
-uncertainty; its runs before L did not reach a routed ECO clean enough to
-sign off.
+The compact's rows count 10 ps of hold uncertainty. Its run L ended with
+SIGNOFF FAIL (static drop, one data transition and the record check;
+``compact.rst``), and its runs before L did not reach a routed ECO clean
+enough to sign off. Run R (DEF dbd1e349) gave SIGNOFF PASS and wrote the
+compact's rows of ``signoff.csv``; its cell area is the cells without taps of
+``make cell-classes``, as is L's.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -64,8 +67,8 @@ unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
 grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
 at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
 ``punata_compact_units.png`` is the compact derivative by unit (``make
-runs-picture-units REVISION=compact``), drawn at 9a2a570 from run L after its
-ECO, a layout that is not closed (``compact.rst``).
+runs-picture-units REVISION=compact``), drawn at 96b1805 from run R after its
+ECO (DEF dbd1e349, ``compact.rst``).
 In the unit pictures each unit's standard cells have their own colour (legend
 below the layout), and so do the spare cells. Each macro is tinted with its
 unit's colour: the region-table macros on the left, the tracker banks in the
