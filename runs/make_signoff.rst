@@ -1,5 +1,95 @@
-make signoff from a fresh clone, releases 1.0 to 1.2
+make signoff from a fresh clone, releases 1.0 to 1.3
 ====================================================
+
+Release 1.3
+-----------
+
+``make signoff RELEASE=--release SIGNOFF_JOBS=8`` was run on a fresh clone of
+commit dd85c4c, with ``build/`` absent and an empty home folder. It rebuilt
+the base, the second stepping, the speed grade with spares, the metal-only
+dry run and the compact derivative from the sources to GDS, and ran each
+configuration's whole sign-off as a release run: ``punata``, ``punata_eco``,
+``punata_1066``, ``punata_1066_metal`` and ``punata_compact``. It took 189
+minutes (07:28 to 10:37 UTC) and exited 0::
+
+  PASS  build                        limit violations: slew 0, capacitance 0, fanout 0
+  PASS  build-1066                   limit violations: slew 0, capacitance 0, fanout 0
+  PASS  build-1066-metal             6_2_metal_gds 86 s
+  PASS  build-compact                rows       M7        167121     53227   31.8%         0         0
+  PASS  released-layouts             released layouts: all four equal the released ones
+  PASS  signoff-base                 SIGNOFF PASS punata: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  scan-sim-base                scan-sim: build/flow/6_1_eco.v, 3 s, pass
+  PASS  reset-x-base                 reset-x-netlist: build/flow/6_1_eco.v, 1 s, pass
+  PASS  layout-targets-base          layout targets: all checks pass
+  PASS  signoff-stepping             SIGNOFF PASS punata_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-stepping            scan-sim: build/flow/7_stepping.v, 3 s, pass
+  PASS  reset-x-stepping             reset-x-netlist: build/flow/7_stepping.v, 1 s, pass
+  PASS  layout-targets-stepping      stepping targets: all checks pass
+  PASS  signoff-1066                 SIGNOFF PASS punata_1066: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-1066                scan-sim: build/flow_1066/6_1_eco.v, 2 s, pass
+  PASS  reset-x-1066                 reset-x-netlist: build/flow_1066/6_1_eco.v, 1 s, pass
+  PASS  layout-targets-1066          layout targets: all checks pass
+  PASS  signoff-1066_metal           SIGNOFF PASS punata_1066_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-1066_metal          scan-sim: build/flow_1066_metal/6_2_metal.v, 4 s, pass
+  PASS  reset-x-1066_metal           reset-x-netlist: build/flow_1066_metal/6_2_metal.v, 1 s, pass
+  PASS  layout-targets-1066_metal    wiring check: pass, 105021 nets compared, 7 patch nets routed again, every other net's wiring and SPECIALNETS unchanged
+  PASS  signoff-compact              SIGNOFF PASS punata_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-compact             scan-sim: build/flow_compact/6_1_eco.v, 4 s, pass
+  PASS  reset-x-compact              reset-x-netlist: build/flow_compact/6_1_eco.v, 2 s, pass
+  PASS  layout-targets-compact       layout targets: all checks pass
+  PASS  floorplan-targets            placed: all 99 checks pass
+  PASS  floorplan-targets-1066       placed: all 103 checks pass
+  PASS  spare-reach-1066             final: reach 12.74 um (oai22 from _065072_), limit 15 um: pass
+  PASS  floorplan-targets-compact    placed: all 99 checks pass
+  PASS  spare-reach-compact          final: reach 12.31 um (tielo from u_east.g_writeback_queue\[4\].entry_value\[134\]$_DFF_P_), limit 15 um: pass
+  PASS  pin-order                    pin order: all checks pass
+  N/A   flat-timing                  the block is one flat level, so there is no hierarchy to time across
+  PASS  check-floorplan-bad          check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad             check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  scan-sim-bad                 scan-sim-bad: the trace and the shift both fail on the crossed chains, as they must
+  PASS  reset-x-bad                  reset-x-bad: the check fails on the spoiled RTL, as it must
+  PASS  sim-closes-bad               sim-closes-bad: every run fails on the spoiled write path, as it must
+  PASS  check-stepping-bad           check-stepping-bad: every target fails on the spoiled stepping, as it must
+  PASS  pin-order-check-bad          pin-order-check-bad: the check fails on the compact's moved pin, as it must
+  PASS  released-layouts-bad         released-layouts-bad: the check fails on the moved cell, as it must
+  PASS  check-floorplan-bad-1066     check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad-1066        check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  spare-reach-bad-1066         spare-reach-bad: the check fails without the central cluster, as it must
+  PASS  check-wiring-bad-1066-metal  check-wiring-bad: the check fails on the moved segment, as it must
+  PASS  metal-refusal-1066-metal     metal-refusal: the stage refused the patch on metal_overload, as it must
+  PASS  check-floorplan-bad-compact  check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad-compact     check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  spare-reach-bad-compact      spare-reach-bad: the check fails without the central cluster, as it must
+
+All five release runs report ``release: true`` with nothing left out, so this
+run is release 1.3. Each record check compared the run's figures with
+``runs/signoff.csv`` and passed 20 items. The rebuilt DEFs are the four
+released ones (base 21ac15da, second stepping b3b90f9c, speed grade 966e6a31,
+dry run dd42b92e, held by ``released-layouts``) and the compact's dbd1e349,
+the same as run R of the working build (``compact.rst``). The four released
+configurations gave the figures of release 1.2 below.
+
+======================  ================
+Figure                  Compact
+======================  ================
+clk period              1.0 ns
+setup slack             +35.6 ps
+hold slack              +7.6 ps (10 ps)
+data transition, SS     66.3 ps
+power                   127.3 mW
+static drop             1.75% (VDD), 1.20% (VSS)
+cell area               14,713 um2
+wire length             784,269 um
+die area                29,821 um2
+excepted endpoints      11,426 of 70,668
+mutants, all, control   93.3%, 90%
+======================  ================
+
+The compact's layout targets gave SLVT 7.6% of 100,714 cells, hold buffers
+at 1.89% of the cell area, port-register skew of 17.6 ps on clk at SS and
+macro clock leads of 49.1 to 55.2 ps at FF; its floorplan targets passed 99
+checks (58.98% at the floorplan), and its spares reach every cell within
+12.31 um on the final layout.
 
 Release 1.2
 -----------
