@@ -31,6 +31,7 @@ second stepping    bed8b19    make signoff       +76.7     0           +3.4     
 metal dry run      cb7e73c    make signoff       +39.7     0           +5.7      n/k       pass   14,975      105,011
 compact, run L     9a2a570    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
 compact, run R     96b1805    whole sign-off     +35.6     0           +7.6      0 short   pass   14,713      100,714
+compact, release   dd85c4c    make signoff       +35.6     0           +7.6      0 short   pass   14,713      100,714
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -53,7 +54,9 @@ SIGNOFF FAIL (static drop, one data transition and the record check;
 ``compact.rst``), and its runs before L did not reach a routed ECO clean
 enough to sign off. Run R (DEF dbd1e349) gave SIGNOFF PASS and wrote the
 compact's rows of ``signoff.csv``; its cell area is the cells without taps of
-``make cell-classes``, as is L's.
+``make cell-classes``, as is L's. The row at dd85c4c is the release run of 1.3, which
+rebuilt R from a fresh clone to the same DEF dbd1e349 and signed it off as a
+release run, with the four released DEFs unchanged (``make_signoff.rst``).
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -95,7 +98,7 @@ Records
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
 * ``views.rst``: the hand-off views of every revision and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.2, and release 1.2's targets and what it closed and left open
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.3, and the targets of releases 1.2 and 1.3 and what each closed and left open
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports

@@ -91,6 +91,26 @@ macro clock leads of 49.1 to 55.2 ps at FF; its floorplan targets passed 99
 checks (58.98% at the floorplan), and its spares reach every cell within
 12.31 um on the final layout.
 
+Release 1.3: closed and open
+----------------------------
+
+Closed in 1.3: the compact derivative of the same RTL in 29,820.6 um2 at a
+ratio of 1.900, with its section of the specification and review rows CO-1 to
+CO-4; its floorplan found by query from its settings, with the base's pin
+sides, layers and order; 155 spare clusters within 12.31 um of every cell;
+chains stitched by clock gate; its layout and closure to SIGNOFF PASS with
+the second stepping's hold uncertainty and transition limit; its floorplan,
+layout and spare-reach targets, each with a bad case; its hand-off views,
+read back, and its pin positions; its integration notes; the check that the
+four released layouts rebuild to their DEFs; and release 1.3 of all five
+configurations.
+
+Open: those of release 1.2 below, less the dry run's place in a release run,
+which 1.2 and 1.3 both gave. A clock tree with fewer buffers under the same
+skew bound was tried and not taken (``compact.rst``), so the compact keeps
+the base's tree settings. The compact's spares are 1.5% of its cell area,
+not about 1%, for the same reason as the speed grade's.
+
 Release 1.2
 -----------
 
