@@ -593,6 +593,16 @@ from the requirements' figures. These figures are therefore estimates:
 * the timing models at SS and FF, as far as their arcs pass a macro
 * the power (125.4 mW) and the static drop, which rest on the macros' 38 mW
 
+Every revision was timed alone, in the environment above, and none was timed
+flat inside an SoC. A top's flat timing sees its own clock arrival at ``clk``
+and its own wires over the block, and can read hold on the block's internal
+paths a few picoseconds worse than the block alone. The hold slack that each
+revision keeps at FF beyond its hold uncertainty is +7.2 ps in the base
+(5 ps), +3.4 ps in the second stepping, +5.7 ps in the speed grade with
+spares and +7.6 ps in the compact (10 ps each). The SoC's flat timing should
+check hold inside the block too, first for the second stepping, whose margin
+is the smallest.
+
 Rules for the partners
 ======================
 
