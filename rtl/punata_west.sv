@@ -306,6 +306,42 @@ module punata_west
   assign wr_first_count = {1'b0, wr_valid[0] & wr_first[0]} + {1'b0, wr_valid[1] & wr_first[1]};
   assign older_writebacks_new = st_in_line ? (transfer_older - {1'b0, writeback_allocated & (transfer_older != 2'd0)}) : wr_first_count;
 
+  // A snapshot that finds the first beat of a transfer also covers its second beat, which may
+  // still be on its way. The pending tags hold the snapshot open until that beat arrives, and
+  // the beat enters the FIFO with them.
+  logic        transfer_clk;
+  logic [37:0] transfer_line;
+  logic        transfer_match;
+  logic        transfer_fence_tag;
+  logic        transfer_change_tag;
+  logic        transfer_fence_now;
+  logic        transfer_change_now;
+
+  punata_clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (st_push & !st_in_line),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    transfer_line <= l2_st_addr[43:6];
+  end
+
+  assign transfer_match = probe_valid & st_in_line & probe_match(probe_mode, probe_line, transfer_line);
+  assign transfer_fence_now = st_in_line & (transfer_fence_tag | (transfer_match & (probe_kind == PROBE_FENCE)));
+  assign transfer_change_now = st_in_line & (transfer_change_tag | (transfer_match & (probe_kind == PROBE_CHANGE)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_fence_tag <= 1'b0;
+      transfer_change_tag <= 1'b0;
+    end else begin
+      transfer_fence_tag <= st_in_line_next & transfer_fence_now;
+      transfer_change_tag <= st_in_line_next & transfer_change_now;
+    end
+  end
+
   for (genvar i = 0; i < 2; i++) begin : g_st_entry
     logic         entry_load;
     logic         entry_clk;
@@ -345,8 +381,8 @@ module punata_west
         st_older_writebacks[i] <= 2'd0;
       end else if (entry_load) begin
         st_valid[i] <= 1'b1;
-        st_fence_tag[i] <= 1'b0;
-        st_change_tag[i] <= 1'b0;
+        st_fence_tag[i] <= transfer_fence_now;
+        st_change_tag[i] <= transfer_change_now;
         st_older_writebacks[i] <= older_writebacks_new;
       end else begin
         if (st_pop & (st_read_pointer == 1'(i))) begin
@@ -645,7 +681,7 @@ module punata_west
 
   assign change_any = (wr_valid[0] & wr_change_tag[0]) | (wr_valid[1] & wr_change_tag[1]) | (st_valid[0] & st_change_tag[0]) | (st_valid[1] & st_change_tag[1]);
   assign fence_any = (wr_valid[0] & wr_fence_tag[0]) | (wr_valid[1] & wr_fence_tag[1]) | (st_valid[0] & st_fence_tag[0]) | (st_valid[1] & st_fence_tag[1]);
-  assign change_tags_any = change_any;
-  assign fence_tags_any = fence_any;
+  assign change_tags_any = change_any | transfer_change_tag;
+  assign fence_tags_any = fence_any | transfer_fence_tag;
 
 endmodule
