@@ -338,7 +338,8 @@ module punata_merge_buffer
   // next candidate
   assign available = entry_open & ~(candidate_valid ? candidate_onehot : '0);
   assign wanted = available & (entry_fence_tag | entry_change_tag | entry_flush);
-  assign pressure = open_count > 6'(ENTRIES - SPARE_ENTRIES);
+  // open_count drops two edges after a close, so the closes still in flight come off here
+  assign pressure = open_count > 6'(ENTRIES - SPARE_ENTRIES) + {5'd0, closed_last} + {5'd0, close_now};
 
   always_comb begin
     wanted_any = 1'b0;
