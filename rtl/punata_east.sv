@@ -700,7 +700,7 @@ module punata_east
 
   // ---------------------------------------------------------------- AW and W registers
 
-  localparam int AW_W = 6 + 44 + 1 + 2;
+  localparam int AW_W = 6 + 44 + 1 + 2 + 1;
   localparam int W_W = 256 + 32 + 1;
 
   logic            aw_load;
@@ -718,9 +718,10 @@ module punata_east
   logic            w_out_clk;
   logic            w_skid_clk;
   logic            aw_out_length;
+  logic            aw_out_drain;
 
   assign aw_load = issue_writeback | issue_drain;
-  assign aw_in = issue_writeback ? {writeback_head_slot, writeback_head_address, writeback_head_length, writeback_head_domain} : {drain_queue_head_slot, drain_queue_head_address, drain_queue_head_length, DOMAIN_INNER_SHAREABLE};
+  assign aw_in = issue_writeback ? {writeback_head_slot, writeback_head_address, writeback_head_length, writeback_head_domain, 1'b0} : {drain_queue_head_slot, drain_queue_head_address, drain_queue_head_length, DOMAIN_INNER_SHAREABLE, 1'b1};
   assign w_load = writeback_pop | drain_queue_pop;
   assign w_in = writeback_pop ? {writeback_head_data, writeback_head_strb, writeback_head_last} : {drain_queue_head_data, drain_queue_head_strb, drain_queue_head_last};
   assign aw_out_free = !ace_awvalid | ace_awready;
@@ -770,7 +771,8 @@ module punata_east
     w_skid <= w_in;
   end
 
-  assign {ace_awid, ace_awaddr, aw_out_length, ace_awdomain} = aw_out;
+  // the flag below the fields marks a merge-buffer write, which DRAIN_COUNT counts at its AW handshake
+  assign {ace_awid, ace_awaddr, aw_out_length, ace_awdomain, aw_out_drain} = aw_out;
   assign ace_awlen = {7'd0, aw_out_length};
   assign {ace_wdata, ace_wstrb, ace_wlast} = w_out;
 
@@ -798,7 +800,7 @@ module punata_east
         w_skid_valid <= 1'b1;
       end
       ace_bready <= enable;
-      ev_drain <= issue_drain;
+      ev_drain <= ace_awvalid & ace_awready & aw_out_drain;
       ev_bresp_error <= b_fire & (b_resp != RESP_OKAY);
       ev_bresp_value <= b_resp;
     end
