@@ -254,7 +254,8 @@ Store-throughs
 A store-through carries stored bytes of a line of a shared-written page. The
 agent merges store-throughs of one line in its merge buffer and sends each
 merged line east as one write, inner shareable, with one beat for each half that
-holds stored bytes and strobes that mark exactly the bytes stored. Where two
+a merged store carried and strobes that mark exactly the bytes stored, so a half
+carried with no byte stored goes as a beat with no strobe set. Where two
 merged stores wrote the same byte, the later one's value is sent. Whether two
 store-throughs of one line are merged into one write or sent as two is free,
 and the testbench must accept both. A store-through is never merged with a
@@ -282,9 +283,11 @@ A response is held, and the later responses wait behind it, while
 * the request's page (or its region set, after a parity error) is being
   reclassified (see One page during a change).
 
-Whether a response also waits for a write of the line accepted after the
-request is free. The L2 issues its fill read only after the response, so a
-write that the fill must see has to be sent before the request.
+A response that waits is sent only when no write of its line lacks its B
+response, so store-throughs of the line that keep one of its writes in flight
+hold it, and the responses behind it, until they stop. The L2 issues its fill
+read only after the response, so a write that the fill must see has to be sent
+before the request.
 
 With ``l2_cls_req_fill`` set, the agent also installs the filled way in its
 tracker. The way ``l2_cls_req_way`` of set addr[16:6] gets dirty 0, and
@@ -658,7 +661,8 @@ and each one's AW waits for the previous one's B response. The order is defined
 as follows.
 
 * Each writeback and each store-through takes its place at the edge that
-  accepted its first beat.
+  accepted its first beat. The two beats of one store-through can leave in two
+  writes when its merge entry closes between them, and both keep that place.
 * A store-through and a writeback of one line accepted at the same edge are
   placed store-through first.
 * Store-throughs merged into one write were accepted with no writeback of their
@@ -676,9 +680,7 @@ closes an entry in the same cycle in which a store-through of that line arrives
 either carries the store or leaves it to a later write of the line. The store is
 never lost.
 
-A classify fill meets the writes of its line as Classify says. The response
-waits for the B response of each write to the line accepted at or before the
-request's edge, and whether it waits for later ones is free.
+A classify fill meets the writes of its line as Classify says.
 
 One tracker way and row
 -----------------------

@@ -107,9 +107,9 @@ bits of the entry's last use, and a merge writes only the bits of its strobes.
 Stale data bytes need no clearing, since the byte-valid bits mask them.
 
 Each merge entry keeps in flops its line, its state (free, open, closed or
-draining), its epoch and two flags that say which beats hold bytes. A drain
-reads only the rows that these flags name. The entry is free once its rows have
-been read. Lines on their way east are kept in the outstanding-write table, not
+draining), its epoch and two flags that say which beats a store carried. A
+drain reads only the rows that these flags name. The entry is free once its
+rows have been read. Lines on their way east are kept in the outstanding-write table, not
 in the merge buffer.
 
 The region table and the tracker power up random. After reset the classifier and
@@ -302,7 +302,8 @@ first cycle and covers the west skid buffers, the write-path stages, the merge
 buffer and the outstanding-write table, because a write may still be between
 the port and the table. While a response waits on a line, the merge buffer
 closes any entry of that line as soon as it opens. A store that was still in a
-skid buffer at the probe cannot keep the response waiting.
+skid buffer at the probe therefore goes east at once instead of waiting for a
+release.
 
 Line-state updates and commands
 -------------------------------
