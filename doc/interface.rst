@@ -537,8 +537,7 @@ The node answers each request that it consumes exactly once, with a response
 packet (resp 1, hop 0, addr and write as in the request, err, and data). The
 data is the register's value for a read and the written value for a write. An
 error response (err 1) carries the request's data unchanged. A response leaves
-in the next free slot, which is an empty incoming slot or the slot of a request
-that the node consumes.
+in the next free slot (see A busy ring node).
 
 Every access goes to the core's registers, across the clock boundary, unless
 the node sees the core in reset or clearing its memories (see Resets). Then the
@@ -550,8 +549,10 @@ The node is busy from the edge that consumes an access that it sends to the core
 until the access's response is ready to leave. A request consumed while the node
 is busy is answered at once, in its own slot, with err 1, and changes nothing.
 So a request in the slot right after one that the node sent to the core always
-gets err 1. With the core up and the ring otherwise empty, the response leaves
-within five ``ring_clk`` cycles of the request.
+gets err 1. With the core up and the ring otherwise empty, the response is
+loaded into ``ring_out`` no later than the fifth ``ring_clk`` edge after the
+edge that consumed the request, except for a request that takes the slot of a
+waiting response.
 
 Register map
 ------------
@@ -604,12 +605,13 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and pass through a
 two-flop synchronizer in their own domain, so assertion and release both act
 two clock edges late. The clocks must run during reset, and each reset must stay
-low for at least three cycles of its own clock. Counting the first edge
-of a domain's clock that samples the reset pin at its new level as edge 1, the
-domain's logic is in reset from edge 3 after assertion, and leaves it at edge 3
-after release. With ``test_mode`` high the synchronizers are bypassed, and the
-logic enters and leaves reset as soon as its flops sample the pin, up to two
-edges sooner.
+low for at least three cycles of its own clock. ``ring_clk`` may stop while
+``ring_rst_n`` is high. An access in the node is then answered once the clock
+runs again. Counting the first edge of a domain's clock that samples the reset
+pin at its new level as edge 1, the domain's logic is in reset from edge 3
+after assertion, and leaves it at edge 3 after release. With ``test_mode`` high
+the synchronizers are bypassed, and the logic enters and leaves reset as soon
+as its flops sample the pin, up to two edges sooner.
 
 **Core reset alone** (``rst_n``). Every flop of the clk domain takes its reset
 value, and all work in flight is dropped. The L2 and the fabric share ``rst_n``
@@ -623,8 +625,10 @@ stay low until the clearing has ended, and then ``l2_wr_ready``,
 than edge 270 after release. ``l2_cmd_valid``, ``l2_cls_rsp_valid``, the done
 pulses, ``ace_awvalid``, ``ace_wvalid`` and ``rcl_ack_valid`` stay low until
 there is work. The ring node keeps running. Its accesses to registers are
-refused with err 1 while the core is in reset or clearing, and an access already
-on its way to the core when the core resets is answered with err 1.
+refused with err 1 while the core is in reset or clearing, and an access that
+the core has not finished when it resets is answered with err 1. One that the
+core finished just before the reset is answered normally or with err 1, and the
+answer can leave after the reset. No access takes effect after it.
 
 **Ring reset alone** (``ring_rst_n``). The ring node alone is reset. From edge 3
 after assertion ``ring_out_valid`` is low, and packets arriving on ``ring_in``
@@ -733,7 +737,9 @@ A request for this node that arrives while it is busy gets err 1 in its own slot
 and changes nothing (see Register ring). A request for another node is forwarded
 whatever this node is doing. A response that waits for a slot leaves in the
 first empty slot or in the slot of a request for this node. In the second case
-that request is taken as the next access, and it is not refused as busy.
+that request is taken as the next access, and it is not refused as busy. While
+the node sees the core in reset or clearing, it refuses each request for it in
+its own slot, so a waiting response leaves only in an empty slot.
 
 Shared resources
 ----------------

@@ -441,14 +441,18 @@ ring_clk    ring_clk    10 ns               the ring node, asynchronous to clk
 
 The fabric clock is the LPDDR5X rate of 8,000 MT/s divided by eight, which is
 1.0 GHz and is clk itself. The east ports are therefore on clk. The only
-crossing is between the ring node and punata_csr. The ring side registers a
-request and flips a request toggle. The toggle crosses through punata_sync, and
-the request fields are held stable until the answer has come back and are
-sampled without a synchronizer. The answer returns the same way with its own
-toggle. The core's reset and clearing state crosses into the ring domain through
-punata_sync. The constraints bound the crossing paths with ``set_max_delay
--ignore_clock_latency`` of one destination period and ``set_false_path -hold``,
-and the sign-off's crossing check covers them.
+crossing is between the ring node and punata_csr. It is a four-phase handshake
+of three levels, each through its own punata_sync. The ring side raises its
+request level for an access once the previous acknowledge has fallen, and
+lowers it when it takes the answer. The core side serves the access, raises its
+acknowledge level with the answer, and lowers it when it sees the request fall.
+The third level is the core's ready state, high while the core is neither in
+reset nor clearing its memories. The request fields and the answer are held
+stable while their level is up and cross without a synchronizer. The
+constraints bound every crossing path, in both directions, to one core period
+(1,000 ps) with ``set_max_delay -ignore_clock_latency``, and remove their hold
+checks with ``set_false_path -hold``. The sign-off's crossing check covers
+them.
 
 Resets
 ======
@@ -463,15 +467,23 @@ enable is low during reset would keep a valid bit at its power-up value.
 A core reset drops all work in flight on both sides, since the L2 and the fabric
 share ``rst_n``. After it the agent clears the region table and the tracker, and
 no port is ready until that has ended. The ring node sees the core's reset and
-clearing through a synchronizer, and refuses accesses meanwhile. A request
-already sent to the core when the core resets is answered with an error by the
-node, which watches the same state while it waits.
+clearing through its ready level, and refuses accesses meanwhile. A request that
+the core has not finished when it resets is answered with an error by the node,
+which watches the same state while it waits. One that it finished just before
+is answered normally or with an error, depending on whether the ring side sees
+the acknowledge or the fall of the ready level first. The answer has no reset,
+so it stays stable through the core reset. A request that is still up when the
+core leaves reset is never served, because the core side becomes ready only
+after it has seen the request level low.
 
-A ring reset alone resets the ring node and leaves the core running. The ring
-reset is also synchronized into clk, where it resets the core side of the
-crossing. A register access that has already reached punata_csr completes, and
-its answer is dropped. The core side is not left waiting, and the node does not
-take a stale answer for a new request.
+A ring reset alone resets the ring side of the node and nothing else. The core
+side of the crossing keeps running on clk and learns of the reset when the
+request level falls. A register access that has already reached punata_csr
+completes, and its answer is discarded instead of acknowledged. The core side is
+not left waiting, and it serves a new request only after that access has
+finished, so the node does not take a stale answer for it. The held request
+fields have no reset, so that a ring reset cannot change them while the core
+side may be capturing them.
 
 Modes
 =====
