@@ -485,7 +485,9 @@ Reclassification
 The fabric sends a message (page, class) to change a page's class. The agent
 takes one message at a time. ``rcl_msg_ready`` is low from the edge that takes a
 message until its acknowledgement has been taken, and while a parity removal
-runs. A message with class 3 is treated as shared-written.
+runs. It is high again at the second edge after the edge that takes the
+acknowledgement, unless a removal runs. A message with class 3 is treated as
+shared-written.
 
 A change of page P to class c runs these steps.
 
@@ -795,7 +797,7 @@ Measured figures
 ================
 
 The testbench run ``test=workload`` prints five FIGURE lines. It measures them
-in separate phases after the table has been filled with pages of each class
+in separate phases after 24 pages, eight of each class, have been installed
 through reclassification messages. Latencies are counted in edges, with the edge
 that accepted the request as edge 0.
 
