@@ -17,8 +17,8 @@ foreach lib $::env(LIBS) {
 read_db $::env(EXCEPTION_DB)
 
 # Each exception command is recorded with its own text on the way in, so
-# that it can be found again in its file. Scan enable stays held, as in
-# sign-off, since scan_controls_free is left unset.
+# that it can be found again in its file. Each mode reads as in sign-off,
+# since scan_controls_free is left unset.
 set exceptions {}
 foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay} {
   rename $command ::recorded_$command

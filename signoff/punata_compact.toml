@@ -58,6 +58,12 @@ name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
+# The shift mode times scan enable like a scan input of chains 0 to 14.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
 # Shift mode keeps the functional budgets.
 [[timing.port]]
 name = "l2_cls_rsp_*"
@@ -82,13 +88,19 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# Crossings. Shift mode has no entry, because with scan flops it only shifts the chains
-# and is not searched. Its SDC bounds the bypassed resets.
+# Crossings. The shift mode bypasses the reset synchronizers, and its SDC bounds the
+# bypassed resets.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
 reason = "each reset is asynchronous at its pin and passes a two-flop punata_reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "test_mode passes each reset around its punata_reset_sync to every flop of its domain, and the tester holds both resets steady through a scan test, changing them only between bursts"
 
 [[crossing]]
 scheme = "synchroniser"
