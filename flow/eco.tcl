@@ -38,7 +38,8 @@ proc drc_markers {report} {
 # A leaf already at the largest size whose far sinks still see too slow an
 # edge is split along its longer side. The new half gets a copy of the leaf
 # buffer on the same parent net, at its sinks' centre, so that those sinks
-# keep the leaf's level of the tree.
+# keep the leaf's level of the tree. With ECO_SPLIT_CLOCK_BRANCHES a buffer
+# that drives other tree buffers is split in the same way.
 set split_nets {}
 proc split_clock_leaf {leaf worst} {
   global block split_nets
@@ -46,7 +47,7 @@ proc split_clock_leaf {leaf worst} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[string match clkbuf* [[$iterm getInst] getName]]} return
+    if {[string match clkbuf* [[$iterm getInst] getName]] && !$::env(ECO_SPLIT_CLOCK_BRANCHES)} return
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
@@ -68,13 +69,17 @@ proc split_clock_leaf {leaf worst} {
   $parent setDoNotTouch 0
   $net setDoNotTouch 0
   set name [$leaf getName]_split
+  for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} {
+    set name [$leaf getName]_split$copy
+  }
   set clone [odb::dbInst_create $block [$leaf getMaster] $name]
-  set split [odb::dbNet_create $block [$net getName]_split]
+  set split [odb::dbNet_create $block [$net getName]_[string range $name [string length [$leaf getName]_] end]]
   $split setSigType CLOCK
   set cx 0
   set cy 0
   foreach sink $moved {
     lassign $sink iterm x y
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $split
     incr cx $x

@@ -52,3 +52,11 @@ export MACRO_CLOCK_WIRE_MAX_SLEW = 50
 export ECO_PASSES = 5
 export ECO_REROUTE_SLEW = 1
 export ECO_SPLIT_CLOCK_LEAVES = 1
+# Two gated trees, the classifier's write data and a writeback FIFO entry, left
+# 61 to 64 ps at buffers below a root or branch already at BUFx16f, so such a
+# buffer is split too.
+export ECO_SPLIT_CLOCK_BRANCHES = 1
+# The ECO repairs setup to 10 ps inside the limit. Without it the worst path
+# ended at +1.8 ps in the flow's own timing, within the few ps by which
+# sign-off's extraction can read it worse.
+export ECO_SETUP_MARGIN = 10
