@@ -74,6 +74,8 @@ if {$base_def ne ""} {
     if {$width * $height <= $::env(DIE_AREA_MAX)} break
     incr steps -1
   }
+} elseif {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) width height
 } else {
   set height_step $::env(HEIGHT_STEP)
   set height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]

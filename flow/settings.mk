@@ -75,10 +75,15 @@ export FLOORPLAN_BASE_DEF =
 # A revision whose outline is sized by an area limit (um2) instead of the
 # utilization names it here
 export DIE_AREA_MAX    =
+# The base keeps the outline of its first release, sized then at the RTL
+# freeze for 52% utilization at the floorplan, so that every revision of the
+# same RTL drops into the same SoC slot. CORE_UTILIZATION and the ratio size
+# an outline only where neither this nor DIE_AREA_MAX is given.
+export DIE_SIZE        = 260.388 130.14
 # A revision in an outline of its own that keeps the base's pin order names
 # the base's routed DEF here
 export PIN_ORDER_DEF   =
-FLOORPLAN_SETTINGS     = SCAN_IN_PORT SCAN_OUT_PORT PLACE_SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT_RATIO HEIGHT_STEP \
+FLOORPLAN_SETTINGS     = SCAN_IN_PORT SCAN_OUT_PORT PLACE_SITE TAP_CELL CORE_UTILIZATION CORE_ASPECT_RATIO DIE_SIZE HEIGHT_STEP \
                          MACRO_Y_GRID MACRO_CHANNEL MACRO_HALO PIN_KEEPOUT_WIDTH \
                          PIN_KEEPOUT_DENSITY PIN_CORNER_MARGIN TAP_DISTANCE TAP_SHARE ZONES \
                          ZONE_MACROS
