@@ -39,19 +39,23 @@ proc drc_markers {report} {
 # edge is split along its longer side. The new half gets a copy of the leaf
 # buffer on the same parent net, at its sinks' centre, so that those sinks
 # keep the leaf's level of the tree. With ECO_SPLIT_CLOCK_BRANCHES a buffer
-# that drives other tree buffers is split in the same way.
+# that drives two or more other tree buffers is split in the same way.
 set split_nets {}
 proc split_clock_leaf {leaf worst} {
   global block split_nets
   set net [[$leaf findITerm Y] getNet]
   set sinks {}
+  set fewest 4
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[string match clkbuf* [[$iterm getInst] getName]] && !$::env(ECO_SPLIT_CLOCK_BRANCHES)} return
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
+      if {!$::env(ECO_SPLIT_CLOCK_BRANCHES)} return
+      set fewest 2
+    }
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] < 4} return
+  if {[llength $sinks] < $fewest} return
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
@@ -92,6 +96,82 @@ proc split_clock_leaf {leaf worst} {
   lappend split_nets [$parent getName] [$net getName] [$split getName]
   puts [format "eco: %s split, %d of %d sinks to %s for %.1f ps at its loads" [$leaf getName] \
     [llength $moved] [llength $sinks] $name $worst]
+}
+
+# A net over the slew limit whose route runs far beyond its pins' span has
+# been pushed around a macro by full tracks above it. Buffers on it would
+# only start new routes that take the same detour, so its driver goes to a
+# cell of its kind with four times the drive (the largest where there is
+# none), and repair leaves the net alone. A driver already at its largest
+# size is left to repair.
+set detour_nets {}
+proc size_detour_drivers {} {
+  global block detour_nets
+  set violators ""
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  set sized 0
+  foreach line [split $violators "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [lindex $line 0]
+    set split [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"
+        || [lsearch -exact $detour_nets [$net getName]] >= 0} continue
+    set xs {}
+    set ys {}
+    set driver NULL
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+    set length [expr {[[$net getWire] getLength] / 1000.0}]
+    if {$length < 1.5 * $span + 20} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind]} continue
+    set vt [lindex [split $master _] end]
+    regexp {x([0-9]+)} $master -> current
+    set target [expr {max(4 * $current, 8)}]
+    set buffer [get_property [lindex [get_lib_cells */$master] 0] is_buffer]
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {[regexp "^${kind}x(\[0-9\]+)(p\[0-9\]+)?f?_ASAP7_75t_$vt\$" $name -> size]
+          && [get_property $cell is_buffer] == $buffer} {
+        lappend sizes [list $size $name]
+      }
+    }
+    set sizes [lsort -integer -index 0 -unique $sizes]
+    set chosen [lindex $sizes end 1]
+    foreach entry $sizes {
+      if {[lindex $entry 0] >= $target} {
+        set chosen [lindex $entry 1]
+        break
+      }
+    }
+    if {$chosen eq "" || [lindex [lsearch -inline -index 1 $sizes $chosen] 0] <= $current} {
+      set chosen $master
+    }
+    if {$chosen eq $master} continue
+    lappend detour_nets [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+    replace_cell [get_cells [$driver getName]] $chosen
+    incr sized
+    puts [format "eco: %s keeps a detour (%.1f um for %.1f um of pins), driver %s %s to %s" \
+      [$net getName] $length $span [$driver getName] $master $chosen]
+  }
+  puts "eco: $sized drivers of detoured nets sized up"
 }
 
 # Slews on the new routes can differ from the estimate of the global routes,
@@ -138,6 +218,9 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
     }
   }
   puts "eco: $clock_resized clock buffers sized up"
+  if {$::env(ECO_SIZE_DETOURS)} {
+    size_detour_drivers
+  }
 
 
   foreach port {clk ring_clk} {
@@ -265,6 +348,9 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
   if {$slew_count == 0 && $cap_count == 0} break
 }
 
+foreach net_name $detour_nets {
+  unset_dont_touch [get_nets $net_name]
+}
 filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

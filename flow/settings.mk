@@ -281,11 +281,14 @@ export ECO_REROUTE_SLEW = 0
 export ECO_SPLIT_CLOCK_LEAVES = 0
 # 1 also splits a buffer above the leaves in the same way
 export ECO_SPLIT_CLOCK_BRANCHES = 0
+# 1 sizes up the driver of a net that breaks the slew limit on a detour far
+# beyond its pins' span, and keeps repair off that net
+export ECO_SIZE_DETOURS = 0
 # Further calls of the detailed router when a pass leaves markers. The
 # released revisions keep 0.
 export ECO_ROUTE_RETRIES = 0
 ECO_SETTINGS           = ECO_PASSES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SIZES \
-                         ECO_REROUTE_SLEW ECO_SPLIT_CLOCK_LEAVES ECO_SPLIT_CLOCK_BRANCHES ECO_ROUTE_RETRIES CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
+                         ECO_REROUTE_SLEW ECO_SPLIT_CLOCK_LEAVES ECO_SPLIT_CLOCK_BRANCHES ECO_SIZE_DETOURS ECO_ROUTE_RETRIES CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ITERATIONS FILL_CELLS
 
 # GDS of the final layout
 export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -52,11 +52,19 @@ export MACRO_CLOCK_WIRE_MAX_SLEW = 50
 export ECO_PASSES = 5
 export ECO_REROUTE_SLEW = 1
 export ECO_SPLIT_CLOCK_LEAVES = 1
-# Two gated trees, the classifier's write data and a writeback FIFO entry, left
-# 61 to 64 ps at buffers below a root or branch already at BUFx16f, so such a
-# buffer is split too.
+# Gated trees such as the classifier's write data and a writeback FIFO entry
+# left 61 to 75 ps at buffers below a root or branch already at BUFx16f (one
+# of three leaves spread over 194 um), so such a buffer is split too.
 export ECO_SPLIT_CLOCK_BRANCHES = 1
 # The ECO repairs setup to 10 ps inside the limit. Without it the worst path
 # ended at +1.8 ps in the flow's own timing, within the few ps by which
 # sign-off's extraction can read it worse.
 export ECO_SETUP_MARGIN = 10
+# M6 above the tracker macros at the south edge is full of the band's through
+# nets, so a short net between the channels on either side of such a macro
+# can be routed around it (121 um for 11 um of pins). Buffers added on such a
+# net take the same detour again, so its driver is sized up instead.
+export ECO_SIZE_DETOURS = 1
+# Hold is repaired to 3 ps beyond the uncertainty. The flow had ended at
+# +0.7 ps at FF, within what sign-off's own extraction can read worse.
+export ECO_HOLD_MARGIN = 3
