@@ -239,15 +239,17 @@ whenever its flops and the inverters on its path add up to an odd number.
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz,
 since chain 15 shifts on ``ring_clk``. A full load takes 1,108 shift cycles,
 11.08 us. The clock gates take ``scan_en`` as their test enable, so every
-gated register shifts. ``scan_en`` changes only between shift bursts, and its
-paths are bounded by one shift period. The macros are in no chain and have no
-test access of their own.
+gated register shifts. ``scan_en`` changes only between shift bursts, 500 ps
+after the clk edge at the latest, and sign-off's shift mode times its paths at
+the shift period. The macros are in no chain and have no test access of their
+own.
 
-The constraints have two modes, functional and shift. A capture cycle
-(``scan_en`` low, ``test_mode`` high) is not a mode of its own. Its data paths
-are the functional ones, which are timed at 1.0 GHz, but the reset paths
-through the bypass are timed only at the shift period, so a capture in which a
-reset pin moves must run at 100 MHz.
+The constraints have two modes, functional and shift. The shift mode leaves
+``scan_en`` free, so it times the capture cycles (``scan_en`` low,
+``test_mode`` high) at 100 MHz as well as the shift. Their data paths are the
+functional ones, which are also timed at 1.0 GHz, but the reset paths through
+the bypass are timed only at the shift period, so a capture in which a reset
+pin moves must run at 100 MHz.
 
 The two revisions
 =================

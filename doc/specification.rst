@@ -492,7 +492,8 @@ Modes
 Mode    Case analysis                Clocks
 ======  ===========================  ==========================================
 func    scan_en = 0, test_mode = 0   clk 1.0 ns, ring_clk 10 ns
-shift   scan_en = 1, test_mode = 1   clk and ring_clk 10 ns (100 MHz shift)
+shift   test_mode = 1, scan_en       clk and ring_clk 10 ns (100 MHz shift and
+        timed from the tester        capture)
 ======  ===========================  ==========================================
 
 Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
