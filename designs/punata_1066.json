@@ -41,7 +41,8 @@
     "plusargs": ["+test=workload", "+test=fence",
                  "+test=reclass +parity_flip_row=90 +parity_flip_macro=1 +parity_flip_bit=3",
                  "+test=races", "+test=backpressure", "+test=core_reset", "+test=ring_reset", "+test=ring",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=random +seed=1", "+test=random +seed=2",
+                 "+test=second_beat", "+test=merge_drain"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/punata_ref.sv",
