@@ -11,11 +11,11 @@ them are specified in the interface document (Punata-RCA interface). The
 design, its floorplan and its margins are in the specification (Punata-RCA
 specification).
 
-Figures here come from ``make signoff`` at commit bed8b19, which rebuilt
-both revisions from the sources and gave SIGNOFF PASS for the base and for the
-second stepping, and from the flow's own reports of that build (``make eco``
-and ``make stepping``). The base's layout is the one first signed off at
-49fd4e8. Every table names its run.
+Every revision was laid out again from the repaired RTL. Figures here come
+from the whole sign-off of each revision on its new layout (run record
+"Repaired RTL in every revision", section Sign-off) and from the flow's own
+reports of the layouts that commit 57019cd rebuilds (``make eco`` and ``make
+stepping``). The base's layout is DEF 2485ce12. Every table names its run.
 
 Outline and pins
 ================
@@ -30,7 +30,7 @@ south  260.39    M5, M7        134     clocks, resets, scan, register ring
 top    area      M9            2       VDD and VSS, 24 straps each
 =====  ========  ============  ======  =======================================
 
-Pin counts and places are read from the DEF of ``make eco`` at 49fd4e8. The
+Pin counts and places are read from the DEF of ``make eco`` at 57019cd. The
 data buses sit in the middle of the west and east edges. On the south edge
 ``clk`` is at x = 130.19 um, ``ring_clk`` and ``ring_rst_n`` are near
 x = 222 um, the ring ports are at the east end, and the scan pins are spread
@@ -48,7 +48,7 @@ Clocks
 Pin         Frequency                       Clocks
 ==========  ==============================  ==================================
 clk         1.0 GHz, 100 MHz in scan shift  every register but the ring node
-                                            (16,607 flops) and the 17 macros
+                                            (16,649 flops) and the 17 macros
 ring_clk    100 MHz, asynchronous to clk    the ring node (99 flops)
 ==========  ==============================  ==================================
 
@@ -66,18 +66,22 @@ partner's port registers at about the time our tree reaches ours.
 Clock      Corner  Mean insertion   Registers on port paths, about
                                     their own mean
 =========  ======  ===============  ===============================
-clk        SS      293.6 ps         -7.6 to +12.4 ps (mean 291.7)
-clk        FF      175.1 ps         -6.6 to +7.2 ps (mean 174.7)
-ring_clk   SS      103.1 ps         -0.7 to +0.9 ps (all 99 flops)
-ring_clk   FF      62.5 ps          -0.7 to +0.6 ps (all 99 flops)
+clk        SS      257.5 ps         -10.4 to +9.7 ps (mean 255.3)
+clk        FF      155.5 ps         -5.7 to +8.3 ps (mean 153.5)
+ring_clk   SS      77.2 ps          -0.4 to +0.4 ps (all 99 flops)
+ring_clk   FF      46.7 ps          -0.3 to +0.4 ps (all 99 flops)
 =========  ======  ===============  ===============================
 
-The table is the flow's latency report after its closing ECO stage
-(``make eco`` at 49fd4e8). The specification keeps the registers on port
-paths within 30 ps of each other. Sign-off's ``clocks`` check on the same
-layout passed (16 of 16 items) with a mean arrival of 295.8 ps at SS and
-177.1 ps at FF, a port-register skew of 10.0 ps and a clock-pin slew of
-33.1 ps.
+The table is the flow's latency report after its closing ECO stage (``make
+eco`` at 57019cd). The specification keeps the registers on port paths within
+30 ps of each other. Sign-off's ``clocks`` check on the same layout passed (16
+of 16 items) with a mean arrival of 259.4 ps at SS and 157.4 ps at FF, a
+port-register skew of 12.8 ps at SS and a clock-pin slew of 38.7 ps.
+
+The macros' clock pins should lead the registers' mean by 50 ps, within
+10 ps, at FF. In the base three of them miss it, with leads of 36.5 ps
+(u_merge_buffer.g_data[2]), 35.7 ps (g_data[3]) and 38.2 ps (u_byte_valid),
+and the other 14 lead by 40.6 to 55.6 ps (``make check-layout`` at 57019cd).
 
 Resets
 ======
@@ -178,11 +182,12 @@ The budgets assume this environment, which the SoC must match or better.
   75 ps second stepping) and clock transitions within 60 ps.
 
 In both revisions' sign-off every port path met its budget at every corner
-(slack, 36 of 36 items). The base's worst setup is +76.7 ps at SS and its
-worst hold +7.2 ps at FF; the second stepping keeps the setup and holds
-+3.4 ps at FF with 10 ps of hold uncertainty. The flow's own report of the
-base gives setup WNS +33.9 ps at SS and +96.5 ps at FF, hold WNS +16.4 ps at
-SS and +7.6 ps at FF, and no slew, capacitance or fanout violation.
+(slack, 36 of 36 items). The base's worst setup is +61.2 ps at SS and its
+worst hold +1.6 ps at FF. The second stepping keeps the setup (+61.2 ps) and
+holds +2.1 ps at FF with 10 ps of hold uncertainty. The flow's own report of
+the base gives setup WNS +44.2 ps at SS and +98.7 ps at FF, hold WNS +6.6 ps
+at SS and +1.6 ps at FF, and no slew, capacitance or fanout violation (``make
+eco`` at 57019cd).
 
 Power and static drop
 =====================
@@ -204,15 +209,15 @@ own drop from its M9 straps to the cells.
 ======  ===========================  ===================================  ==========================
 Net     Block's drop                 Worst place                          Run
 ======  ===========================  ===================================  ==========================
-VDD     1.23% (8.58 mV)              u_merge_buffer.g_data[3] macro       make signoff, bed8b19
-VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       make signoff, bed8b19
+VDD     1.22% (8.57 mV)              u_merge_buffer.g_data[3] macro       whole sign-off, base
+VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       whole sign-off, base
 ======  ===========================  ===================================  ==========================
 
-The SoC's share is what is left of the 2%, 0.77% on VDD and 0.79% on VSS,
-the same for both revisions. It covers the package, the bumps and the current's path along our M9
-straps to the nearest bump, which sign-off left out by feeding the straps
-everywhere. The block drew 125.4 mW in the same sign-off, in both revisions (``power``, at
-the workload, typical corner).
+The SoC's share is what is left of the 2%, 0.78% on VDD and 0.79% on VSS, the
+same for both revisions. It covers the package, the bumps and the current's
+path along our M9 straps to the nearest bump, which sign-off left out by
+feeding the straps everywhere. The block drew 124.6 mW in the same sign-off,
+in both revisions (``power``, at the workload, typical corner).
 
 Scan
 ====
@@ -226,19 +231,20 @@ from the netlist of each revision and not from the RTL.
 =======  =========  =========  ================
 Chains   Clock      Flops      Polarity
 =======  =========  =========  ================
-0, 1     clk        1,108      not inverting
-2 to 14  clk        1,107      inverting
+0 to 13  clk        1,110      not inverting
+14       clk        1,109      inverting
 15       ring_clk   99         inverting
 =======  =========  =========  ================
 
 Lengths are the flow's stitching report, and the polarity is traced from
-``scan_out`` back to ``scan_in`` through the final netlist (``make eco`` at
-49fd4e8). The scan flops have only an inverted output, so each chain inverts
-whenever its flops and the inverters on its path add up to an odd number.
+``scan_out`` back to ``scan_in`` through the final netlist (``make eco`` and
+``make scan-sim`` at 57019cd). The scan flops have only an inverted output, so
+each chain inverts whenever its flops and the inverters on its path add up to
+an odd number.
 
 Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at 100 MHz,
-since chain 15 shifts on ``ring_clk``. A full load takes 1,108 shift cycles,
-11.08 us. The clock gates take ``scan_en`` as their test enable, so every
+since chain 15 shifts on ``ring_clk``. A full load takes 1,110 shift cycles,
+11.10 us. The clock gates take ``scan_en`` as their test enable, so every
 gated register shifts. ``scan_en`` changes only between shift bursts, 500 ps
 after the clk edge at the latest, and sign-off's shift mode times its paths at
 the shift period. The macros are in no chain and have no test access of their
@@ -272,24 +278,24 @@ cells                        as placed and repaired     resized or added, at mos
                                                         no new flop
 setup slack at SS            at least zero              at least zero, with no new
                                                         violating endpoint
-sign-off                     SIGNOFF PASS, bed8b19      SIGNOFF PASS, bed8b19
+sign-off                     SIGNOFF PASS (2485ce12)    SIGNOFF PASS (892e9b39)
 ===========================  =========================  ===========================
 
 For the SoC the two revisions differ only inside the block. The LEF abstract,
 the pin order, the supply pins and the clock pins are the same, and the
 clock's insertion moves only as far as resized cells load it (the mean at SS
-is 295.8 ps in both, by make signoff at bed8b19). The GDS, both netlists, the SPEF and the Liberty models
-differ. The SDC of the second stepping differs from the base's in the hold
-uncertainty and the data transition limit alone. The scan chains keep their
-flops and order, and their polarity must be read from each revision's netlist,
-because added buffers may be inverting.
+is 259.4 ps in both, by their whole sign-off). The GDS, both netlists, the
+SPEF and the Liberty models differ. The SDC of the second stepping differs
+from the base's in the hold uncertainty and the data transition limit alone.
+The scan chains keep their flops and order, and their polarity must be read
+from each revision's netlist, because added buffers may be inverting.
 
 The 1,066 MHz speed grade
 =========================
 
 The speed grade is the same block for an SoC whose LPDDR5X runs at
 8,533 MT/s, where ``clk``, one eighth of that rate, runs at 1,066.7 MHz
-(0.9375 ns). It is built from the RTL of release 1.0 in the base's outline,
+(0.9375 ns). It is built from the base's RTL in the base's outline,
 with the same pins, pin order, supply pins and macro places, so its LEF
 abstract drops into the base's place in the SoC floorplan. Inside, its
 netlist, placement, scan chains, clock trees and routing are its own, and
@@ -317,40 +323,48 @@ on input transitions.
 Clock      Corner  Mean insertion   Port registers about the
                                     mean (sign-off)
 =========  ======  ===============  ==========================
-clk        SS      255.9 ps         12.2 ps at most
-clk        TT      189.3 ps         10.5 ps at most
-clk        FF      151.8 ps         10.8 ps at most
-ring_clk   SS      80.0 ps          1.1 ps at most
-ring_clk   FF      48.4 ps          0.7 ps at most
+clk        SS      259.9 ps         27.4 ps at most
+clk        TT      192.3 ps         18.4 ps at most
+clk        FF      154.4 ps         13.7 ps at most
+ring_clk   SS      58.3 ps          1.0 ps at most
+ring_clk   FF      35.5 ps          0.7 ps at most
 =========  ======  ===============  ==========================
 
-Sign-off of the speed grade gave setup +39.7 ps at SS (a register-to-register
-path in ``u_east``; ``l2_rel_valid`` to ``l2_acq_ready`` has +46.4 ps) and hold
-+5.7 ps at FF with 10 ps of uncertainty, and every port met its budget at
-every corner. The block drew 137.0 mW at the workload at 0.9375 ns, with the
+Sign-off's ``clocks`` check passed on these figures, but the specification
+keeps the port registers within 30 ps of each other, and the speed grade
+misses that at SS. The project's own layout check reads them at 247.0 to
+286.3 ps there, a spread of 39.3 ps, and at 19.8 ps at FF (``make
+check-layout REVISION=1066`` at 57019cd).
+
+Sign-off of the speed grade gave setup +31.4 ps at SS (from the input
+``rcl_msg_page[15]``; ``l2_rel_valid`` to ``l2_acq_ready`` has +41.7 ps) and
+hold +8.1 ps at FF with 10 ps of uncertainty, and every port met its budget at
+every corner. The block drew 139.2 mW at the workload at 0.9375 ns, with the
 macros counted at 3.2 mW per 256x64 and 2.2 mW per other macro.
 
 ======  ===========================  ===================================  ===============
 Net     Block's drop                 Worst place                          Left to the SoC
 ======  ===========================  ===================================  ===============
-VDD     1.31% (9.19 mV)              u_merge_buffer.g_data[3] macro       0.69%
+VDD     1.32% (9.24 mV)              u_merge_buffer.g_data[3] macro       0.68%
 VSS     1.30% (9.07 mV)              u_merge_buffer.g_data[1] macro       0.70%
 ======  ===========================  ===================================  ===============
 
-The SoC's share of the 2% is therefore about 0.08% to 0.09% smaller on each
-rail than with the base (0.77% and 0.79%).
+The SoC's share of the 2% is therefore about 0.09% to 0.10% smaller on each
+rail than with the base (0.78% and 0.79%).
 
-The scan chains have the base's lengths (1,108 flops in chains 0 and 1, 1,107
-in chains 2 to 14, 99 in chain 15), but the order of the flops and the
-buffers on the chains are the speed grade's own. Chains 0 and 1 do not invert
-and the others do, as traced from the speed grade's netlist. ``make views
+The scan chains have the base's lengths (1,110 flops in chains 0 to 13, 1,109
+in chain 14, 99 in chain 15), but the order of the flops and the
+buffers on the chains are the speed grade's own. Chains 0 to 13 do not invert
+and chains 14 and 15 do, as traced from the speed grade's netlist (``make
+scan-sim`` at 57019cd). ``make views
 REVISION=1066`` writes its views under ``build/views/1066`` with the file
 names of the next section, and its SDC gives ``clk`` at 937.5 ps.
 
-The figures are those of the speed grade's sign-off on its layout with spare
-cells (DEF 966e6a31), built at 2b7bdbc (run record "The 1,066 MHz speed
-grade", section Spare cells). The speed grade of release 1.1 (DEF 1fadaf62)
-is superseded by it and stays buildable from commit f1f3632.
+The figures are those of the speed grade's whole sign-off on its layout from
+the repaired RTL, with spare cells (DEF c03e4269, run record "Repaired RTL in
+every revision", section Sign-off). It supersedes the layout with spares of
+releases 1.2 and 1.3 (DEF 966e6a31), which stays buildable from commit
+dd85c4c, and that of release 1.1 (DEF 1fadaf62), buildable from f1f3632.
 
 The input-to-output path
 ------------------------
@@ -359,13 +373,14 @@ The input-to-output path
 gate and the output buffer, so the L2 both launches and captures this path.
 Between its two 400 ps budgets it leaves us 107.5 ps (937.5 ps less 30 ps of
 setup uncertainty and 800 ps). In release 1.1 it was the speed grade's worst
-setup path, and the figures of this section are that release's. On the
-layout with spares sign-off reads it at +46.4 ps and the same plain session
-at +9.2 ps, apart for the same cause. In release 1.1 sign-off read it at
-+41.1 ps at SS. A plain session of the layout tool on the
-views' netlist, SPEF and functional SDC reads +1.2 ps, the figure that ``make
-views-check REVISION=1066`` reports for its functional SDC. Both delays of the
-path count from one reference register's clock pin, which is
+setup path, and the figures of this section are that release's, read from its
+views. The views were not rebuilt for the repaired layout. On that layout
+sign-off reads the path at +41.7, +59.9 and +70.1 ps of setup and +42.5, +28.3
+and +20.2 ps of hold at SS, TT and FF (the speed grade's whole sign-off). In
+release 1.1 sign-off read it at +41.1 ps at SS. A plain session of the layout
+tool on the views' netlist, SPEF and functional SDC reads +1.2 ps, the figure
+that ``make views-check REVISION=1066`` reports for its functional SDC. Both
+delays of the path count from one reference register's clock pin, which is
 ``u_east.g_writeback_queue[2].entry_value[303]`` in the views' SDC and
 ``u_merge_buffer.landing_data[210]`` in sign-off at SS. The two readings part
 only at the capture side.
@@ -404,17 +419,17 @@ sign-off's reading for the same reason. Hold goes the other way, with the
 reference early at launch and late at capture. The layout tool then reads
 +6.2 ps at SS and -2.1 ps at FF, where sign-off reads +44.3 and +20.6 ps.
 
-The SoC should take sign-off's figure, +41.1 ps at SS, with 66.4 ps of the
-107.5 ps used by the block. The SoC's own timing never has our reference
-register on this path. From the Liberty views the path is one combinational
-arc between the L2's own launch and capture registers. Timed flat, it runs
-from those registers through our three cells, and our clock tree is off the
-path. The clock arrival that the SoC puts at our clk pin, and through our tree
-at the reference register, therefore drops out, and what the SoC adds is the
-variation between the L2's launch and capture clocks, which is its own tree.
-The +1.2 ps of setup and the -2.1 ps of hold at FF are readings of the layout
-tool's session on our SDC alone. They are not a margin of the block and must
-not be repaired.
+The SoC should take sign-off's figure, +41.7 ps at SS on the repaired layout
+(+41.1 ps in release 1.1, with 66.4 ps of the 107.5 ps used by the block). The
+SoC's own timing never has our reference register on this path. From the
+Liberty views the path is one combinational arc between the L2's own launch
+and capture registers. Timed flat, it runs from those registers through our
+three cells, and our clock tree is off the path. The clock arrival that the
+SoC puts at our clk pin, and through our tree at the reference register,
+therefore drops out, and what the SoC adds is the variation between the L2's
+launch and capture clocks, which is its own tree. The +1.2 ps of setup and the
+-2.1 ps of hold at FF are readings of the layout tool's session on our SDC
+alone. They are not a margin of the block and must not be repaired.
 
 In the timing models, ``l2_acq_ready`` has a combinational arc from
 ``l2_rel_valid`` (negative unate, with an early and a late table at each
@@ -449,30 +464,35 @@ Spare cells and fixes after tapeout
 
 The speed grade holds 170 clusters of spare cells, 2,210 instances named
 ``spare_cNNN_KIND`` (NNN the cluster), so that a functional fix found after
-its tapeout changes only metal and via masks. The base and the second
-stepping have none, and a fix to them needs new base layers. Each cluster has
-two INVx1, a BUFx2, an INVx3, a BUFx4f, a NAND2x1, a NOR2x1, an AOI22x1, an
+its tapeout changes only metal and via masks. The base and the second stepping
+have none, and a fix to them needs new base layers. Each cluster has two
+INVx1, a BUFx2, an INVx3, a BUFx4f, a NAND2x1, a NOR2x1, an AOI22x1, an
 OAI22x1, an XOR2x1, an SDFHx1 and a tie-high and a tie-low cell, all LVT. The
 clusters lie on a lattice over the standard-cell area, with a column in every
-gap between macros, and every standard cell is within 12.74 um (Manhattan)
-of a spare of each kind. The spare flops are clocked by ``clk`` through its
-tree, except the six clusters within 15 um of the ring node, whose flops are
-on ``ring_clk``; none is on a scan chain. Inputs are tied (NAND2 and AOI22
-high, the rest low) and outputs are open, so the spares draw only leakage and
-their flops' clock power, 0.22 mW in all.
+gap between macros, and every standard cell is within 12.85 um (Manhattan) of
+a spare of each kind (``make spare-reach REVISION=1066`` at 57019cd). The
+spare flops are clocked by ``clk`` through its tree, except the six clusters
+within 15 um of the ring node, whose flops are on ``ring_clk``; none is on a
+scan chain. Inputs are tied (NAND2 and AOI22 high, the rest low) and outputs
+are open, so the spares draw only leakage and their flops' clock power,
+0.22 mW in all (the speed grade's whole sign-off).
 
 A fix is written as a patch in the netlist's names (``tests/cases/
 metal_dry_run.patch`` shows the format) and applied by ``make metal
-REVISION=1066_metal METAL_PATCH=FILE``. The stage takes the nearest free
-spare of each kind that the patch names, rewires it and routes the patch's
-nets on M2 to M5 with every other wire held, and refuses a net that its spare
-cannot drive within 75 ps at SS. The new database, GDS, netlist and SDC are in
+REVISION=1066_metal METAL_PATCH=FILE``. The stage takes the nearest free spare
+of each kind that the patch names, rewires it and routes the patch's nets on
+M2 to M5 with every other wire held, and refuses a net that its spare cannot
+drive within 75 ps at SS. The new database, GDS, netlist and SDC are in
 ``build/flow_1066_metal/6_2_metal.*``, and ``signoff/punata_1066_metal.toml``
 signs them off with the base layers, ports, pins, clock tree and M6 to M9
 frozen against the speed grade. A dry run that keeps the function shows the
-stage working (run record "Metal-only ECO dry run"). The views of such a
-revision are written as for the speed grade, and only its GDS, SPEF, netlist
-and Liberty change.
+stage working (run record "Metal-only ECO dry run"). On the repaired layout
+the dry run (DEF b366a7ec, ``make metal`` at 57019cd) routes its patch nets
+with no router violation and leaves 486.9 and 628.5 ps of setup and 19.1 and
+32.5 ps of hold on the patched nets. Its whole sign-off on that layout had not
+finished when these notes were updated, so the dry run has no sign-off figure
+here. The views of such a revision are written as for the speed grade, and
+only its GDS, SPEF, netlist and Liberty change.
 
 The compact derivative
 ======================
@@ -495,13 +515,13 @@ top    area      M9            2       VDD and VSS, 22 straps each
 =====  ========  ============  ======  =======================================
 
 The outline is 238.032 um by 125.280 um (29,820.6 um2, 12.0% less than the
-base's 33,886.9 um2), read from the compact's DEF (dbd1e349, built at
-96b1805). Every pin keeps its edge, layer and place in the order; the
-offsets differ, and the column Compact of the pin-order table (the document
-Pin order) gives each one. On the south edge ``clk`` is at x = 121.40 um,
-``ring_clk`` and ``ring_rst_n`` near x = 204.2 um and ``rst_n`` at
-x = 4.72 um. The M9 straps keep the base's width and pitch, 22 per net in
-the narrower block.
+base's 33,886.9 um2), read from the compact's DEF (5b2ba394, ``make eco
+REVISION=compact`` at 57019cd). Every pin keeps its edge, layer and place in
+the order; the offsets differ, and the column Compact of the pin-order table
+(the document Pin order) gives each one. On the south edge ``clk`` is at
+x = 121.40 um, ``ring_clk`` and ``ring_rst_n`` near x = 204.2 um and ``rst_n``
+at x = 4.72 um. The M9 straps keep the base's width and pitch, 22 per net in the
+narrower block.
 
 The SoC takes the compact for a slot of 238.03 um by 125.28 um at 1.0 GHz,
 the base or the second stepping for the base's slot of 260.39 um by
@@ -513,42 +533,42 @@ since its pins stand at other offsets, nor the base's the compact's.
 Clock      Corner  Mean insertion   Port registers about the
                                     mean (flow's report)
 =========  ======  ===============  ==========================
-clk        SS      254.8 ps         -10.9 to +6.7 ps
-clk        TT      189.3 ps         not reported
-clk        FF      152.4 ps         -8.1 to +4.5 ps
-ring_clk   SS      64.2 ps          -0.8 to +0.7 ps (all flops)
-ring_clk   FF      39.2 ps          -0.6 to +0.7 ps (all flops)
+clk        SS      255.9 ps         -9.0 to +9.4 ps
+clk        TT      192.6 ps         not reported
+clk        FF      153.8 ps         -9.0 to +8.6 ps
+ring_clk   SS      63.1 ps          -0.8 to +0.6 ps (all flops)
+ring_clk   FF      39.1 ps          -0.5 to +0.5 ps (all flops)
 =========  ======  ===============  ==========================
 
 The means at SS and FF and the spreads are the flow's clock report after the
-ECO (``make eco REVISION=compact`` at 96b1805); the mean at TT is that of
-the flat block in ``make views-check REVISION=compact``. The macros' clock
-pins lead the registers' mean by 49.1 to 55.2 ps at FF (``make check-layout
-REVISION=compact``), against 50 ps aimed.
+ECO (``make eco REVISION=compact`` at 57019cd). The mean at TT is sign-off's
+mean clock arrival on the same layout. The macros' clock pins lead the
+registers' mean by 48.7 to 53.9 ps at FF (``make check-layout
+REVISION=compact`` at 57019cd), against 50 ps aimed.
 
-Sign-off of the compact (``signoff run signoff/punata_compact.toml`` on DEF
-dbd1e349; run record of the compact derivative, section Sign-off of R) gave
-setup +35.6 ps at SS (from the input ``rcl_msg_page[15]``) and hold +7.6 ps at
-FF with 10 ps of uncertainty, every port met its budget at every corner, and
-the worst data transition was 66.3 ps against 75 ps. The block drew
-127.3 mW at the workload.
+Sign-off of the compact (its whole sign-off on DEF 5b2ba394, run record
+"Repaired RTL in every revision", section Sign-off) gave setup +29.7 ps at SS
+(a register-to-register path in ``u_east``) and hold +9.8 ps at FF with 10 ps
+of uncertainty, every port met its budget at every corner, and the worst data
+transition was 65.2 ps against 75 ps. The block drew 127.5 mW at the
+workload.
 
 ======  ===========================  ===================================  ===============
 Net     Block's drop                 Worst place                          Left to the SoC
 ======  ===========================  ===================================  ===============
-VDD     1.75% (12.2 mV)              clock buffer beside the              0.25%
+VDD     1.72% (12.0 mV)              clock buffer beside the              0.28%
                                      u_merge_buffer.g_data[1] macro
 VSS     1.20% (8.4 mV)               the same buffer                      0.80%
 ======  ===========================  ===================================  ===============
 
-On VDD the SoC is left 0.25% of the 2%, a third of what the base leaves it
-(0.77%), for the package, the bumps and the path along the M9 straps to the
-nearest bump. A floorplan that cannot hold its share within 0.25% on VDD
+On VDD the SoC is left 0.28% of the 2%, about a third of what the base leaves
+it (0.78%), for the package, the bumps and the path along the M9 straps to the
+nearest bump. A floorplan that cannot hold its share within 0.28% on VDD
 takes the base's outline instead.
 
-The scan chains have the base's lengths and polarity (chains 0 and 1 not
-inverting, the others inverting, traced from the compact's netlist by
-``make scan-sim``), but their flops are stitched by clock gate, so their
+The scan chains have the base's lengths and polarity (chains 0 to 13 not
+inverting, 14 and 15 inverting, traced from the compact's netlist by ``make
+scan-sim`` at 57019cd), but their flops are stitched by clock gate, so their
 order differs from every other revision's. ``make views REVISION=compact``
 writes the compact's views under ``build/views/compact`` with the file names
 of the next section.
@@ -593,17 +613,17 @@ from the requirements' figures. These figures are therefore estimates:
   slack above where such a path is the worst
 * the macros' clock lead over the registers
 * the timing models at SS and FF, as far as their arcs pass a macro
-* the power (125.4 mW) and the static drop, which rest on the macros' 38 mW
+* the power (124.6 mW in the base) and the static drop, which rest on the
+  macros' 38 mW
 
 Every revision was timed alone, in the environment above, and none was timed
 flat inside an SoC. A top's flat timing sees its own clock arrival at ``clk``
 and its own wires over the block, and can read hold on the block's internal
 paths a few picoseconds worse than the block alone. The hold slack that each
-revision keeps at FF beyond its hold uncertainty is +7.2 ps in the base
-(5 ps), +3.4 ps in the second stepping, +5.7 ps in the speed grade with
-spares and +7.6 ps in the compact (10 ps each). The SoC's flat timing should
-check hold inside the block too, first for the second stepping, whose margin
-is the smallest.
+revision keeps at FF beyond its hold uncertainty is +1.6 ps in the base
+(5 ps), +2.1 ps in the second stepping, +8.1 ps in the speed grade and
++9.8 ps in the compact (10 ps each). The SoC's flat timing should check hold
+inside the block too, first for the base, whose margin is the smallest.
 
 Rules for the partners
 ======================
