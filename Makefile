@@ -390,14 +390,15 @@ signoff:
 	echo "make signoff: $$(grep -c '^PASS ' $(SIGNOFF_LOGS)/verdicts.txt) passed, $$misses missed, at $$(git rev-parse --short HEAD), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	test $$misses -eq 0
 
-# The released revisions rebuild to their released layouts: the base and the
-# second stepping of release 1.0, the speed grade with spares and its
-# metal-only dry run of release 1.2
+# Every revision rebuilds to the layout that its whole sign-off passed on the
+# repaired RTL (runs/rtl_repair.rst). Releases 1.0 to 1.3 had other layouts
+# of the RTL of 0f4145b.
 RELEASED_DIR     ?= build
-RELEASED_LAYOUTS  = flow/6_1_eco:21ac15dabcb7baf3be3ebd4dc0df2afaca72d300f8e5bf45b307ae5777cf5fbd \
-                    flow/7_stepping:b3b90f9c38ec66384d06b56520f9ca61367eb38576f2abd7ad866501a141a6b8 \
-                    flow_1066/6_1_eco:966e6a31058ff51d5ed977e10910777659c6036fd4999ee058b1fe6e44c60f8c \
-                    flow_1066_metal/6_2_metal:dd42b92e957bbaa7bffecc818639b4f4e18895fa162b5add8f1f0a316dd898a5
+RELEASED_LAYOUTS  = flow/6_1_eco:2485ce1273c31b6734d0dd76e23eb24979ce672b5ad5d7e252836b9653b23735 \
+                    flow/7_stepping:892e9b39f67842721fd882b263ddf2f886d9355ca85c2ff7aa4985c05388e78f \
+                    flow_1066/6_1_eco:c03e42691f977b76f3fa8164f7855bac3042ec0209ebffde742bd93d4898b242 \
+                    flow_1066_metal/6_2_metal:b366a7ecbb9631fd5cd6f9f8aedb8762f6b9e724e5095084dc33a6a2813be2b3 \
+                    flow_compact/6_1_eco:5b2ba3944eae57126c6080865ebaed85de3f63a32da90a92eb8125bcc71cfb37
 .PHONY: released-layouts released-layouts-bad
 released-layouts:
 	@status=0; \
@@ -405,25 +406,27 @@ released-layouts:
 	  def=$(RELEASED_DIR)/$${entry%%:*}.def; want=$${entry#*:}; \
 	  have=$$(sha256sum $$def 2>/dev/null | cut -d' ' -f1); \
 	  short=$$(echo $$want | cut -c1-8); \
-	  if [ "$$have" = "$$want" ]; then echo "pass: $$def is the released layout ($$short)"; \
-	  else echo "FAIL: $$def has SHA-256 $${have:-none}, released $$short"; status=1; fi; \
+	  if [ "$$have" = "$$want" ]; then echo "pass: $$def is the signed-off layout ($$short)"; \
+	  else echo "FAIL: $$def has SHA-256 $${have:-none}, signed off $$short"; status=1; fi; \
 	done; \
-	echo "released layouts: $$([ $$status = 0 ] && echo 'all four equal the released ones' || echo 'differ from the released ones')"; \
+	echo "signed-off layouts: $$([ $$status = 0 ] && echo 'all five rebuilt unchanged' || echo 'differ from the signed-off ones')"; \
 	exit $$status
 
 # The same check on copies in which one cell of the base stands one site over;
 # it must fail on the base alone
 RELEASED_BAD_DIR = build/signoff/released_bad
 released-layouts-bad:
-	@rm -rf $(RELEASED_BAD_DIR); mkdir -p $(RELEASED_BAD_DIR)/flow $(RELEASED_BAD_DIR)/flow_1066 $(RELEASED_BAD_DIR)/flow_1066_metal
+	@rm -rf $(RELEASED_BAD_DIR); mkdir -p $(RELEASED_BAD_DIR)/flow $(RELEASED_BAD_DIR)/flow_1066 $(RELEASED_BAD_DIR)/flow_1066_metal \
+	  $(RELEASED_BAD_DIR)/flow_compact
 	@cp build/flow/7_stepping.def $(RELEASED_BAD_DIR)/flow/
 	@cp build/flow_1066/6_1_eco.def $(RELEASED_BAD_DIR)/flow_1066/
 	@cp build/flow_1066_metal/6_2_metal.def $(RELEASED_BAD_DIR)/flow_1066_metal/
+	@cp build/flow_compact/6_1_eco.def $(RELEASED_BAD_DIR)/flow_compact/
 	@$(PYTHON_EXE) tests/cases/released_bad.py build/flow/6_1_eco.def $(RELEASED_BAD_DIR)/flow/6_1_eco.def
 	@$(MAKE) --no-print-directory released-layouts RELEASED_DIR=$(RELEASED_BAD_DIR) > $(RELEASED_BAD_DIR)/check.log 2>&1; \
 	status=$$?; cat $(RELEASED_BAD_DIR)/check.log; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL: .*flow/6_1_eco.def' $(RELEASED_BAD_DIR)/check.log && \
-	   [ $$(grep -c '^pass: ' $(RELEASED_BAD_DIR)/check.log) -eq 3 ]; then \
+	   [ $$(grep -c '^pass: ' $(RELEASED_BAD_DIR)/check.log) -eq 4 ]; then \
 	  echo "released-layouts-bad: the check fails on the moved cell, as it must"; \
 	else \
 	  echo "released-layouts-bad: the check did not fail on the moved cell alone"; exit 1; \
