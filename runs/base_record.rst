@@ -1,6 +1,9 @@
 The signed-off base
 ===================
 
+These runs were made on the RTL of 0f4145b. The layouts of the repaired RTL,
+their settings and their sign-off are in ``rtl_repair.rst``.
+
 The base revision was signed off on the layout of commit 49fd4e8: the routed
 database after its closing ECO (``build/flow/6_1_eco.def``, SHA-256 21ac15da),
 judged by the whole sign-off (``make signoff-full RECORD=--record``) from

@@ -1,6 +1,9 @@
 Compact derivative
 ==================
 
+These runs were made on the RTL of 0f4145b. The layouts of the repaired RTL,
+their settings and their sign-off are in ``rtl_repair.rst``.
+
 The compact derivative lays out the base's netlist in an outline of at most
 30,000 um2, with the second stepping's constraints and the speed grade's
 spare cells. These are the runs that decided its settings

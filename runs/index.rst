@@ -32,6 +32,11 @@ metal dry run      cb7e73c    make signoff       +39.7     0           +5.7     
 compact, run L     9a2a570    whole sign-off     +52.4     0           +8.0      0 short   pass   14,777      102,875
 compact, run R     96b1805    whole sign-off     +35.6     0           +7.6      0 short   pass   14,713      100,714
 compact, release   dd85c4c    make signoff       +35.6     0           +7.6      0 short   pass   14,713      100,714
+repaired base      9b7dd00    whole sign-off     +61.2     0           +1.6      0 short   pass   13,514      92,787
+repaired stepping  9b7dd00    whole sign-off     +61.2     0           +2.1      0 short   pass   13,532      93,039
+repaired 1066      9b7dd00    whole sign-off     +31.4     0           +8.1      0 short   pass   15,589      110,799
+repaired dry run   57019cd    whole sign-off     +30.9     0           +8.1      0 short   pass   15,589      110,799
+repaired compact   9b7dd00    whole sign-off     +29.7     0           +9.8      0 short   pass   14,731      102,419
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -57,21 +62,23 @@ compact's rows of ``signoff.csv``; its cell area is the cells without taps of
 ``make cell-classes``, as is L's. The row at dd85c4c is the release run of 1.3, which
 rebuilt R from a fresh clone to the same DEF dbd1e349 and signed it off as a
 release run, with the four released DEFs unchanged (``make_signoff.rst``).
+The rows named "repaired" are the layouts of the repaired RTL, each judged by
+its configuration's whole sign-off with SIGNOFF PASS (``rtl_repair.rst``);
+they name the commit whose files rebuild the layout, and the global routes
+left no gcell edge short of tracks.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
 threads (the RTL, constraints and flow are those of 3f8f850).
 
 ``punata_placed.png`` is the layout of 5dc7d4e after detailed placement
-(``make runs-picture``), ``punata_routed.png`` the routed base of 49fd4e8
+(``make runs-picture``) and ``punata_routed.png`` the routed base of 49fd4e8
 (``make runs-picture-routed``), both the flow's pictures shrunk by
-``scripts/shrink_png.py``, and ``punata_units.png`` the base of 49fd4e8 by
-unit (``make runs-picture-units``), and ``punata_1066_units.png`` the speed
-grade with spares by unit (``make runs-picture-units REVISION=1066``), drawn
-at 2b7bdbc from its routed DEF 966e6a31, the layout of release 1.2.
-``punata_compact_units.png`` is the compact derivative by unit (``make
-runs-picture-units REVISION=compact``), drawn at 96b1805 from run R after its
-ECO (DEF dbd1e349, ``compact.rst``).
+``scripts/shrink_png.py``. The unit pictures are drawn from the repaired
+layouts at 57019cd (``make runs-picture-units``): ``punata_units.png`` the
+base (DEF 2485ce12), ``punata_1066_units.png`` the speed grade with spares
+(``REVISION=1066``, DEF c03e4269) and ``punata_compact_units.png`` the
+compact derivative (``REVISION=compact``, DEF 5b2ba394).
 In the unit pictures each unit's standard cells have their own colour (legend
 below the layout), and so do the spare cells. Each macro is tinted with its
 unit's colour: the region-table macros on the left, the tracker banks in the
@@ -101,4 +108,5 @@ Records
 * ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.3, and the targets of releases 1.2 and 1.3 and what each closed and left open
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
+* ``rtl_repair.rst``: the three RTL repairs, their testbench cases, the scan enable's timing, and every revision laid out again and signed off
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports

@@ -1,6 +1,9 @@
 Metal-only ECO stage: dry run on the speed grade with spares
 ============================================================
 
+These runs were made on the RTL of 0f4145b. The layouts of the repaired RTL,
+their settings and their sign-off are in ``rtl_repair.rst``.
+
 A fix found after the speed grade's tapeout must be made in the metal and via
 layers alone, from the spare cells that its layout carries. The stage
 ``make metal REVISION=1066_metal`` takes a patch (a text file of edits in the

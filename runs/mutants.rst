@@ -211,3 +211,45 @@ Not checked: the extra bench on the netlists, which sign-off's gate-level check
 does not run. Neither merge-buffer argument rests on a formal proof, and
 sign-off was not run again for them, since no RTL or bench changed, so the draw
 at 22d590b stands with both as survivors.
+
+The draw of the repaired RTL
+----------------------------
+
+The repairs of 8cf7939, af4b68d and d5cf07d changed the text of
+``punata_west``, ``punata_merge_buffer`` and ``punata_east``, and the draw
+changed with them. Two new survivors came out, both answered by a better
+test:
+
+* Number 21 of the base's draw, slot 21's fence tag in ``punata_east`` stuck
+  at 0: no release of the bench found a write waiting in that slot. The
+  ``fence`` run now takes releases with the outstanding-write table full and
+  one late B response in each slot in turn (893b597). With the tag stuck in
+  any one of the 64 slots it fails, with slot 21 as
+  ``l2_rel_done while the writeback of 0000048caa accepted at cycle 34550
+  (release at 34567, counted until 34823) lacks its B``.
+* Number 96 of the speed grade's control draw, ``transfer_match`` in the west
+  FIFO stuck at 0: the speed grade's bench did not have the ``second_beat``
+  run yet. The speed grade's and the compact's benches now take both new runs
+  (bcb4fa4).
+
+Numbers 3, 30 and 92 survive as before, for the reasons above. The close for
+room now compares the open count less the closes in flight, which keeps the
+bound of the open-entry argument: pressure still needs more than ENTRIES - 8
+entries open.
+
+======================  ==============  ==============  ==============
+Configuration           All modules     Control         Survivors
+======================  ==============  ==============  ==============
+base                    28 of 30        19 of 20        3, 30, 92
+second stepping         27 of 30        20 of 20        3, 12, 31
+speed grade             28 of 30        19 of 20        3, 30, 92
+metal-only dry run      28 of 30        19 of 20        3, 30, 92
+compact                 28 of 30        19 of 20        3, 30, 92
+======================  ==============  ==============  ==============
+
+These are the whole sign-offs of the repaired layouts at bcb4fa4, the base's
+and the speed grade's function checks run again there (``rtl_repair.rst``).
+The second stepping's configuration keeps the clock-gate wrapper in the draw,
+so its draw differs: its numbers 12 (the wrapper's clock pin inverted, as
+argued for the base's keep entry) and 31 (the merge buffer's open-entry term,
+number 30 of the base's draw) survive as before.

@@ -1,6 +1,9 @@
 The 1,066 MHz speed grade
 =========================
 
+These runs were made on the RTL of 0f4145b. The layouts of the repaired RTL,
+their settings and their sign-off are in ``rtl_repair.rst``.
+
 The speed grade is a third revision of Punata with the RTL of release 1.0,
 clocked at 937.5 ps for an SoC whose LPDDR5X runs at 8,533 MT/s. It keeps the
 base's outline, pins, pin order, macro places and power grid, and has its own

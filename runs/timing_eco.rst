@@ -1,6 +1,9 @@
 Second stepping: timing ECO on the base layout
 ==============================================
 
+These runs were made on the RTL of 0f4145b. The layouts of the repaired RTL,
+their settings and their sign-off are in ``rtl_repair.rst``.
+
 The second stepping times the signed-off base layout with 10 ps of hold
 uncertainty and a 75 ps limit on data transitions. It is built by
 ``make stepping`` as a scripted stage (``flow/stepping.tcl``) on the routed

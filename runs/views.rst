@@ -1,6 +1,10 @@
 Hand-off views of the revisions
 ===============================
 
+The views below were written from the layouts of the RTL of 0f4145b. Those of
+the repaired RTL's layouts (``rtl_repair.rst``) have not been written or read
+back yet.
+
 The views of a revision are written from its final database by
 ``make views REVISION=base`` (or ``stepping``) into ``build/views/REVISION``,
 and ``make views-check`` reads each of them back. The figures below are those
