@@ -374,8 +374,9 @@ release, and ``make sim`` runs it as well.
      - Every change for the speed grade is selected by its own settings
        (flow/settings_1066.mk) or files (constraints/punata_1066_*), and the
        released revisions are rebuilt and compared with release 1.0.
-     - ``make signoff``, verdict ``released-layouts`` (SHA-256 21ac15da and
-       b3b90f9c) and its bad case ``released-layouts-bad``
+     - ``make signoff``, verdict ``released-layouts`` (the signed-off DEFs,
+       21ac15da and b3b90f9c up to release 1.3, those of the repaired RTL
+       since) and its bad case ``released-layouts-bad``
    * - SG-3
      - medium
      - Port budgets of 40, 45 and 50% of 0.9375 ns would give the partners

@@ -98,7 +98,7 @@ Target                                     What it does
 ``make views-check-bad``
 ``make pin-order``,                        writes ``doc/pin_order.rst``, then
 ``make pin-order-check``, ``-bad``         its check and the check's bad case
-``make released-layouts``, ``-bad``        the released revisions against their DEFs
+``make released-layouts``, ``-bad``        every revision against its signed-off DEF
 ``make exceptions``, ``make base-record``  the figures of the constraints' and the
                                            base's records
 ``make signoff-full``,                     one configuration's whole sign-off
