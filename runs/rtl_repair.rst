@@ -186,7 +186,13 @@ Open
   layouts. The DEFs in the Makefile's ``released-layouts`` list are those
   signed off here, and the check passed on this build; a fresh clone's
   rebuild was not run.
-* The hand-off views of these layouts were not written or read back.
+* The hand-off views of these layouts were written (``make views``) and read
+  back (``make views-check``) at 7457e54. The compact's passed every check.
+  The base's, the second stepping's and the speed grade's failed one check
+  in the shift mode: scan_en's slack in the Liberty model lies 7.9 to
+  28.7 ps from the flat block's, against 5 ps allowed, on slacks of over
+  8 ns. The base's also read setup at SS 2.0 ps apart between the views'
+  SPEF and the flow's report (+42.2 against +44.2 ps).
 * The two own targets above: the base's three macro clock leads and the
   speed grade's port-register skew.
 * The testbench's test process and its clocked process both wake at each clk
@@ -196,4 +202,4 @@ Open
   1437 in both. Making the test process wait for an event that the clocked
   process raises last gave 1500 in both, on a scratch copy only.
 * The integration notes keep the view-based figures of release 1.1 for the
-  input-to-output path, since no views were written of these layouts.
+  input-to-output path, which the new views were not read for.

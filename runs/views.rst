@@ -2,8 +2,7 @@ Hand-off views of the revisions
 ===============================
 
 The views below were written from the layouts of the RTL of 0f4145b. Those of
-the repaired RTL's layouts (``rtl_repair.rst``) have not been written or read
-back yet.
+the repaired RTL's layouts and their read-back are in ``rtl_repair.rst``.
 
 The views of a revision are written from its final database by
 ``make views REVISION=base`` (or ``stepping``) into ``build/views/REVISION``,
