@@ -283,9 +283,10 @@ A response is held, and the later responses wait behind it, while
 * the request's page (or its region set, after a parity error) is being
   reclassified (see One page during a change).
 
-A response that waits is sent only when no write of its line lacks its B
-response, so store-throughs of the line that keep one of its writes in flight
-hold it, and the responses behind it, until they stop. The L2 issues its fill
+Whether a response also waits for a write of its line accepted after the
+request is free. While a response is held by a write of its line,
+store-throughs of the line that keep one of its writes in flight can hold it,
+and the responses behind it, until they stop. The L2 issues its fill
 read only after the response, so a write that the fill must see has to be sent
 before the request.
 
