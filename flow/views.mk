@@ -96,6 +96,8 @@ views-model-%: views-layout views-constraints
 # Their exceptions ignore the clock latency, which a model's arcs contain.
 VIEW_CHECK_DIR   = $(VIEWS_DIR)/check
 VIEW_CHECK_SKIP  = clk ring_clk rst_n ring_rst_n
+# scan_en's shift bound into the ring flops ignores the clock latency too
+export VIEW_LATENCY_FREE = scan_en:ring_clk
 VIEW_PORT_MARGIN = 5
 VIEW_FLOW_MARGIN = 0.5
 export VIEW_CHECK_DIR

@@ -4,12 +4,48 @@ set kind $::env(CHECK_KIND)
 set views $::env(VIEWS_DIR)
 set check $::env(VIEW_CHECK_DIR)
 
-# slack of every port, max and min, in ps
+# worst setup slack from a port into one clock, in ps
+proc port_clock_slack {port clock} {
+  set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max]
+  if {![llength $paths]} {
+    return INF
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Slack of every port, max and min, in ps. A bound that ignores the clock
+# latency (VIEW_LATENCY_FREE, port:clock) cannot be read from a model, whose
+# arcs contain the clock's insertion delay inside the block. Such a port's
+# setup slack is taken over its other clocks, and the bound's own slack is
+# written as a figure.
 proc write_port_slack {file} {
+  set latency_free {}
+  foreach entry $::env(VIEW_LATENCY_FREE) {
+    lassign [split $entry :] name clock
+    dict lappend latency_free $name $clock
+  }
   set out [open $file w]
   foreach port [get_ports *] {
-    puts $out [format "%s %s %s %s" [get_full_name $port] [get_property $port direction] \
-      [get_property $port slack_max] [get_property $port slack_min]]
+    set name [get_full_name $port]
+    set setup [get_property $port slack_max]
+    if {[dict exists $latency_free $name]} {
+      set setup INF
+      foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set slack [port_clock_slack $port $clock_name]
+        if {$clock_name in [dict get $latency_free $name]} {
+          if {$slack ne "INF"} {
+            lappend figures [format "# %s setup slack to %s, not compared, %s" $name $clock_name $slack]
+          }
+        } elseif {$slack ne "INF" && ($setup eq "INF" || $slack < $setup)} {
+          set setup $slack
+        }
+      }
+    }
+    puts $out [format "%s %s %s %s" $name [get_property $port direction] $setup [get_property $port slack_min]]
+  }
+  if {[info exists figures]} {
+    puts $out [join $figures \n]
   }
   close $out
 }
