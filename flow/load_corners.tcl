@@ -87,16 +87,18 @@ if {[info exists ::env(OUTPUT_DELAY_FROM_ARRIVAL)] && $::env(OUTPUT_DELAY_FROM_A
     estimate_parasitics_alone {*}$args
     update_output_budgets
   }
-  # A routed stage reads its constraints before its extraction, when the
-  # register nearest the mean clock arrival can be another one than on the
-  # extracted wires (6 ps later at SS on the base). The constraints are read
-  # again behind each SPEF, which takes about 6 s, so that the port budgets
-  # count from much the same register as sign-off's.
-  rename read_spef read_spef_alone
-  proc read_spef {args} {
-    read_spef_alone {*}$args
-    read_constraints
-  }
+}
+
+# A routed stage reads its constraints before its extraction, when the
+# register nearest the mean clock arrival can be another one than on the
+# extracted wires (6 ps later at SS on the base), and before its own changes
+# to the tree. The constraints are read again behind each SPEF, which takes
+# about 6 s, so that the port budgets count from much the same register as
+# sign-off's.
+rename read_spef read_spef_alone
+proc read_spef {args} {
+  read_spef_alone {*}$args
+  read_constraints
 }
 read_constraints
 
