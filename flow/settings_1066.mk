@@ -42,6 +42,11 @@ export MACRO_CLOCK_LEAD = 40
 # BUFx8 and left 106 ps at its pin-side buffer. The wire's slew is held to
 # the pins' aim, 10 ps inside the 60 ps limit on clock nets.
 export MACRO_CLOCK_WIRE_MAX_SLEW = 50
+# The speed grade met every lead with one driver size and no delays, so its
+# signed-off tree keeps them and three rounds of retuning are not needed.
+export MACRO_CLOCK_DRIVER_SIZES = $(MACRO_CLOCK_DRIVER)
+export MACRO_CLOCK_DELAYS =
+export MACRO_CLOCK_ROUNDS = 1
 
 # timing ECO on the routed database
 # Spare clusters fill the gaps between macros, and a few routes there kept a
