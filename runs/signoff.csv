@@ -4,19 +4,19 @@ punata,bench_drain_lines_per_kcycle,500
 punata,bench_walk_cycles,256
 punata,bench_west_beats_per_kcycle,1333
 punata,bench_writeback_latency_cycles,6
-punata,cell_area_um2,13514
+punata,cell_area_um2,13431
 punata,core_area_um2,33886.9
 punata,die_area_um2,33886.9
 punata,excepted_endpoints,11727
 punata,exceptions,12
-punata,hold_slack_ns,0.001595
+punata,hold_slack_ns,0.003104
 punata,max_delays_ns,11
 punata,period_ns,1
-punata,power_mw,124.56
-punata,setup_slack_ns,0.061162
+punata,power_mw,124.541
+punata,setup_slack_ns,0.077228
 punata,synth_cells,63097
 punata,timed_endpoints,87709
-punata,wire_length_um,776036
+punata,wire_length_um,772648
 punata_1066,bench_classify_latency_cycles,5
 punata_1066,bench_drain_lines_per_kcycle,500
 punata_1066,bench_walk_cycles,256
@@ -76,16 +76,16 @@ punata_eco,bench_drain_lines_per_kcycle,500
 punata_eco,bench_walk_cycles,256
 punata_eco,bench_west_beats_per_kcycle,1333
 punata_eco,bench_writeback_latency_cycles,6
-punata_eco,cell_area_um2,13532.2
+punata_eco,cell_area_um2,13435.4
 punata_eco,core_area_um2,33886.9
 punata_eco,die_area_um2,33886.9
 punata_eco,excepted_endpoints,11727
 punata_eco,exceptions,12
-punata_eco,hold_slack_ns,0.002055
+punata_eco,hold_slack_ns,0.001748
 punata_eco,max_delays_ns,11
 punata_eco,period_ns,1
-punata_eco,power_mw,124.578
-punata_eco,setup_slack_ns,0.061197
+punata_eco,power_mw,124.546
+punata_eco,setup_slack_ns,0.077226
 punata_eco,synth_cells,63097
 punata_eco,timed_endpoints,87709
-punata_eco,wire_length_um,776233
+punata_eco,wire_length_um,772721
