@@ -2,7 +2,7 @@ name,figure,value
 punata,bench_classify_latency_cycles,5
 punata,bench_drain_lines_per_kcycle,500
 punata,bench_walk_cycles,256
-punata,bench_west_beats_per_kcycle,1333
+punata,bench_west_beats_per_kcycle,1500
 punata,bench_writeback_latency_cycles,6
 punata,cell_area_um2,13431
 punata,core_area_um2,33886.9
@@ -20,7 +20,7 @@ punata,wire_length_um,772648
 punata_1066,bench_classify_latency_cycles,5
 punata_1066,bench_drain_lines_per_kcycle,500
 punata_1066,bench_walk_cycles,256
-punata_1066,bench_west_beats_per_kcycle,1500
+punata_1066,bench_west_beats_per_kcycle,1333
 punata_1066,bench_writeback_latency_cycles,6
 punata_1066,cell_area_um2,15589.2
 punata_1066,core_area_um2,33886.9
@@ -38,7 +38,7 @@ punata_1066,wire_length_um,865713
 punata_1066_metal,bench_classify_latency_cycles,5
 punata_1066_metal,bench_drain_lines_per_kcycle,500
 punata_1066_metal,bench_walk_cycles,256
-punata_1066_metal,bench_west_beats_per_kcycle,1500
+punata_1066_metal,bench_west_beats_per_kcycle,1333
 punata_1066_metal,bench_writeback_latency_cycles,6
 punata_1066_metal,cell_area_um2,15589.2
 punata_1066_metal,core_area_um2,33886.9
@@ -56,7 +56,7 @@ punata_1066_metal,wire_length_um,865738
 punata_compact,bench_classify_latency_cycles,5
 punata_compact,bench_drain_lines_per_kcycle,500
 punata_compact,bench_walk_cycles,256
-punata_compact,bench_west_beats_per_kcycle,1333
+punata_compact,bench_west_beats_per_kcycle,1500
 punata_compact,bench_writeback_latency_cycles,6
 punata_compact,cell_area_um2,14731
 punata_compact,core_area_um2,29820.6
@@ -74,7 +74,7 @@ punata_compact,wire_length_um,775198
 punata_eco,bench_classify_latency_cycles,5
 punata_eco,bench_drain_lines_per_kcycle,500
 punata_eco,bench_walk_cycles,256
-punata_eco,bench_west_beats_per_kcycle,1333
+punata_eco,bench_west_beats_per_kcycle,1500
 punata_eco,bench_writeback_latency_cycles,6
 punata_eco,cell_area_um2,13435.4
 punata_eco,core_area_um2,33886.9
