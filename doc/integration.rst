@@ -12,10 +12,11 @@ design, its floorplan and its margins are in the specification (Punata-RCA
 specification).
 
 Every revision was laid out again from the repaired RTL. Figures here come
-from the whole sign-off of each revision on its new layout (run record
-"Repaired RTL in every revision", section Sign-off) and from the flow's own
-reports of the layouts that commit 57019cd rebuilds (``make eco`` and ``make
-stepping``). The base's layout is DEF 2485ce12. Every table names its run.
+from the whole sign-off of each revision on its new layout (run records
+"Repaired RTL in every revision", section Sign-off, and "The base's macro
+clock leads" for the base and the second stepping) and from the flow's own
+reports of the layouts that commit 339da4c rebuilds (``make eco`` and ``make
+stepping``). The base's layout is DEF b9e926e2. Every table names its run.
 
 Outline and pins
 ================
@@ -30,7 +31,7 @@ south  260.39    M5, M7        134     clocks, resets, scan, register ring
 top    area      M9            2       VDD and VSS, 24 straps each
 =====  ========  ============  ======  =======================================
 
-Pin counts and places are read from the DEF of ``make eco`` at 57019cd. The
+Pin counts and places are read from the DEF of ``make eco`` at 339da4c. The
 data buses sit in the middle of the west and east edges. On the south edge
 ``clk`` is at x = 130.19 um, ``ring_clk`` and ``ring_rst_n`` are near
 x = 222 um, the ring ports are at the east end, and the scan pins are spread
@@ -66,22 +67,21 @@ partner's port registers at about the time our tree reaches ours.
 Clock      Corner  Mean insertion   Registers on port paths, about
                                     their own mean
 =========  ======  ===============  ===============================
-clk        SS      257.5 ps         -10.4 to +9.7 ps (mean 255.3)
-clk        FF      155.5 ps         -5.7 to +8.3 ps (mean 153.5)
-ring_clk   SS      77.2 ps          -0.4 to +0.4 ps (all 99 flops)
-ring_clk   FF      46.7 ps          -0.3 to +0.4 ps (all 99 flops)
+clk        SS      256.6 ps         -9.7 to +13.1 ps (mean 256.7)
+clk        FF      153.4 ps         -5.5 to +8.5 ps (mean 153.0)
+ring_clk   SS      77.1 ps          -0.5 to +0.4 ps (all 99 flops)
+ring_clk   FF      46.7 ps          -0.3 to +0.3 ps (all 99 flops)
 =========  ======  ===============  ===============================
 
 The table is the flow's latency report after its closing ECO stage (``make
-eco`` at 57019cd). The specification keeps the registers on port paths within
+eco`` at 339da4c). The specification keeps the registers on port paths within
 30 ps of each other. Sign-off's ``clocks`` check on the same layout passed (16
-of 16 items) with a mean arrival of 259.4 ps at SS and 157.4 ps at FF, a
-port-register skew of 12.8 ps at SS and a clock-pin slew of 38.7 ps.
+of 16 items) with a mean arrival of 259.4 ps at SS and 155.7 ps at FF, a
+port-register skew of 14.1 ps at SS and a clock-pin slew of 33.3 ps.
 
 The macros' clock pins should lead the registers' mean by 50 ps, within
-10 ps, at FF. In the base three of them miss it, with leads of 36.5 ps
-(u_merge_buffer.g_data[2]), 35.7 ps (g_data[3]) and 38.2 ps (u_byte_valid),
-and the other 14 lead by 40.6 to 55.6 ps (``make check-layout`` at 57019cd).
+10 ps, at FF. In the base they lead by 45.6 to 52.5 ps (``make check-layout``
+at 339da4c).
 
 Resets
 ======
@@ -182,12 +182,12 @@ The budgets assume this environment, which the SoC must match or better.
   75 ps second stepping) and clock transitions within 60 ps.
 
 In both revisions' sign-off every port path met its budget at every corner
-(slack, 36 of 36 items). The base's worst setup is +61.2 ps at SS and its
-worst hold +1.6 ps at FF. The second stepping keeps the setup (+61.2 ps) and
-holds +2.1 ps at FF with 10 ps of hold uncertainty. The flow's own report of
-the base gives setup WNS +44.2 ps at SS and +98.7 ps at FF, hold WNS +6.6 ps
-at SS and +1.6 ps at FF, and no slew, capacitance or fanout violation (``make
-eco`` at 57019cd).
+(slack, 36 of 36 items). The base's worst setup is +77.2 ps at SS and its
+worst hold +3.1 ps at FF. The second stepping keeps the setup (+77.2 ps) and
+holds +1.7 ps at FF with 10 ps of hold uncertainty. The flow's own report of
+the base gives setup WNS +38.2 ps at SS and +98.1 ps at FF, hold WNS +9.9 ps
+at SS and +4.6 ps at FF, and no slew, capacitance or fanout violation (``make
+eco`` at 339da4c).
 
 Power and static drop
 =====================
@@ -216,7 +216,7 @@ VSS     1.21% (8.45 mV)              u_merge_buffer.g_data[1] macro       whole 
 The SoC's share is what is left of the 2%, 0.78% on VDD and 0.79% on VSS, the
 same for both revisions. It covers the package, the bumps and the current's
 path along our M9 straps to the nearest bump, which sign-off left out by
-feeding the straps everywhere. The block drew 124.6 mW in the same sign-off,
+feeding the straps everywhere. The block drew 124.5 mW in the same sign-off,
 in both revisions (``power``, at the workload, typical corner).
 
 Scan
@@ -238,7 +238,7 @@ Chains   Clock      Flops      Polarity
 
 Lengths are the flow's stitching report, and the polarity is traced from
 ``scan_out`` back to ``scan_in`` through the final netlist (``make eco`` and
-``make scan-sim`` at 57019cd). The scan flops have only an inverted output, so
+``make scan-sim`` at 339da4c). The scan flops have only an inverted output, so
 each chain inverts whenever its flops and the inverters on its path add up to
 an odd number.
 
@@ -278,7 +278,7 @@ cells                        as placed and repaired     resized or added, at mos
                                                         no new flop
 setup slack at SS            at least zero              at least zero, with no new
                                                         violating endpoint
-sign-off                     SIGNOFF PASS (2485ce12)    SIGNOFF PASS (892e9b39)
+sign-off                     SIGNOFF PASS (b9e926e2)    SIGNOFF PASS (e7ac56b3)
 ===========================  =========================  ===========================
 
 For the SoC the two revisions differ only inside the block. The LEF abstract,
@@ -602,6 +602,13 @@ The timing models are written from the constraints without their port drivers,
 so that they carry the block's own arcs. The SoC's own drivers and loads then
 apply.
 
+In the shift mode, the bound on ``scan_en``'s paths into the ring flops
+ignores clock latency, while a model's arcs to ``ring_clk`` contain that
+clock's insertion delay inside the block. The models therefore read this
+bound 31 to 68 ps better than the block itself, on slacks of over 8 ns. The
+SoC's own shift timing of ``scan_en`` into ``ring_clk`` should use the
+flat block or keep that margin.
+
 Estimates
 =========
 
@@ -613,17 +620,18 @@ from the requirements' figures. These figures are therefore estimates:
   slack above where such a path is the worst
 * the macros' clock lead over the registers
 * the timing models at SS and FF, as far as their arcs pass a macro
-* the power (124.6 mW in the base) and the static drop, which rest on the
+* the power (124.5 mW in the base) and the static drop, which rest on the
   macros' 38 mW
 
 Every revision was timed alone, in the environment above, and none was timed
 flat inside an SoC. A top's flat timing sees its own clock arrival at ``clk``
 and its own wires over the block, and can read hold on the block's internal
 paths a few picoseconds worse than the block alone. The hold slack that each
-revision keeps at FF beyond its hold uncertainty is +1.6 ps in the base
-(5 ps), +2.1 ps in the second stepping, +8.1 ps in the speed grade and
+revision keeps at FF beyond its hold uncertainty is +3.1 ps in the base
+(5 ps), +1.7 ps in the second stepping, +8.1 ps in the speed grade and
 +9.8 ps in the compact (10 ps each). The SoC's flat timing should check hold
-inside the block too, first for the base, whose margin is the smallest.
+inside the block too, first for the second stepping and the base, whose
+margins are the smallest.
 
 Rules for the partners
 ======================

@@ -37,6 +37,8 @@ repaired stepping  9b7dd00    whole sign-off     +61.2     0           +2.1     
 repaired 1066      9b7dd00    whole sign-off     +31.4     0           +8.1      0 short   pass   15,589      110,799
 repaired dry run   57019cd    whole sign-off     +30.9     0           +8.1      0 short   pass   15,589      110,799
 repaired compact   9b7dd00    whole sign-off     +29.7     0           +9.8      0 short   pass   14,731      102,419
+base, macro leads  158b1d9    whole sign-off     +77.2     0           +3.1      0 short   pass   13,431      93,121
+stepping, leads    158b1d9    whole sign-off     +77.2     0           +1.7      0 short   pass   13,435      93,183
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -65,7 +67,8 @@ release run, with the four released DEFs unchanged (``make_signoff.rst``).
 The rows named "repaired" are the layouts of the repaired RTL, each judged by
 its configuration's whole sign-off with SIGNOFF PASS (``rtl_repair.rst``);
 they name the commit whose files rebuild the layout, and the global routes
-left no gcell edge short of tracks.
+left no gcell edge short of tracks. The rows "base, macro leads" and
+"stepping, leads" replace the repaired base and stepping (``base_leads.rst``).
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -75,8 +78,9 @@ threads (the RTL, constraints and flow are those of 3f8f850).
 (``make runs-picture``) and ``punata_routed.png`` the routed base of 49fd4e8
 (``make runs-picture-routed``), both the flow's pictures shrunk by
 ``scripts/shrink_png.py``. The unit pictures are drawn from the repaired
-layouts at 57019cd (``make runs-picture-units``): ``punata_units.png`` the
-base (DEF 2485ce12), ``punata_1066_units.png`` the speed grade with spares
+layouts (``make runs-picture-units``): ``punata_units.png`` the base at
+158b1d9 (DEF b9e926e2), and at 57019cd ``punata_1066_units.png`` the speed
+grade with spares
 (``REVISION=1066``, DEF c03e4269) and ``punata_compact_units.png`` the
 compact derivative (``REVISION=compact``, DEF 5b2ba394).
 In the unit pictures each unit's standard cells have their own colour (legend
@@ -109,4 +113,6 @@ Records
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``rtl_repair.rst``: the three RTL repairs, their testbench cases, the scan enable's timing, and every revision laid out again and signed off
+* ``base_leads.rst``: the base's macro clock leads and stale port budgets, fixed in the flow, and the base and stepping signed off again
+* ``bench_order.rst``: the testbench's order at each clock edge, and the bench figures of both simulators before and after
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports

@@ -182,6 +182,11 @@ hold, FF                +20.1 ps    +15.4 ps    +28.4 ps     +37.1 ps
 Open
 ----
 
+The items below were open when these runs were made. The hand-off views, the
+base's macro leads and the testbench's order were closed later
+(``views.rst``, ``base_leads.rst``, ``bench_order.rst``), and the release run
+is in ``make_signoff.rst``.
+
 * No release run of ``make signoff`` on a fresh clone was made of these
   layouts. The DEFs in the Makefile's ``released-layouts`` list are those
   signed off here, and the check passed on this build; a fresh clone's

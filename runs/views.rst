@@ -182,6 +182,51 @@ within 2.7 ps of the flat block at SS and TT and 2.1 ps at FF. These views
 supersede those of release 1.1 above, whose figures stay as that release's
 record.
 
+The repaired layouts
+--------------------
+
+The views of the repaired layouts were read back at 7457e54, and the base's,
+the second stepping's and the speed grade's failed one check in the shift
+mode. The worst setup slack of ``scan_en`` in the model lay 7.9 to 28.7 ps
+from the flat block's, on slacks of over 8 ns. A report from each side at FF
+in the base (DEF 2485ce12) showed why::
+
+  flat   scan_en to clk       8829.2 ps   (input delay, data path, setup; latency counted)
+  flat   scan_en to ring_clk  8820.6 ps   (max_delay 10000, -ignore_clock_latency)
+  model  scan_en to clk       8828.4 ps
+  model  scan_en to ring_clk  8861.6 ps
+
+The shift mode bounds ``scan_en``'s paths into the ring flops with a
+``set_max_delay -ignore_clock_latency``. A model's setup arc to ``ring_clk``
+already contains that clock's insertion delay inside the block, and the
+wrapper's bound cannot take it out again, so the model reads the bound 41.0 ps
+better. The two resets are left out of the comparison for the same reason.
+Since b08adb2 the read-back takes such a port's setup slack over its other
+clocks and writes the bound's own slack on each side as a figure
+(``VIEW_LATENCY_FREE`` in ``flow/views.mk``). The paths of ``scan_en`` into
+clk then agree within 3.3 ps in every revision. The figures of the bound,
+flat and model, in ps:
+
+==============  ===================  ===================  ===================
+Revision        SS                   TT                   FF
+==============  ===================  ===================  ===================
+base            8243.4 / 8311.8      8650.2 / 8701.4      8872.6 / 8914.3
+stepping        8243.4 / 8311.8      8650.2 / 8701.4      8872.6 / 8914.3
+speed grade     8146.1 / 8197.0      8591.4 / 8629.8      8833.8 / 8865.1
+compact         8185.4 / 8240.2      8610.2 / 8651.7      8847.7 / 8881.8
+==============  ===================  ===================  ===================
+
+The base and the stepping are the layouts of ``base_leads.rst``, read back
+at 158b1d9. The speed grade and the compact were read back at b08adb2 on the
+layouts of ``rtl_repair.rst``, which they still have. With this, every check
+of all four passed. The models lie within 4.6 ps of the flat block at SS
+(base and stepping), 2.4 ps (speed grade) and 2.5 ps (compact). The
+integration notes give the SoC the bound's 31 to 68 ps of optimism.
+
+On the base's layout of ``rtl_repair.rst`` the new check passed every port
+comparison and still failed on the flow's report (+44.2 ps against +42.2 ps at
+SS), which ``base_leads.rst`` explains and fixes.
+
 Not checked
 -----------
 
