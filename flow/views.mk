@@ -128,8 +128,9 @@ views-read-back:
 	exit $$status
 
 # The read-back of spoiled copies of the views must fail: the layout's copy
-# on its GDS, LEF, LVS netlist, functional SDC and functional SS model, and
-# nowhere else, the parasitics' copy on the timing of the flow's corners. The
+# on its GDS, LEF, LVS netlist, functional SDC, functional SS model and
+# scan_en in the shift FF model, and nowhere else, the parasitics' copy on the
+# timing of the flow's corners. The
 # second is timed at one mode and corner only.
 VIEWS_BAD_DIR = build/views/$(REVISION)_bad
 views-check-bad: views
@@ -145,7 +146,8 @@ views-check-bad: views
 	   grep -q "^FAIL: func slow: .*l2_wr_ready" $(VIEWS_BAD_DIR)_layout.log && \
 	   grep -q "^FAIL: punata_lvs.v links with" $(VIEWS_BAD_DIR)_layout.log && \
 	   grep -q "^FAIL: func slow setup WNS .* from the netlist and punata_func.sdc" $(VIEWS_BAD_DIR)_layout.log && \
-	   ! grep -q "^FAIL: .*\(typical\|fast\|shift\)" $(VIEWS_BAD_DIR)_layout.log && \
+	   grep -q "^FAIL: shift fast: .*scan_en" $(VIEWS_BAD_DIR)_layout.log && \
+	   [ $$(grep -c "^FAIL: .*\(typical\|fast\|shift\)" $(VIEWS_BAD_DIR)_layout.log) -eq 1 ] && \
 	   grep -q "^FAIL: slow setup WNS .* with the views' SPEF" $(VIEWS_BAD_DIR)_parasitics.log; then \
 	  echo "views-check-bad: the read-back fails on each spoiled view, as it must"; \
 	else \

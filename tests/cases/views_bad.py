@@ -3,7 +3,8 @@
 
 layout: the GDS has one byte changed, l2_wr_valid's LEF pin stands 1.92 um
 north of its DEF pin, l2_wr_ready leaves the functional SS model 50 ps late,
-the LVS netlist lacks one filler and the functional SDC has a 900 ps clock.
+scan_en's setup to clk in the shift FF model asks 50 ps more, the LVS netlist
+lacks one filler and the functional SDC has a 900 ps clock.
 parasitics: every capacitance of the SPEF is doubled.
 """
 
@@ -13,7 +14,8 @@ import shutil
 import sys
 
 source, target, kind = sys.argv[1:4]
-spoiled = {"layout": ["punata.gds", "punata.lef", "punata_func_ss.lib", "punata_lvs.v", "punata_func.sdc"],
+spoiled = {"layout": ["punata.gds", "punata.lef", "punata_func_ss.lib", "punata_shift_ff.lib", "punata_lvs.v",
+                      "punata_func.sdc"],
            "parasitics": ["punata.spef"]}[kind]
 
 os.makedirs(target)
@@ -64,6 +66,33 @@ def slow_output(original, copy):
     return changed
 
 
+def later_scan_enable(original, copy):
+    inside = constraint = False
+    related = kind = None
+    changed = 0
+    for line in original:
+        if line.strip() == 'pin("scan_en") {':
+            inside = True
+        elif inside and re.match(r"^    (pin|bus)\(", line):
+            inside = False
+        if inside:
+            match = re.match(r'^\s*related_pin : "(\w+)";', line)
+            if match:
+                related = match.group(1)
+            match = re.match(r"^\s*timing_type : (\w+);", line)
+            if match:
+                kind = match.group(1)
+            if re.match(r"^\s*(rise|fall)_constraint\(", line):
+                constraint = related == "clk" and kind == "setup_rising"
+            elif constraint and line.strip() == "}":
+                constraint = False
+            elif constraint:
+                line = re.sub(r"-?\d+(\.\d+)?", lambda m: "%.2f" % (float(m.group(0)) + 50), line)
+                changed += 1
+        copy.write(line)
+    return changed
+
+
 def drop_filler(original, copy):
     dropping = dropped = False
     for line in original:
@@ -108,6 +137,7 @@ if kind == "layout":
     print(f"{os.path.join(target, 'punata.gds')}: spoiled")
     rewrite("punata.lef", move_pin)
     rewrite("punata_func_ss.lib", slow_output)
+    rewrite("punata_shift_ff.lib", later_scan_enable)
     rewrite("punata_lvs.v", drop_filler)
     rewrite("punata_func.sdc", faster_clock)
 else:
