@@ -225,7 +225,11 @@ integration notes give the SoC the bound's 31 to 68 ps of optimism.
 
 On the base's layout of ``rtl_repair.rst`` the new check passed every port
 comparison and still failed on the flow's report (+44.2 ps against +42.2 ps at
-SS), which ``base_leads.rst`` explains and fixes.
+SS), which ``base_leads.rst`` explains and fixes. ``make views-check-bad
+REVISION=base`` on the new base (at 339da4c with the spoiled copy of 51f9e2e)
+also moves scan_en's setup arc to clk in the shift FF model by 50 ps. The
+shift FF comparison fails on it with a gap of 50.0 ps, and every other spoiled
+view fails as before.
 
 Not checked
 -----------
