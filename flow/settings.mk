@@ -221,12 +221,11 @@ export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_SIZES = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_DRIVER = BUFx8_ASAP7_75t_L
 # Sizes of the tap-side driver tried in turn, each with every pin-side size,
-# and delays tried in front of the driver, each as cells joined by +. With
-# the repaired RTL's netlist, the merge buffer's register files found no tap
-# between the root (16 ps early with a BUFx8 driver) and the next leaves
-# (11 ps late), and three of them were routed with leads of 35.7 to 38.2 ps.
-# A slower driver or one or two BUFx2 from the root bridge that gap, and up
-# to three rounds retune the macros that drifted.
+# and delays tried in front of the driver, each as cells joined by +. The
+# merge buffer's register files have no tap between the root (16 ps early
+# with a BUFx8 driver) and the next leaves (11 ps late). A slower driver or
+# one or two BUFx2 from the root bridge that gap, and up to three rounds
+# retune the macros that drifted.
 export MACRO_CLOCK_DRIVER_SIZES = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export MACRO_CLOCK_DELAYS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L+BUFx2_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_DELAY = 40
