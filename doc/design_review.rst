@@ -11,7 +11,8 @@ of the table as rows M-1 onward, each with the testbench case that repeats its
 counterexample. Rows SG-1 to SG-5 come from the review of the plan for the
 1,066 MHz speed grade, rows MO-1 to MO-4 from the review of the plan for
 its spare cells and metal-only ECO stage, and rows CO-1 to CO-4 from the
-review of the plan for the compact derivative.
+review of the plan for the compact derivative. Row TB-1 comes from a gate-level
+run of the testbench.
 
 Sections named in the table are those of the specification (Punata-RCA
 specification) unless the interface (Punata-RCA interface) is named.
@@ -514,6 +515,19 @@ release, and ``make sim`` runs it as well.
      - the compact's run record (``runs/compact.rst``): cell area by class
        against the base and the speed grade, utilization at the floorplan
        and routed
+   * - TB-1
+     - medium
+     - The L2 evicts dirty line X, and its writeback waits in the L2 behind
+       others. A later store-through to X is offered and taken first, and
+       the writeback's older bytes then land over the store. The release
+       completes with memory older than the store (gate-level run of
+       test=random, seed 1, flops starting at one).
+     - The L2 sends a store-through of a line only after each writeback of
+       that line that it started before it has been accepted (interface,
+       rule 14). The agent writes a line's transfers in the order it takes
+       them and cannot know the L2's own order.
+     - the L2 model keeps rule 14 for every writeback of a line's data, and
+       the release's memory check watches every run
 
 Noted without a change to the plan:
 

@@ -439,6 +439,10 @@ obeys them, and a test that breaks one is not a valid test.
     way it held the line in.
 13. The L2 sends a writeback of a line only after each store-through of that
     line sent before it has been accepted.
+14. The L2 sends a store-through of a line only after each writeback of that
+    line that it started before it has been accepted. The agent writes a line's
+    transfers in the order it accepts them, so a store-through taken ahead of
+    an older writeback would leave the writeback's older bytes in memory.
 
 The fabric must take each acknowledgement (``rcl_ack_ready``) and each write
 within a bounded time, and return each B response once, with the ID of an
