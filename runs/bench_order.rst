@@ -65,8 +65,36 @@ control by the design's own bench alone).
 The workload, reclass, races and second_beat runs give the same transfer
 trace, cycle for cycle, in both simulators at 1 ns and 0.9375 ns.
 
+A rule that the new order brought out
+-------------------------------------
+
+The release run of 339da4c failed the base's gate-level check in one run,
+test=random with seed 1 and every flop starting at one, where the traffic
+comes two cycles later than in RTL simulation. The L2 model had evicted dirty
+line 2e4c3 and then stored through to it, and the store was taken two edges
+ahead of the writeback, which had waited behind others::
+
+  6037 st 00000b930c0 strb fdef4197 last 0
+  6039 wr 00000b930c0 strb 51d1c285 last 0 answer 0 way 0
+  6198 land 00000b930c0 stamp0 548 mask a1e5b66bfdef4197 parts 2
+  6343 land 00000b930c0 stamp0 271 mask ffffffff51d1c285 parts 1
+  BENCH FAIL cycle 6463: l2_rel_done before line 000002e4c3 byte 0 reached memory (store 548, memory holds 271)
+
+The agent wrote the two in the order it took them, as it must, since it
+cannot know the L2's own order. The interface gained rule 14 for the L2 (a
+store-through waits for each older writeback of its line), the design review
+row TB-1, and the L2 model keeps the rule for each writeback of a line's data
+(84198b6). The base's gate-level check then passed 24 of 24, the bench 16 of
+16 in the base, the speed grade and the compact with unchanged figures, and the
+base's mutation score and survivors stayed the same.
+
 Still open
 ----------
+
+* The message model holds rule 13 (``WRITEBACK_AFTER_STORES``) but has no
+  constant for rule 14, and it was not run again after the rule was added.
+  Whether its L2 can store through to a line while that line's writeback waits
+  was not checked.
 
 * The fence, backpressure, core_reset, ring_reset, ring, random (two seeds)
   and merge_drain runs agree between the simulators only up to the first
