@@ -39,6 +39,7 @@ repaired dry run   57019cd    whole sign-off     +30.9     0           +8.1     
 repaired compact   9b7dd00    whole sign-off     +29.7     0           +9.8      0 short   pass   14,731      102,419
 base, macro leads  158b1d9    whole sign-off     +77.2     0           +3.1      0 short   pass   13,431      93,121
 stepping, leads    158b1d9    whole sign-off     +77.2     0           +1.7      0 short   pass   13,435      93,183
+release 1.4        84198b6    make signoff       +77.2     0           +3.1      0 short   pass   13,431      93,121
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -68,7 +69,8 @@ The rows named "repaired" are the layouts of the repaired RTL, each judged by
 its configuration's whole sign-off with SIGNOFF PASS (``rtl_repair.rst``);
 they name the commit whose files rebuild the layout, and the global routes
 left no gcell edge short of tracks. The rows "base, macro leads" and
-"stepping, leads" replace the repaired base and stepping (``base_leads.rst``).
+"stepping, leads" replace the repaired base and stepping (``base_leads.rst``),
+and the row of release 1.4 gives the base's figures in that release run.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -109,7 +111,7 @@ Records
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
 * ``views.rst``: the hand-off views of every revision and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.3, and the targets of releases 1.2 and 1.3 and what each closed and left open
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.4, and the targets of releases 1.2 and 1.3 and what each closed and left open
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``rtl_repair.rst``: the three RTL repairs, their testbench cases, the scan enable's timing, and every revision laid out again and signed off

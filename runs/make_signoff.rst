@@ -1,5 +1,117 @@
-make signoff from a fresh clone, releases 1.0 to 1.3
+make signoff from a fresh clone, releases 1.0 to 1.4
 ====================================================
+
+Release 1.4
+-----------
+
+``make signoff RELEASE=--release SIGNOFF_JOBS=8`` was run on a fresh clone of
+commit 84198b6, with ``build/`` absent and an empty home folder. It rebuilt
+every revision of the repaired RTL from the sources to GDS and ran each
+configuration's whole sign-off as a release run. It took 163 minutes (07:08
+to 09:55 UTC) and exited 1, with one own target missed::
+
+  PASS  build                        limit violations: slew 0, capacitance 0, fanout 0
+  PASS  build-1066                   limit violations: slew 0, capacitance 0, fanout 0
+  PASS  build-1066-metal             6_2_metal_gds 72 s
+  PASS  build-compact                rows       M7        167121     51511   30.8%         0         0
+  PASS  released-layouts             signed-off layouts: all five rebuilt unchanged
+  PASS  signoff-base                 SIGNOFF PASS punata: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  scan-sim-base                scan-sim: build/flow/6_1_eco.v, 3 s, pass
+  PASS  reset-x-base                 reset-x-netlist: build/flow/6_1_eco.v, 1 s, pass
+  PASS  layout-targets-base          layout targets: all checks pass
+  PASS  signoff-stepping             SIGNOFF PASS punata_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-stepping            scan-sim: build/flow/7_stepping.v, 2 s, pass
+  PASS  reset-x-stepping             reset-x-netlist: build/flow/7_stepping.v, 1 s, pass
+  PASS  layout-targets-stepping      stepping targets: all checks pass
+  PASS  signoff-1066                 SIGNOFF PASS punata_1066: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-1066                scan-sim: build/flow_1066/6_1_eco.v, 3 s, pass
+  PASS  reset-x-1066                 reset-x-netlist: build/flow_1066/6_1_eco.v, 1 s, pass
+  FAIL  layout-targets-1066          see build/signoff/logs/layout-targets-1066.log: make[1]: *** [Makefile:243: check-layout] Error 1
+  PASS  signoff-1066_metal           SIGNOFF PASS punata_1066_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-1066_metal          scan-sim: build/flow_1066_metal/6_2_metal.v, 3 s, pass
+  PASS  reset-x-1066_metal           reset-x-netlist: build/flow_1066_metal/6_2_metal.v, 2 s, pass
+  PASS  layout-targets-1066_metal    wiring check: pass, 110810 nets compared, 7 patch nets routed again, every other net's wiring and SPECIALNETS unchanged
+  PASS  signoff-compact              SIGNOFF PASS punata_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  PASS  scan-sim-compact             scan-sim: build/flow_compact/6_1_eco.v, 3 s, pass
+  PASS  reset-x-compact              reset-x-netlist: build/flow_compact/6_1_eco.v, 1 s, pass
+  PASS  layout-targets-compact       layout targets: all checks pass
+  PASS  floorplan-targets            placed: all 99 checks pass
+  PASS  floorplan-targets-1066       placed: all 103 checks pass
+  PASS  spare-reach-1066             final: reach 12.85 um (oai22 from rebuffer20277), limit 15 um: pass
+  PASS  floorplan-targets-compact    placed: all 99 checks pass
+  PASS  spare-reach-compact          final: reach 12.34 um (tielo from clkbuf_leaf_3__017589_), limit 15 um: pass
+  PASS  pin-order                    pin order: all checks pass
+  N/A   flat-timing                  the block is one flat level, so there is no hierarchy to time across
+  PASS  check-floorplan-bad          check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad             check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  scan-sim-bad                 scan-sim-bad: the trace and the shift both fail on the crossed chains, as they must
+  PASS  reset-x-bad                  reset-x-bad: the check fails on the spoiled RTL, as it must
+  PASS  sim-closes-bad               sim-closes-bad: every run fails on the spoiled write path, as it must
+  PASS  check-stepping-bad           check-stepping-bad: every target fails on the spoiled stepping, as it must
+  PASS  pin-order-check-bad          pin-order-check-bad: the check fails on the compact's moved pin, as it must
+  PASS  released-layouts-bad         released-layouts-bad: the check fails on the moved cell, as it must
+  PASS  check-floorplan-bad-1066     check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad-1066        check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  spare-reach-bad-1066         spare-reach-bad: the check fails without the central cluster, as it must
+  PASS  check-wiring-bad-1066-metal  check-wiring-bad: the check fails on the moved segment, as it must
+  PASS  metal-refusal-1066-metal     metal-refusal: the stage refused the patch on metal_overload, as it must
+  PASS  check-floorplan-bad-compact  check-floorplan-bad: the check fails on the spoiled databases, as it must
+  PASS  check-layout-bad-compact     check-layout-bad: every target fails on the spoiled layout, as it must
+  PASS  spare-reach-bad-compact      spare-reach-bad: the check fails without the central cluster, as it must
+  make signoff: 46 passed, 1 missed, at 84198b6, 163 min
+
+All five release runs report SIGNOFF PASS and ``release: true`` with nothing
+left out, and each record check compared the run's figures with
+``runs/signoff.csv`` and passed 20 items. The rebuilt DEFs are the five that
+``released-layouts`` holds: base b9e926e2, second stepping e7ac56b3, speed
+grade c03e4269, dry run b366a7ec, compact 5b2ba394. The missed step is the
+speed grade's own port-register target: its registers on clk spread over
+39.3 ps at SS, against 30 ps, while sign-off's bound on the same registers
+passed with 27.4 ps (at most 46.9 ps).
+
+======================  ==========  ==========  ==========  ==========  ==========
+Figure                  Base        Stepping    Speed       Dry run     Compact
+                                                grade
+======================  ==========  ==========  ==========  ==========  ==========
+setup slack, SS         +77.2 ps    +77.2 ps    +31.4 ps    +30.9 ps    +29.7 ps
+hold slack, FF          +3.1 ps     +1.7 ps     +8.1 ps     +8.1 ps     +9.8 ps
+hold uncertainty        5 ps        10 ps       10 ps       10 ps       10 ps
+data transition, SS     80.6 ps     70.5 ps     74.7 ps     74.7 ps     65.2 ps
+static drop, VDD        1.23%       1.23%       1.32%       1.32%       1.80%
+power                   125.2 mW    125.2 mW    138.4 mW    138.4 mW    128.2 mW
+cell area               13,431 um2  13,435 um2  15,589 um2  15,589 um2  14,731 um2
+placed cells            93,121      93,183      110,799     110,799     102,419
+mutants, all, control   93.3%, 90%  90%, 95%    93.3%, 90%  93.3%, 90%  93.3%, 90%
+west beats per kcycle   1500        1500        1333        1333        1500
+======================  ==========  ==========  ==========  ==========  ==========
+
+Two earlier starts of this release were stopped. The first, at d31efda,
+rebuilt the layouts of ``rtl_repair.rst`` on a fresh clone, and
+``released-layouts`` found all five unchanged; it was stopped during the
+base's sign-off to take the base's new macro branches (``base_leads.rst``).
+The second, at 339da4c, rebuilt the new layouts unchanged as well, and the
+base's sign-off failed its gate-level check in one run::
+
+  FAIL  signoff-base                 SIGNOFF FAIL punata (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+        fail synth/test=random,seed=1: fails from ones: BENCH FAIL cycle 6463: l2_rel_done before line 000002e4c3 byte 0 reached memory (store 548, memory holds 271)
+
+The testbench's L2 model had broken a rule that the interface did not yet
+state, and rule 14 was added (``bench_order.rst``, design review TB-1). That
+start was stopped after the base's own checks.
+
+Release 1.4: closed and open
+----------------------------
+
+Closed in 1.4: the three RTL repairs in every revision, with the scan enable
+timed in the shift mode; every revision laid out again, the base with its
+macro leads met; the hand-off views of every revision read back; the
+testbench's order at each edge, so that Verilator and the simulator run the
+same traffic up to the first random draw; the L2's rule 14 and the L2
+model's keeping of it; and release 1.4 of all five configurations.
+
+Open: the speed grade's port-register spread above; the models' optimism on
+scan_en's shift bound into ``ring_clk`` (``views.rst``); the message model
+without rule 14; and the items that release 1.3 left open below.
 
 Release 1.3
 -----------
