@@ -17,6 +17,24 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
 
+# Cells of the clock tree and its registers, held in place through the repair
+# below where ROUTE_KEEP_TREE is set: each placed cell with a pin on a clock
+# net
+set held_tree {}
+if {$::env(ROUTE_KEEP_TREE)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setPlacementStatus FIRM
+        lappend held_tree $inst
+        break
+      }
+    }
+  }
+  puts "clock tree: [llength $held_tree] cells held in place through repair"
+}
+
 # Repair on the global routes; only the nets it touches are routed again
 global_route -start_incremental
 repair_design_all
@@ -33,6 +51,10 @@ if {$antenna_violations > 0} {
   detailed_placement
   global_route -end_incremental
   check_antennas -report_file $reports/antenna_global_route.rpt
+}
+
+foreach inst $held_tree {
+  $inst setPlacementStatus PLACED
 }
 
 estimate_parasitics -global_routing

@@ -250,7 +250,13 @@ export ROUTE_ADJUSTMENT = 0.25
 export ROUTE_LAYER_ADJUSTMENTS =
 export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 5
-ROUTE_SETTINGS         = ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN
+# 1 holds the clock tree's buffers and gates and the registers they clock
+# (every cell with a pin on a clock net) in their places while repair on the
+# global routes places its own cells, so that each leaf keeps the sinks and
+# the wire that the tree was built for. The base and the compact keep 0.
+export ROUTE_KEEP_TREE = 0
+ROUTE_SETTINGS         = ROUTE_ADJUSTMENT ROUTE_LAYER_ADJUSTMENTS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN \
+                         ROUTE_KEEP_TREE
 
 # detailed route
 export ROUTE_ITERATIONS = 64

@@ -48,6 +48,14 @@ export MACRO_CLOCK_DRIVER_SIZES = $(MACRO_CLOCK_DRIVER)
 export MACRO_CLOCK_DELAYS =
 export MACRO_CLOCK_ROUNDS = 1
 
+# global route
+# Repair on the global routes places some 8,000 cells in this grade, and the
+# cells around them give way by up to tens of um, a branch buffer of the clock
+# tree or a register as well. The tree and its registers are held in place
+# through it, so that the port registers keep the tree's spread, within the
+# 30 ps of the port budgets.
+export ROUTE_KEEP_TREE = 1
+
 # timing ECO on the routed database
 # Spare clusters fill the gaps between macros, and a few routes there kept a
 # detour of the first routes (one net read 98 ps of slew from a BUFx12f over
