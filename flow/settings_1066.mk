@@ -78,6 +78,10 @@ export ECO_SETUP_MARGIN = 10
 # can be routed around it (121 um for 11 um of pins). Buffers added on such a
 # net take the same detour again, so its driver is sized up instead.
 export ECO_SIZE_DETOURS = 1
+# Repair in the ECO keeps 5% inside the 75 ps limit on data transitions.
+# Sign-off's extraction read a data pin 2.5 ps slower than the flow's own
+# (75.5 against 73.0 ps at SS), and the limit binds this grade within a few ps.
+export ECO_SLEW_MARGIN = 5
 # Hold is repaired to 3 ps beyond the uncertainty. The flow had ended at
 # +0.7 ps at FF, within what sign-off's own extraction can read worse.
 export ECO_HOLD_MARGIN = 3
