@@ -391,14 +391,15 @@ signoff:
 	test $$misses -eq 0
 
 # Every revision rebuilds to the layout that its whole sign-off passed on the
-# repaired RTL (runs/rtl_repair.rst, and runs/base_leads.rst for the base and
-# the second stepping). Releases 1.0 to 1.3 had other layouts of the RTL of
-# 0f4145b.
+# repaired RTL (runs/rtl_repair.rst for the compact, runs/base_leads.rst for
+# the base and the second stepping, runs/speed_grade_tree.rst for the speed
+# grade and its dry run). Releases 1.0 to 1.3 had other layouts of the RTL of
+# 0f4145b, and release 1.4 other layouts of the speed grade and its dry run.
 RELEASED_DIR     ?= build
 RELEASED_LAYOUTS  = flow/6_1_eco:b9e926e26691feb6dcaf9c465dbf38c8710fe616b4b2a8a380e7e45016a13aff \
                     flow/7_stepping:e7ac56b3a3b7d631e7e9eb012f603af59885ac5a31c71dbe67718850f54a0ee9 \
-                    flow_1066/6_1_eco:c03e42691f977b76f3fa8164f7855bac3042ec0209ebffde742bd93d4898b242 \
-                    flow_1066_metal/6_2_metal:b366a7ecbb9631fd5cd6f9f8aedb8762f6b9e724e5095084dc33a6a2813be2b3 \
+                    flow_1066/6_1_eco:536523060407dc4e7f68f74f0037686ab13bab0accd7c8a207cd3a9d47096281 \
+                    flow_1066_metal/6_2_metal:d695f6fe170d34af9c5933ee5ab0449813ee1ed94903ae56e5b36378d4d0899c \
                     flow_compact/6_1_eco:5b2ba3944eae57126c6080865ebaed85de3f63a32da90a92eb8125bcc71cfb37
 .PHONY: released-layouts released-layouts-bad
 released-layouts:

@@ -22,37 +22,37 @@ punata_1066,bench_drain_lines_per_kcycle,500
 punata_1066,bench_walk_cycles,256
 punata_1066,bench_west_beats_per_kcycle,1333
 punata_1066,bench_writeback_latency_cycles,6
-punata_1066,cell_area_um2,15589.2
+punata_1066,cell_area_um2,15397.9
 punata_1066,core_area_um2,33886.9
 punata_1066,die_area_um2,33886.9
 punata_1066,excepted_endpoints,11723
 punata_1066,exceptions,12
-punata_1066,hold_slack_ns,0.008134
+punata_1066,hold_slack_ns,0.008493
 punata_1066,max_delays_ns,10.9375
 punata_1066,period_ns,0.9375
-punata_1066,power_mw,139.206
-punata_1066,setup_slack_ns,0.031365
+punata_1066,power_mw,138.021
+punata_1066,setup_slack_ns,0.014627
 punata_1066,synth_cells,62856
 punata_1066,timed_endpoints,87707
-punata_1066,wire_length_um,865713
+punata_1066,wire_length_um,806119
 punata_1066_metal,bench_classify_latency_cycles,5
 punata_1066_metal,bench_drain_lines_per_kcycle,500
 punata_1066_metal,bench_walk_cycles,256
 punata_1066_metal,bench_west_beats_per_kcycle,1333
 punata_1066_metal,bench_writeback_latency_cycles,6
-punata_1066_metal,cell_area_um2,15589.2
+punata_1066_metal,cell_area_um2,15397.9
 punata_1066_metal,core_area_um2,33886.9
 punata_1066_metal,die_area_um2,33886.9
 punata_1066_metal,excepted_endpoints,11723
 punata_1066_metal,exceptions,12
-punata_1066_metal,hold_slack_ns,0.008134
+punata_1066_metal,hold_slack_ns,0.008493
 punata_1066_metal,max_delays_ns,10.9375
 punata_1066_metal,period_ns,0.9375
-punata_1066_metal,power_mw,139.206
-punata_1066_metal,setup_slack_ns,0.030939
+punata_1066_metal,power_mw,138.021
+punata_1066_metal,setup_slack_ns,0.015293
 punata_1066_metal,synth_cells,62856
 punata_1066_metal,timed_endpoints,87707
-punata_1066_metal,wire_length_um,865738
+punata_1066_metal,wire_length_um,806144
 punata_compact,bench_classify_latency_cycles,5
 punata_compact,bench_drain_lines_per_kcycle,500
 punata_compact,bench_walk_cycles,256
