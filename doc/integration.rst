@@ -323,29 +323,28 @@ on input transitions.
 Clock      Corner  Mean insertion   Port registers about the
                                     mean (sign-off)
 =========  ======  ===============  ==========================
-clk        SS      259.9 ps         27.4 ps at most
-clk        TT      192.3 ps         18.4 ps at most
-clk        FF      154.4 ps         13.7 ps at most
-ring_clk   SS      58.3 ps          1.0 ps at most
-ring_clk   FF      35.5 ps          0.7 ps at most
+clk        SS      257.5 ps         14.5 ps at most
+clk        TT      190.7 ps         11.8 ps at most
+clk        FF      153.1 ps         10.8 ps at most
+ring_clk   SS      58.4 ps          0.9 ps at most
+ring_clk   FF      35.5 ps          0.6 ps at most
 =========  ======  ===============  ==========================
 
-Sign-off's ``clocks`` check passed on these figures, but the specification
-keeps the port registers within 30 ps of each other, and the speed grade
-misses that at SS. The project's own layout check reads them at 247.0 to
-286.3 ps there, a spread of 39.3 ps, and at 19.8 ps at FF (``make
-check-layout REVISION=1066`` at 57019cd).
+Sign-off's ``clocks`` check passed on these figures. The specification also
+keeps the port registers within 30 ps of each other: the project's own layout
+check reads them at 246.0 to 267.3 ps at SS, a spread of 21.4 ps, and over
+14.0 ps at FF (``make check-layout REVISION=1066`` at e217f19).
 
-Sign-off of the speed grade gave setup +31.4 ps at SS (from the input
-``rcl_msg_page[15]``; ``l2_rel_valid`` to ``l2_acq_ready`` has +41.7 ps) and
-hold +8.1 ps at FF with 10 ps of uncertainty, and every port met its budget at
-every corner. The block drew 139.2 mW at the workload at 0.9375 ns, with the
+Sign-off of the speed grade gave setup +14.6 ps at SS (from the input
+``rcl_msg_valid``; ``l2_rel_valid`` to ``l2_acq_ready`` has +32.6 ps) and
+hold +8.5 ps at FF with 10 ps of uncertainty, and every port met its budget at
+every corner. The block drew 138.0 mW at the workload at 0.9375 ns, with the
 macros counted at 3.2 mW per 256x64 and 2.2 mW per other macro.
 
 ======  ===========================  ===================================  ===============
 Net     Block's drop                 Worst place                          Left to the SoC
 ======  ===========================  ===================================  ===============
-VDD     1.32% (9.24 mV)              u_merge_buffer.g_data[3] macro       0.68%
+VDD     1.32% (9.22 mV)              u_merge_buffer.g_data[3] macro       0.68%
 VSS     1.30% (9.07 mV)              u_merge_buffer.g_data[1] macro       0.70%
 ======  ===========================  ===================================  ===============
 
@@ -356,15 +355,17 @@ The scan chains have the base's lengths (1,110 flops in chains 0 to 13, 1,109
 in chain 14, 99 in chain 15), but the order of the flops and the
 buffers on the chains are the speed grade's own. Chains 0 to 13 do not invert
 and chains 14 and 15 do, as traced from the speed grade's netlist (``make
-scan-sim`` at 57019cd). ``make views
+scan-sim`` at e217f19). ``make views
 REVISION=1066`` writes its views under ``build/views/1066`` with the file
 names of the next section, and its SDC gives ``clk`` at 937.5 ps.
 
 The figures are those of the speed grade's whole sign-off on its layout from
-the repaired RTL, with spare cells (DEF c03e4269, run record "Repaired RTL in
-every revision", section Sign-off). It supersedes the layout with spares of
-releases 1.2 and 1.3 (DEF 966e6a31), which stays buildable from commit
-dd85c4c, and that of release 1.1 (DEF 1fadaf62), buildable from f1f3632.
+the repaired RTL, with spare cells and its clock tree held through the repair
+on the global routes (DEF 53652306, run record "The speed grade's port
+registers", section Sign-off). It supersedes the layout of release 1.4
+(DEF c03e4269), buildable from commit 84198b6, the layout with spares of
+releases 1.2 and 1.3 (DEF 966e6a31), buildable from dd85c4c, and that of
+release 1.1 (DEF 1fadaf62), buildable from f1f3632.
 
 The input-to-output path
 ------------------------
@@ -374,9 +375,10 @@ gate and the output buffer, so the L2 both launches and captures this path.
 Between its two 400 ps budgets it leaves us 107.5 ps (937.5 ps less 30 ps of
 setup uncertainty and 800 ps). In release 1.1 it was the speed grade's worst
 setup path, and the figures of this section are that release's, read from its
-views. The views were not rebuilt for the repaired layout. On that layout
-sign-off reads the path at +41.7, +59.9 and +70.1 ps of setup and +42.5, +28.3
-and +20.2 ps of hold at SS, TT and FF (the speed grade's whole sign-off). In
+views. On the current layout (DEF 53652306) sign-off reads the path at +32.6,
++53.6 and +65.4 ps of setup and +50.3, +33.5 and +23.9 ps of hold at SS, TT
+and FF (the speed grade's whole sign-off), and the section's analysis was not
+repeated on its views. In
 release 1.1 sign-off read it at +41.1 ps at SS. A plain session of the layout
 tool on the views' netlist, SPEF and functional SDC reads +1.2 ps, the figure
 that ``make views-check REVISION=1066`` reports for its functional SDC. Both
@@ -419,7 +421,7 @@ sign-off's reading for the same reason. Hold goes the other way, with the
 reference early at launch and late at capture. The layout tool then reads
 +6.2 ps at SS and -2.1 ps at FF, where sign-off reads +44.3 and +20.6 ps.
 
-The SoC should take sign-off's figure, +41.7 ps at SS on the repaired layout
+The SoC should take sign-off's figure, +32.6 ps at SS on the current layout
 (+41.1 ps in release 1.1, with 66.4 ps of the 107.5 ps used by the block). The
 SoC's own timing never has our reference register on this path. From the
 Liberty views the path is one combinational arc between the L2's own launch
@@ -469,8 +471,8 @@ have none, and a fix to them needs new base layers. Each cluster has two
 INVx1, a BUFx2, an INVx3, a BUFx4f, a NAND2x1, a NOR2x1, an AOI22x1, an
 OAI22x1, an XOR2x1, an SDFHx1 and a tie-high and a tie-low cell, all LVT. The
 clusters lie on a lattice over the standard-cell area, with a column in every
-gap between macros, and every standard cell is within 12.85 um (Manhattan) of
-a spare of each kind (``make spare-reach REVISION=1066`` at 57019cd). The
+gap between macros, and every standard cell is within 12.72 um (Manhattan) of
+a spare of each kind (``make spare-reach REVISION=1066`` at e217f19). The
 spare flops are clocked by ``clk`` through its tree, except the six clusters
 within 15 um of the ring node, whose flops are on ``ring_clk``; none is on a
 scan chain. Inputs are tied (NAND2 and AOI22 high, the rest low) and outputs
@@ -486,13 +488,13 @@ drive within 75 ps at SS. The new database, GDS, netlist and SDC are in
 ``build/flow_1066_metal/6_2_metal.*``, and ``signoff/punata_1066_metal.toml``
 signs them off with the base layers, ports, pins, clock tree and M6 to M9
 frozen against the speed grade. A dry run that keeps the function shows the
-stage working (run record "Metal-only ECO dry run"). On the repaired layout
-the dry run (DEF b366a7ec, ``make metal`` at 57019cd) routes its patch nets
-with no router violation and leaves 486.9 and 628.5 ps of setup and 19.1 and
-32.5 ps of hold on the patched nets. Its whole sign-off on that layout gave
-SIGNOFF PASS with +30.9 ps of setup at SS and +8.1 ps of hold at FF with
-10 ps of uncertainty, and 139.2 mW. The views of such a revision are written as for the speed grade, and
-only its GDS, SPEF, netlist and Liberty change.
+stage working (run record "Metal-only ECO dry run"). On the current layout
+the dry run (DEF d695f6fe, ``make metal`` at e217f19) routes its patch nets
+with no router violation and leaves 482.7 and 632.2 ps of setup and 18.5 and
+32.0 ps of hold on the patched nets. Its whole sign-off on that layout gave
+SIGNOFF PASS with +15.3 ps of setup at SS and +8.5 ps of hold at FF with
+10 ps of uncertainty, and 138.0 mW. The views of such a revision are written
+as for the speed grade, and only its GDS, SPEF, netlist and Liberty change.
 
 The compact derivative
 ======================
@@ -628,7 +630,7 @@ flat inside an SoC. A top's flat timing sees its own clock arrival at ``clk``
 and its own wires over the block, and can read hold on the block's internal
 paths a few picoseconds worse than the block alone. The hold slack that each
 revision keeps at FF beyond its hold uncertainty is +3.1 ps in the base
-(5 ps), +1.7 ps in the second stepping, +8.1 ps in the speed grade and
+(5 ps), +1.7 ps in the second stepping, +8.5 ps in the speed grade and
 +9.8 ps in the compact (10 ps each). The SoC's flat timing should check hold
 inside the block too, first for the second stepping and the base, whose
 margins are the smallest.

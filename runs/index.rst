@@ -40,6 +40,9 @@ repaired compact   9b7dd00    whole sign-off     +29.7     0           +9.8     
 base, macro leads  158b1d9    whole sign-off     +77.2     0           +3.1      0 short   pass   13,431      93,121
 stepping, leads    158b1d9    whole sign-off     +77.2     0           +1.7      0 short   pass   13,435      93,183
 release 1.4        84198b6    make signoff       +77.2     0           +3.1      0 short   pass   13,431      93,121
+1066, tree held    e090c10    whole sign-off     +15.0     0           +8.5      0 short   pass   15,397      n/k
+1066, ECO margin   e217f19    whole sign-off     +14.6     0           +8.5      0 short   pass   15,398      108,356
+dry run, tree      e217f19    whole sign-off     +15.3     0           +8.5      0 short   pass   15,398      108,356
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -71,6 +74,12 @@ they name the commit whose files rebuild the layout, and the global routes
 left no gcell edge short of tracks. The rows "base, macro leads" and
 "stepping, leads" replace the repaired base and stepping (``base_leads.rst``),
 and the row of release 1.4 gives the base's figures in that release run.
+The rows "1066, tree held" and "1066, ECO margin" are the speed grade with its
+clock tree held through the repair on the global routes (``speed_grade_tree.rst``).
+The first ended with SIGNOFF FAIL on one data transition (75.5 ps at SS
+against 75 ps), with every other check passed; its DRC column gives the drc
+check's verdict. The second and the dry run on it gave SIGNOFF PASS and
+replace the repaired speed grade and dry run.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -81,10 +90,10 @@ threads (the RTL, constraints and flow are those of 3f8f850).
 (``make runs-picture-routed``), both the flow's pictures shrunk by
 ``scripts/shrink_png.py``. The unit pictures are drawn from the repaired
 layouts (``make runs-picture-units``): ``punata_units.png`` the base at
-158b1d9 (DEF b9e926e2), and at 57019cd ``punata_1066_units.png`` the speed
-grade with spares
-(``REVISION=1066``, DEF c03e4269) and ``punata_compact_units.png`` the
-compact derivative (``REVISION=compact``, DEF 5b2ba394).
+158b1d9 (DEF b9e926e2), ``punata_1066_units.png`` the speed grade with
+spares at e217f19 (``REVISION=1066``, DEF 53652306) and, at 57019cd,
+``punata_compact_units.png`` the compact derivative (``REVISION=compact``,
+DEF 5b2ba394).
 In the unit pictures each unit's standard cells have their own colour (legend
 below the layout), and so do the spare cells. Each macro is tinted with its
 unit's colour: the region-table macros on the left, the tracker banks in the
@@ -117,4 +126,5 @@ Records
 * ``rtl_repair.rst``: the three RTL repairs, their testbench cases, the scan enable's timing, and every revision laid out again and signed off
 * ``base_leads.rst``: the base's macro clock leads and stale port budgets, fixed in the flow, and the base and stepping signed off again
 * ``bench_order.rst``: the testbench's order at each clock edge, and the bench figures of both simulators before and after
+* ``speed_grade_tree.rst``: where the speed grade's port-register spread arose, the clock tree held through repair on the global routes, and the speed grade and dry run signed off again
 * ``mutants.rst``: the close-turn survivor caught by an extra bench, why the fence's settle-count survivor stays, and why the merge buffer's two survivors change nothing at the ports
