@@ -79,8 +79,9 @@ export ECO_SETUP_MARGIN = 10
 # net take the same detour again, so its driver is sized up instead.
 export ECO_SIZE_DETOURS = 1
 # Repair in the ECO keeps 5% inside the 75 ps limit on data transitions.
-# Sign-off's extraction read a data pin 2.5 ps slower than the flow's own
-# (75.5 against 73.0 ps at SS), and the limit binds this grade within a few ps.
+# Sign-off's extraction reads some data pins a few percent slower than the
+# flow's own (75.5 against 73.0 ps at SS on one), and this grade's worst
+# transitions lie within a few ps of the limit.
 export ECO_SLEW_MARGIN = 5
 # Hold is repaired to 3 ps beyond the uncertainty. The flow had ended at
 # +0.7 ps at FF, within what sign-off's own extraction can read worse.
