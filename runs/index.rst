@@ -43,6 +43,7 @@ release 1.4        84198b6    make signoff       +77.2     0           +3.1     
 1066, tree held    e090c10    whole sign-off     +15.0     0           +8.5      0 short   pass   15,397      n/k
 1066, ECO margin   e217f19    whole sign-off     +14.6     0           +8.5      0 short   pass   15,398      108,356
 dry run, tree      e217f19    whole sign-off     +15.3     0           +8.5      0 short   pass   15,398      108,356
+release 1.5        9442b24    make signoff       +77.2     0           +3.1      0 short   pass   13,431      93,121
 =================  =========  =================  ========  ==========  ========  ========  =====  ==========  ======
 
 n/k: not kept. 054c9ce+ is that commit with both scan controls free in the
@@ -79,7 +80,9 @@ clock tree held through the repair on the global routes (``speed_grade_tree.rst`
 The first ended with SIGNOFF FAIL on one data transition (75.5 ps at SS
 against 75 ps), with every other check passed; its DRC column gives the drc
 check's verdict. The second and the dry run on it gave SIGNOFF PASS and
-replace the repaired speed grade and dry run.
+replace the repaired speed grade and dry run. The row of release 1.5 gives
+the base's figures in that release run, in which the speed grade and the
+dry run gave the figures of their rows above.
 The first layout of the speed grade failed only its record check, which had
 no row of it yet; its slack is that of ``signoff run --only
 slack,electrical,clocks`` on the same layout. The trial netlist run is ``make place`` at 8
@@ -120,7 +123,7 @@ Records
 * ``eco_headroom.rst``: the base's hold and slew headroom under the second stepping's figures
 * ``timing_eco.rst``: the second stepping as a timing ECO, before and after
 * ``views.rst``: the hand-off views of every revision and their read-back
-* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.4, and the targets of releases 1.2 and 1.3 and what each closed and left open
+* ``make_signoff.rst``: ``make signoff`` from a fresh clone, releases 1.0 to 1.5, and the targets of releases 1.2 and 1.3 and what each closed and left open
 * ``speed_grade_1066.rst``: the 1,066 MHz speed grade, what limited each stage, before and after
 * ``metal_eco.rst``: the metal-only stage's dry run on the speed grade with spares
 * ``rtl_repair.rst``: the three RTL repairs, their testbench cases, the scan enable's timing, and every revision laid out again and signed off
